@@ -1,0 +1,477 @@
+Interface and behaviour
+=======================
+
+Periyar-HQS schedules the egress of eight 200GbE ports. Each port has one scheduler slice (``hqs_slice``) that shapes a tree of one port, ``GROUPS`` subscriber groups, 256 subscribers and four queues per subscriber, and issues at most one grant every three core cycles. The top (``hqs_top``) carries the enqueue dispatcher, the eight grant ports, the XOFF inputs and the AHB-Lite register slave. This note gives everything seen at the ports and registers of both levels. All times are in ``core_clk`` cycles unless a unit is given.
+
+Top ports
+---------
+
+Every data input and output is sampled or launched on the rising edge of its clock. A valid/ready transfer takes place at a rising edge where both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - Core clock, 893 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``enq0_valid`` .. ``enq2_valid``
+     - in
+     - 1
+     - core
+     - Head-update message valid
+   * - ``enq0_data`` .. ``enq2_data``
+     - in
+     - 40
+     - core
+     - Head-update message (see below)
+   * - ``enq0_ready`` .. ``enq2_ready``
+     - out
+     - 1
+     - core
+     - Port can take a message; driven from a register
+   * - ``gnt0_valid`` .. ``gnt7_valid``
+     - out
+     - 1
+     - core
+     - Grant valid for port *k*; driven from a register
+   * - ``gnt0_data`` .. ``gnt7_data``
+     - out
+     - 32
+     - core
+     - Grant word; driven from a register
+   * - ``gnt0_ready`` .. ``gnt7_ready``
+     - in
+     - 1
+     - core
+     - Traffic manager takes the grant
+   * - ``xoff0`` .. ``xoff7``
+     - in
+     - 4
+     - core
+     - Per-class flow control from egress for port *k*; bit *c* stops class (queue index) *c*
+   * - ``ahb_clk``
+     - in
+     - 1
+     - 
+     - AHB clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``ahb_rst_n``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - ahb
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 
+     - ahb
+     - AHB-Lite slave outputs, driven from registers
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+     - in, out
+     - 34
+     - 
+     - Scan chains: 0 to 31 are slice *k* chains 4k to 4k+3, 32 is the top's ``core_clk`` chain, 33 its ``ahb_clk`` chain
+
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[31:20]`` are not used. The block decodes only ``ahb_haddr[19:2]``, and the fabric's decoder drives ``ahb_hsel``.
+
+Head-update message
+-------------------
+
+The traffic manager sends one message for each packet, when that packet becomes the head of its queue. It never sends a message for a queue whose previous head has not yet been granted, and it never sends an empty message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 39:24
+     - reserved
+     - Ignored
+   * - 23:21
+     - ``port``
+     - Slice (egress port) 0 to 7
+   * - 20:13
+     - ``subscriber``
+     - Subscriber 0 to 255 of that port
+   * - 12:11
+     - ``queue``
+     - Queue (class) 0 to 3
+   * - 10:0
+     - ``length``
+     - Packet length in bytes, 1 to 2,047
+
+Grant word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:24
+     - ``subscriber``
+     - Subscriber granted
+   * - 23:22
+     - ``queue``
+     - Queue granted
+   * - 21:11
+     - ``wire_length``
+     - Bytes charged to the group and port shapers (see head charge)
+   * - 10:0
+     - ``sequence``
+     - Grant count of this port modulo 2,048, starting at 0 after a core reset
+
+A grant always names a queue whose head message was accepted and not yet granted. The grant carries no packet length: the traffic manager sends the head named by subscriber and queue.
+
+Flow control
+------------
+
+- ``enqN_ready`` is high when input buffer *N* can take one more message. A message offered while ready is low is not taken and must be held.
+- Each grant port has a four-entry buffer. The slice holds four credits for it and never decides a grant without a credit, so no grant is dropped. While ``gntK_ready`` is low, port *K* stops after four grants are waiting, and resumes when the buffer drains.
+- Grants leave port *K* in the order in which the slice decided them, and the sequence field counts up by one from grant to grant.
+
+Ordering at the enqueue ports
+-----------------------------
+
+Messages for one slice are delivered to it in the order of acceptance. Messages accepted at one edge on several ports for one slice are delivered in port order (0, 1, 2). A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``; no message is lost, and the order is free between ports except at one edge as above.
+
+Clocks, frames and time
+-----------------------
+
+- A slice works in frames of three core cycles, C0, C1 and C2. The first cycle after the slice's reset ends is a C0.
+- Each slice has a 24-bit time ``now`` that counts core cycles. It is 0 in the first cycle after the slice's reset ends, and wraps at 2^24.
+- With ``core_rst_n`` raised away from a ``core_clk`` edge, a slice's reset ends at the fifth rising edge of ``core_clk`` after the rise. That cycle (``now`` = 0) begins at that edge. All eight slices have the same ``now`` and the same frame phase.
+- Virtual times in subscriber words are values of ``now``.
+
+Slice scheduling
+----------------
+
+Tree and eligibility
+^^^^^^^^^^^^^^^^^^^^
+
+Subscriber *s* belongs to group ``s >> (8 - log2(GROUPS))`` (with 16 groups, subscribers 16g to 16g+15). A queue *q* of subscriber *s* is *requesting* when its head has been installed and not granted (backlog bit set) and XOFF bit *q* of the frame's XOFF sample is low. A subscriber is *requesting* when it is eligible (not waiting in the calendar) and has a requesting queue. Its priority is *high* when a requesting queue has its priority bit set, else *normal*. A group is *eligible* when its shaper credit is not negative. The port is eligible when its own credit is not negative and the slice holds a grant credit.
+
+Each frame in which the port is eligible and some eligible group has a requesting subscriber produces one decision:
+
+1. The group is chosen among eligible groups with a requesting subscriber, high priority first, then round robin starting after the group of the last decision.
+2. The subscriber is chosen in that group, high priority first, then round robin starting after the last subscriber granted in that group.
+3. The queue is chosen among the subscriber's requesting queues: priority bit set first, then the largest deficit, then the lowest queue index.
+
+XOFF is sampled once per decision, in its C0 cycle, and the same sample masks the selection and the queue choice. A queue under XOFF therefore never makes its subscriber, group or port look requesting.
+
+A subscriber whose state changes (head installed, calendar release, grant) becomes visible to selection with a delay of up to two frames, so a decision can pass over a subscriber that became requesting within the two frames before it. Priority and round robin hold among subscribers that have been requesting for longer.
+
+Subscriber shaper
+^^^^^^^^^^^^^^^^^
+
+Each subscriber has two GCRA buckets, a sustained one (``tat_s``) and a peak one (``tat_p``), both 24-bit virtual times. Its profile gives the increment, the burst tolerance ``tau`` and the peak shift ``p``. The head charge ``C`` of a queue is the cost of its head in cycles at the sustained rate (see head charge). For the decision, each stored time ``T`` is first aged:
+
+- age 0 or 1: ``T`` is used as stored, and ``T - now`` is read as a signed 24-bit number;
+- age 2: ``T`` is kept if ``(T - now) mod 2^24 < 2^22``, else replaced by ``now``;
+- age 3: ``T`` is replaced by ``now``.
+
+With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decision:
+
+- grants if ``T_s - tau <= now`` and ``T_p <= now`` (the subscriber *conforms*); otherwise it issues no grant, spends its frame, and re-inserts the subscriber in the calendar;
+- on a grant writes ``tat_s = min(a_s + C, now + 2^23 - 1)`` and ``tat_p = min(a_p + (C >> p), now + 2^23 - 1)``, so stored times stay under 2^23 ahead of ``now``;
+- then tests the new times: if ``tat_s - tau > now`` or ``tat_p > now``, the subscriber becomes ineligible and is inserted in the calendar at its eligibility time ``E = max(tat_s - tau, tat_p)``.
+
+The age bits of every subscriber advance by one, saturating at 3, in each cycle in which ``now[21:0]`` is 0, and clear when the subscriber word is written by a decision or by configuration. A non-conforming decision happens only for a subscriber released by a saturated lap count (see calendar).
+
+Group and port shapers
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each group and the port has a credit in units of 1/256 byte. Every cycle it rises by its rate register, up to a cap of ``BURST`` bytes, and each grant lowers it by 256 times the grant's wire length. A group or port with a negative credit is not eligible. With the reset rates (0xFFFF) these shapers never hold back a 200GbE port.
+
+Calendar
+^^^^^^^^
+
+The calendar has 64 slots. The slot period is ``P = 2^SLOT`` cycles (``SLOT`` from 3 to 15). Slot service ``k`` (counted from 0 after reset) is due at ``now = k*P``. It reads slot ``k mod 64`` at the end (E0 edge) of the first C2 cycle whose ``now`` (unwrapped) is at least ``k*P``, and that edge is the *slot read* of the service. The read releases every subscriber in the slot's bitmap whose lap count is 0, decrements the lap count of the others, and writes the word back in the next frame with only those left, merged with any insertion made in between.
+
+An insertion with eligibility time ``E`` counts from the next service still to come, the one due at ``T_next``: it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and at most one slot period after it. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``.
+
+A released subscriber with backlog is granted within 12 cycles of its slot read, measured from the slot read edge to the first ``core_clk`` edge at which ``gntK_valid`` is sampled high at the top, when nothing else in the slice requests, ``gntK_ready`` is high and no credit is missing.
+
+Head charge
+^^^^^^^^^^^
+
+The head-charge unit takes one head update per frame. For queue *q* of subscriber *s* with packet length ``L`` and the subscriber's profile, it computes:
+
+- ``X = L + overhead``;
+- the wire length ``W = X`` or, with the ATM bit set, ``W = 53 * ceil(X / 48)``, limited to 2,047;
+- the charge ``C = floor(W * increment / 256)`` cycles, where ``increment`` is the profile's 20-bit cycles per byte in units of 1/256;
+- the stored charge ``(m, e)`` with ``C`` rounded up: ``e`` is the smallest exponent with ``ceil(C / 2^e) < 512``, ``m = ceil(C / 2^e)``. The decision uses ``m << e``, which is ``C`` for ``C < 512`` and at most ``2^e - 1`` above it otherwise. Charges beyond 511 x 2^15 are stored as ``(511, 15)``.
+
+It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = D - ceil(W_old / 16)``, and if that is negative, ``D = D + QUANTUM[q]``, limited to the range 0 to 255. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
+
+Configuration races
+^^^^^^^^^^^^^^^^^^^
+
+- A configuration write of subscriber *s* sets its profile and priority mask and restarts both buckets at ``now`` (both times set to the ``now`` of the write, age cleared). When a decision on *s* is in flight, the write is merged into that decision's write: the grant is issued and not charged, and the subscriber stays eligible. Otherwise the word is written at a bank edge that no decision or head update uses. If no such edge comes for four frames, the head-charge unit holds its next subscriber read for one frame to make one. A subscriber waiting in the calendar stays there until it is released.
+- The priority bits of queues already backlogged keep their old value until their next head update.
+- A profile write takes effect for head updates whose profile read comes after it. Charges already in queue words are not recomputed.
+- A head update and a decision on one subscriber in the same cycle act on different queues, because the queue of a head update is not backlogged. Both take effect.
+
+Store clear
+^^^^^^^^^^^
+
+After its reset each slice writes zero to every word of its queue, subscriber, calendar and profile stores, which takes 256 cycles, and then raises ``cfg_ready``. A zero profile has increment 0, so every subscriber is unshaped until configured. Until all eight slices are ready, the enqueue ports are not ready and AHB transfers that reach the core are held in wait states.
+
+Registers
+---------
+
+AHB-Lite, 32-bit words only. ``ahb_haddr[19]`` = 0 selects slice ``ahb_haddr[18:16]``; ``ahb_haddr[19]`` = 1 selects the top. An access with ``ahb_hsize`` other than word, an unaligned address or an address outside the map gets an ERROR response (two cycles, ``ahb_hresp`` high). Every other access is carried to the core domain and holds ``ahb_hreadyout`` low until the core acknowledges, which takes about 12 AHB cycles, longer while the slices clear their stores.
+
+Slice registers (offset within the slice's 64 KiB window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``SLOT``
+     - RW
+     - 12
+     - [3:0] slot period exponent; writes below 3 store 3
+   * - 0x0004
+     - ``QUANTUM``
+     - RW
+     - 0x10101010
+     - byte *q*: WRR quantum of queue *q*, in 16-byte units
+   * - 0x0008
+     - ``PORT_RATE``
+     - RW
+     - 0xFFFF
+     - [15:0] port rate, 1/256 byte per cycle
+   * - 0x000C
+     - ``BURST``
+     - RW
+     - 0x0800
+     - [15:0] credit cap of group and port shapers, bytes
+   * - 0x0010
+     - ``NOW``
+     - RO
+     - 
+     - [23:0] ``now`` when the read reached the slice
+   * - 0x0014
+     - ``STATUS``
+     - RO
+     - 
+     - [0] store clear done
+   * - 0x0100 + 4g
+     - ``GROUP_RATE[g]``
+     - RW
+     - 0xFFFF
+     - [15:0] rate of group *g*, 1/256 byte per cycle
+   * - 0x4000 + 4s
+     - ``SUB[s]``
+     - RW
+     - 0
+     - write: [11:8] priority mask, [7:0] profile; read: [15:12] backlog mask as last written to the store, [11:8] priority mask, [7:0] profile
+   * - 0x8000 + 4i
+     - ``PROFILE[i]``
+     - RW
+     - 0
+     - profile word *i*
+
+Top registers (``ahb_haddr[19]`` = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x80000
+     - ``TOP_STATUS``
+     - RO
+     - [7:0] ready of slices 0 to 7
+
+Reads of unused bits return 0. Offsets not listed inside a window give ERROR.
+
+Store words
+-----------
+
+Profile word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 19:0
+     - ``increment``
+     - Cycles per byte at the sustained rate, in 1/256 units
+   * - 21:20
+     - ``peak_shift``
+     - The peak rate is 2^p times the sustained rate
+   * - 25:22
+     - ``tau_exp``
+     - Burst tolerance ``tau = 0`` for 0, else ``2^(tau_exp + 7)`` cycles (limited to 2^22)
+   * - 30:26
+     - ``overhead``
+     - Encapsulation overhead in bytes (PPPoE, VLAN tags)
+   * - 31
+     - ``atm``
+     - ATM cell tax
+
+Subscriber word (64 bits; bank ``s[7]``, address ``s[6:0]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - ``tat_s``
+   * - 47:24
+     - ``tat_p``
+   * - 55:48
+     - ``profile``
+   * - 59:56
+     - ``priority_mask``
+   * - 63:60
+     - ``backlog_mask``
+
+Queue word (one macro per queue *q*, address *s*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - ``wire_length`` of the head
+   * - 18:11
+     - ``deficit``
+   * - 27:19
+     - charge mantissa ``m``
+   * - 31:28
+     - charge exponent ``e``
+
+Calendar word: bit *s* of slot word *k* is subscriber *s*.
+
+XOFF
+----
+
+``xoffK`` is registered at the east edge and piped to slice *K*, which samples it at each decision. With ``gntK_ready`` high, no grant of a class leaves port *K* later than 16 cycles after the edge at which that class's XOFF bit is first sampled high at the top, and a requesting queue of that class is granted again within 16 cycles of the edge at which the bit is sampled low, when nothing of higher priority requests. Grants in the west buffer still leave.
+
+Resets
+------
+
+Both clocks must run during either reset. Each reset passes a three-flop synchronizer in its own domain, so it takes effect at the fourth rising edge of its clock after the pin falls and ends at the fourth (top) and fifth (slices) rising edge after the pin rises. Until the fourth edge after the fall the block behaves as before the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer in progress is held and completes after the clear, and a write in progress may be performed twice.
+   * - ``ahb_rst_n``
+     - 8 ``ahb_clk`` cycles
+     - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. After the reset, ``ahb_hreadyout`` is high and the first transfer waits until the core side has finished any earlier access.
+
+With both resets at their minimum length, together or in any order, the block reaches the same state as after a long reset, whatever its state before. An access in the first AHB cycle after ``ahb_rst_n`` rises is accepted. An access in the first cycle after ``core_rst_n`` rises waits for the store clear. ``enqN_ready`` rises within 300 cycles of ``core_rst_n`` rising.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - Issue interval per slice with requesting subscribers and credits
+     - 3
+   * - Calendar slot read to ``gntK_valid`` at the port, uncontended
+     - 12 at most
+   * - Message at ``enqN`` to its grant at the port, idle slice, no shaping
+     - 30 at most
+   * - XOFF at the east edge to the last grant of that class at the port
+     - 16 at most
+
+Slice ports
+-----------
+
+``hqs_slice`` is hardened once and placed eight times. Every input is registered inside the slice before any logic, and every output comes from a register, so the spine's timing sets the budgets in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top, active low, already synchronized
+   * - ``hu_valid``, ``hu_data[20:0]``, ``hu_ready``
+     - in, in, out
+     - 
+     - Head update from the slice's FIFO: message bits 20:0; ``hu_ready`` is a register
+   * - ``gnt_valid``, ``gnt_data[31:0]``
+     - out
+     - 
+     - Grant word, one cycle per grant
+   * - ``gnt_credit``
+     - in
+     - 1
+     - One cycle for each entry freed in the port's grant buffer
+   * - ``xoff[3:0]``
+     - in
+     - 4
+     - XOFF of this port from the spine
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[13:0]``, ``cfg_wdata[31:0]``
+     - in
+     - 
+     - Configuration request, one cycle; ``cfg_addr`` is the word offset ``ahb_haddr[15:2]``
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - 
+     - One cycle per request, with read data for a read
+   * - ``cfg_ready``
+     - out
+     - 1
+     - Store clear done
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - 
+     - Scan
+
+A slice takes at most one ``cfg_valid`` before its ``cfg_ack``. The top sends the next request only after the ack, and only to mapped offsets, because the AHB slave decodes the whole map and answers any other address with ERROR itself.
