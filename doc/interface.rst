@@ -171,7 +171,7 @@ Slice scheduling
 Tree and eligibility
 ^^^^^^^^^^^^^^^^^^^^
 
-Subscriber *s* belongs to group ``s >> (8 - log2(GROUPS))`` (with 16 groups, subscribers 16g to 16g+15). A queue *q* of subscriber *s* is *requesting* when its head has been installed and not granted (backlog bit set) and XOFF bit *q* of the frame's XOFF sample is low. A subscriber is *requesting* when it is eligible (not waiting in the calendar) and has a requesting queue. Its priority is *high* when a requesting queue has its priority bit set, else *normal*. A group is *eligible* when its shaper credit is not negative. The port is eligible when its own credit is not negative and the slice holds a grant credit.
+``GROUPS`` is 8, 16 or 32. Subscriber *s* belongs to group ``s >> (8 - log2(GROUPS))`` (with 16 groups, subscribers 16g to 16g+15). A queue *q* of subscriber *s* is *requesting* when its head has been installed and not granted (backlog bit set) and XOFF bit *q* of the frame's XOFF sample is low. A subscriber is *requesting* when it is eligible (not waiting in the calendar) and has a requesting queue. Its priority is *high* when a requesting queue has its priority bit set, else *normal*. A group is *eligible* when its shaper credit is not negative. The port is eligible when its own credit is not negative and the slice holds a grant credit.
 
 Each frame in which the port is eligible and some eligible group has a requesting subscriber produces one decision:
 
@@ -179,7 +179,7 @@ Each frame in which the port is eligible and some eligible group has a requestin
 2. The subscriber is chosen in that group, high priority first, then round robin starting after the last subscriber granted in that group.
 3. The queue is chosen among the subscriber's requesting queues: priority bit set first, then the largest deficit, then the lowest queue index.
 
-XOFF is sampled once per decision, in its C0 cycle, and the same sample masks the selection and the queue choice. A queue under XOFF therefore never makes its subscriber, group or port look requesting.
+XOFF is sampled once per frame. Each decision uses one sample, taken before its candidates are computed, and that sample masks both its selection and its queue choice. A queue under XOFF therefore never makes its subscriber, group or port look requesting, and a decision never finds its subscriber without a queue.
 
 A subscriber whose state changes (head installed, calendar release, grant) becomes visible to selection with a delay of up to two frames, so a decision can pass over a subscriber that became requesting within the two frames before it. Priority and round robin hold among subscribers that have been requesting for longer.
 
@@ -194,23 +194,23 @@ Each subscriber has two GCRA buckets, a sustained one (``tat_s``) and a peak one
 
 With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decision:
 
-- grants if ``T_s - tau <= now`` and ``T_p <= now`` (the subscriber *conforms*); otherwise it issues no grant, spends its frame, and re-inserts the subscriber in the calendar;
-- on a grant writes ``tat_s = min(a_s + C, now + 2^23 - 1)`` and ``tat_p = min(a_p + (C >> p), now + 2^23 - 1)``, so stored times stay under 2^23 ahead of ``now``;
-- then tests the new times: if ``tat_s - tau > now`` or ``tat_p > now``, the subscriber becomes ineligible and is inserted in the calendar at its eligibility time ``E = max(tat_s - tau, tat_p)``.
+- reads ``d_s = T_s - now`` and ``d_p = T_p - now`` as signed 24-bit numbers and grants if ``d_s <= tau`` and ``d_p <= 0`` (the subscriber *conforms*), comparing in 25 bits so that ``tau`` cannot wrap; otherwise it issues no grant, spends its frame, and re-inserts the subscriber in the calendar;
+- on a grant writes ``tat_s = min(a_s + C, now + 2^23 - 1)`` and ``tat_p = min(a_p + (C >> p), now + 2^23 - 1)``, so stored times stay under 2^23 ahead of ``now``. ``C`` is the stored charge ``m << e`` of the granted queue;
+- then tests the new times the same way: if ``tat_s - now > tau`` or ``tat_p - now > 0``, the subscriber becomes ineligible and is inserted in the calendar at its eligibility time ``E = max(tat_s - tau, tat_p)``.
 
 The age bits of every subscriber advance by one, saturating at 3, in each cycle in which ``now[21:0]`` is 0, and clear when the subscriber word is written by a decision or by configuration. A non-conforming decision happens only for a subscriber released by a saturated lap count (see calendar).
 
 Group and port shapers
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each group and the port has a credit in units of 1/256 byte. Every cycle it rises by its rate register, up to a cap of ``BURST`` bytes, and each grant lowers it by 256 times the grant's wire length. A group or port with a negative credit is not eligible. With the reset rates (0xFFFF) these shapers never hold back a 200GbE port.
+Each group and the port has a credit in units of 1/256 byte, which is 0 after reset. Every cycle it rises by its rate register, up to a cap of ``BURST`` bytes (a lower ``BURST`` clamps a higher credit at the next cycle), and each grant lowers it by 256 times the grant's wire length. A rate write does not change the credit. A group or port with a negative credit is not eligible. With the reset rates (0xFFFF) these shapers never hold back a 200GbE port.
 
 Calendar
 ^^^^^^^^
 
 The calendar has 64 slots. The slot period is ``P = 2^SLOT`` cycles (``SLOT`` from 3 to 15). Slot service ``k`` (counted from 0 after reset) is due at ``now = k*P``. It reads slot ``k mod 64`` at the end (E0 edge) of the first C2 cycle whose ``now`` (unwrapped) is at least ``k*P``, and that edge is the *slot read* of the service. The read releases every subscriber in the slot's bitmap whose lap count is 0, decrements the lap count of the others, and writes the word back in the next frame with only those left, merged with any insertion made in between.
 
-An insertion with eligibility time ``E`` counts from the next service still to come, the one due at ``T_next``: it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and at most one slot period after it. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``.
+An insertion is read at E1 and written at E2 of the frame after its decision. It counts from the next service still to come, which is the first service whose slot read edge is later than the insertion's write edge, due at ``T_next``. For eligibility time ``E`` it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and at most one slot period and two cycles after it. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``. ``SLOT`` must be written only while no subscriber waits in the calendar (after the store clear, before traffic). Release times after a write at another time are not specified.
 
 A released subscriber with backlog is granted within 12 cycles of its slot read, measured from the slot read edge to the first ``core_clk`` edge at which ``gntK_valid`` is sampled high at the top, when nothing else in the slice requests, ``gntK_ready`` is high and no credit is missing.
 
@@ -224,13 +224,13 @@ The head-charge unit takes one head update per frame. For queue *q* of subscribe
 - the charge ``C = floor(W * increment / 256)`` cycles, where ``increment`` is the profile's 20-bit cycles per byte in units of 1/256;
 - the stored charge ``(m, e)`` with ``C`` rounded up: ``e`` is the smallest exponent with ``ceil(C / 2^e) < 512``, ``m = ceil(C / 2^e)``. The decision uses ``m << e``, which is ``C`` for ``C < 512`` and at most ``2^e - 1`` above it otherwise. Charges beyond 511 x 2^15 are stored as ``(511, 15)``.
 
-It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = D - ceil(W_old / 16)``, and if that is negative, ``D = D + QUANTUM[q]``, limited to the range 0 to 255. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
+It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = D - ceil(W_old / 16)``. If that is negative, a new round starts: ``QUANTUM[i]`` is added to the deficit of every queue *i* of the subscriber (the charged one included), each result is limited to the range 0 to 255, and all four queue words are written back with their heads unchanged. Without the new round, only queue *q*'s word is written. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
 
 Configuration races
 ^^^^^^^^^^^^^^^^^^^
 
-- A configuration write of subscriber *s* sets its profile and priority mask and restarts both buckets at ``now`` (both times set to the ``now`` of the write, age cleared). When a decision on *s* is in flight, the write is merged into that decision's write: the grant is issued and not charged, and the subscriber stays eligible. Otherwise the word is written at a bank edge that no decision or head update uses. If no such edge comes for four frames, the head-charge unit holds its next subscriber read for one frame to make one. A subscriber waiting in the calendar stays there until it is released.
-- The priority bits of queues already backlogged keep their old value until their next head update.
+- A configuration write of subscriber *s* sets its profile and priority mask and restarts both buckets at ``now`` (both times set to the ``now`` of the write, age cleared). When a decision on *s* is in flight, the write is merged into that decision's write: the grant is issued and not charged, and the subscriber stays eligible. Otherwise the word is written at a bank edge that no decision or head update uses. If no such edge comes for four frames, the head-charge unit holds its next subscriber read for one frame to make one. A ``SUB[s]`` read uses a free bank edge by the same rule. A subscriber waiting in the calendar stays there until it is released.
+- The priority bits of queues already backlogged keep their old value until their next head update. When a ``SUB[s]`` write meets a head update of *s* already past its subscriber read, the head update uses the old profile and priority mask. Whether a grant that meets a configuration write is charged, and the backlog mask read back in ``SUB[s]``, depend on timing that is not seen at the ports, so the testbench must accept either outcome.
 - A profile write takes effect for head updates whose profile read comes after it. Charges already in queue words are not recomputed.
 - A head update and a decision on one subscriber in the same cycle act on different queues, because the queue of a head update is not backlogged. Both take effect.
 
@@ -314,7 +314,7 @@ Top registers (``ahb_haddr[19]`` = 1):
      - RO
      - [7:0] ready of slices 0 to 7
 
-Reads of unused bits return 0. Offsets not listed inside a window give ERROR.
+Reads of unused bits return 0. Offsets not listed inside a window give ERROR. Writes to read-only registers are ignored and get OKAY. ``STATUS`` and slice registers are answered only after the clear, so they always read as ready. ``TOP_STATUS`` is answered by the core side without waiting for the slices, so software can poll it during the clear.
 
 Store words
 -----------
@@ -382,12 +382,12 @@ Calendar word: bit *s* of slot word *k* is subscriber *s*.
 XOFF
 ----
 
-``xoffK`` is registered at the east edge and piped to slice *K*, which samples it at each decision. With ``gntK_ready`` high, no grant of a class leaves port *K* later than 16 cycles after the edge at which that class's XOFF bit is first sampled high at the top, and a requesting queue of that class is granted again within 16 cycles of the edge at which the bit is sampled low, when nothing of higher priority requests. Grants in the west buffer still leave.
+``xoffK`` is registered at the east edge and piped to slice *K*, which samples it at each decision. With ``gntK_ready`` high, no grant of a class leaves port *K* later than 16 cycles after the edge at which that class's XOFF bit is first sampled high at the top, and a requesting queue of that class is granted again within 16 cycles of the edge at which the bit is sampled low, when no other queue of the port requests. Grants in the west buffer still leave.
 
 Resets
 ------
 
-Both clocks must run during either reset. Each reset passes a three-flop synchronizer in its own domain, so it takes effect at the fourth rising edge of its clock after the pin falls and ends at the fourth (top) and fifth (slices) rising edge after the pin rises. Until the fourth edge after the fall the block behaves as before the reset.
+Both clocks must run during either reset. Each reset passes a three-flop synchronizer in its own domain, so it takes effect at the fourth rising edge of its clock after the pin falls and ends at the fourth (top) and fifth (slices) rising edge after the pin rises. Until the fourth edge after the fall the block behaves as before the reset. Grants that the slices decide in the two cycles after the top has entered reset are dropped, which is harmless because the reset clears all scheduling state.
 
 .. list-table::
    :header-rows: 1
