@@ -1,0 +1,178 @@
+Integration notes
+=================
+
+Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*. No layout has been run yet, so every dimension and coordinate here is an estimate until the outline is set at RTL freeze.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 470 um by 292 um (estimate), with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+     - Placement
+   * - West
+     - 400
+     - ``core_clk``, ``core_rst_n``, ``enq0`` to ``enq2`` (valid, data, ready), ``gnt0`` to ``gnt7`` (valid, data, ready)
+     - About 212 um centred on the spine, on M4 and M6. Clock and reset on the spine's centre line, enqueue ports beside it, ``gnt0`` to ``gnt3`` to the north and ``gnt4`` to ``gnt7`` to the south.
+   * - North
+     - 115
+     - ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite slave
+     - Within 22 um of the north-west corner, on M5 and M7
+   * - East
+     - 32
+     - ``xoff0`` to ``xoff7``
+     - On the spine's centre line, on M4 and M6
+   * - South
+     - 69
+     - ``scan_en``, ``scan_in[33:0]``, ``scan_out[33:0]``
+     - Grouped by slice column
+
+The inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[31:20]`` have pins but no load inside the block.
+
+The port budgets below are the time left outside the block, measured from the clock at the block's port registers. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input
+     - Output
+   * - ``enq*``
+     - West
+     - 505 ps
+     - 505 ps
+   * - ``gnt*``
+     - West
+     - 560 ps
+     - 560 ps
+   * - ``xoff*``
+     - East
+     - 615 ps
+     -
+   * - ``ahb_h*``
+     - North
+     - 1.0 ns
+     - 1.0 ns
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Entry
+     - Serves
+   * - ``core_clk``
+     - 893 MHz (1.1198 ns)
+     - West edge, on the spine's centre line
+     - Slices, dispatcher, grant ports, XOFF registers, core side of the AHB crossing
+   * - ``ahb_clk``
+     - 400 MHz, asynchronous to ``core_clk``
+     - North-west corner
+     - AHB slave and the request side of the crossing
+
+The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz with ``scan_en`` high, and ``scan_en`` is also the test enable of every clock gate. The 34 scan chains are listed in *Interface and behaviour*, section Top ports, and no chain mixes clock domains.
+
+Resets
+------
+
+- ``core_rst_n`` and ``ahb_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside the block in three flops of its own clock.
+- Both clocks must run during either reset, because the kit's scan flops have no asynchronous reset.
+- The minimum low time is 8 ``core_clk`` cycles (8.96 ns) for ``core_rst_n`` and 8 ``ahb_clk`` cycles (20 ns) for ``ahb_rst_n``. At these lengths, together or in any order, the block reaches the same state as after a long reset.
+- After ``core_rst_n`` rises the slices clear their stores. ``enqN_ready`` rises within 300 core cycles, and AHB transfers to the core wait until the clear is done.
+- ``ahb_rst_n`` alone does not disturb traffic.
+- A core reset alone drops every head message and grant inside the block. The traffic manager must then treat every head as dropped and send the head of each non-empty queue again once ``enqN_ready`` rises, because it never resends a head that was not granted. Where the chip cannot do that, it must reset the traffic manager together with the block.
+
+M7 reservation
+--------------
+
+The chip's fabric buses cross the block from north to south on M7. The block leaves them four vertical bands, one over the middle of each slice column, each one twelfth of the die width and full die height, a third of M7 in all. The block's abstract obstructs M7 everywhere else. Inside the bands the block routes no M7 and places no via stack through M7, while its M8 and M9 power straps cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x from (um)
+     - x to (um)
+     - y (um)
+   * - 0
+     - 55.4
+     - 94.6
+     - 0 to 292
+   * - 1
+     - 166.4
+     - 205.6
+     - 0 to 292
+   * - 2
+     - 277.4
+     - 316.6
+     - 0 to 292
+   * - 3
+     - 388.4
+     - 427.6
+     - 0 to 292
+
+The coordinates are from the block's lower-left corner and are estimates for a die of 470 um by 292 um, with bands 39.2 um wide centred at 75, 186, 297 and 408 um. They are fixed when the outline is set at RTL freeze.
+
+Power
+-----
+
+- The block has one supply and one ground. Its supply pins are its M9 straps, and the M8 and M9 straps cover the whole die.
+- The static IR-drop limit is 2% per rail from the feed points to the cells. It is split as 0.6% inside a slice and 1.4% at the top, with each of the 64 SRAMs counted at 2 mW (an estimate, 128 mW in all).
+- We check the top's 1.4% with each rail fed at points on a 50 um grid on M9, the supply and ground grids offset by 25 um. The block has no bumps of its own, so these points stand for where the chip's grid lands on the block. At 50 um every slice (106 um by 131 um) has at least four feed points of each rail above it, and most of the die lies within 36 um of one. The drop is then spent in the M8 and M9 straps and the via stacks instead of long runs to the slice pins. A coarser feed from the chip means the top's drop check must be run again with the chip's points.
+
+Hand-off views
+--------------
+
+Each view is delivered for the slice and for the top once that level signs off. None has been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - Signed-off layout. The top's GDS contains the slices and the SRAMs merged in.
+   * - LEF
+     - Abstract with pins, M1 to M7 obstructions (the M7 bands left open on the top) and the supply pins
+   * - Liberty
+     - Timing model for each corner (SS at 0.63 V and 100 C, TT, FF)
+   * - Netlist
+     - Verilog, with the slices and SRAMs as instances
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - Constraints for each mode, ``func`` and ``shift``
+
+The kit's SRAM models have a typical corner only, so any figure that depends on an SRAM pin at the slow or fast corner is an estimate.
+
+Memories
+--------
+
+The memory release withdraws the single-port ``fakeram_256x64``. The kit set-up removes it from the platform at build time, so a netlist that still instantiates it fails the build. Both stores that were planned on it were rebanked, and their new shapes are recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Planned on
+     - Now
+     - Organisation
+   * - Queue (1,024 x 32 per slice)
+     - 2 x ``fakeram_256x64``
+     - 4 x ``fakeram7_256x32`` (8.36 um x 42.0 um each)
+     - One macro per queue index, addressed by subscriber. Placed two by two on the slice's west flank.
+   * - Subscriber (256 x 64 per slice)
+     - 1 x ``fakeram_256x64``
+     - 2 x ``fakeram7_128x64`` (16.72 um x 21.6 um each)
+     - Subscriber bit 7 picks the bank. Placed on the slice's east flank with the profile macro.
+
+The calendar (``fakeram7_64x256``) and the profile store (``fakeram7_256x32``) are unchanged. Each slice holds eight macros, so the block holds 64.
