@@ -155,7 +155,7 @@ Flow control
 Ordering at the enqueue ports
 -----------------------------
 
-Messages for one slice are delivered to it in the order of acceptance. Messages accepted at one edge on several ports for one slice are delivered in port order (0, 1, 2). A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``; no message is lost, and the order is free between ports except at one edge as above.
+Messages from one port for one slice are delivered in the order of acceptance. A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When a slice has fewer free FIFO entries than messages waiting for it, the ports take turns, so no port waits for another for more than two of its messages. The order between ports is otherwise free. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``. No message is lost.
 
 Clocks, frames and time
 -----------------------
@@ -192,13 +192,15 @@ Each subscriber has two GCRA buckets, a sustained one (``tat_s``) and a peak one
 - age 2: ``T`` is kept if ``(T - now) mod 2^24 < 2^22``, else replaced by ``now``;
 - age 3: ``T`` is replaced by ``now``.
 
-With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decision:
+With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decision, using the ``now`` of its C2 cycle:
 
 - reads ``d_s = T_s - now`` and ``d_p = T_p - now`` as signed 24-bit numbers and grants if ``d_s <= tau`` and ``d_p <= 0`` (the subscriber *conforms*), comparing in 25 bits so that ``tau`` cannot wrap; otherwise it issues no grant, spends its frame, and re-inserts the subscriber in the calendar;
 - on a grant writes ``tat_s = min(a_s + C, now + 2^23 - 1)`` and ``tat_p = min(a_p + (C >> p), now + 2^23 - 1)``, so stored times stay under 2^23 ahead of ``now``. ``C`` is the stored charge ``m << e`` of the granted queue;
 - then tests the new times the same way: if ``tat_s - now > tau`` or ``tat_p - now > 0``, the subscriber becomes ineligible and is inserted in the calendar at its eligibility time ``E = max(tat_s - tau, tat_p)``.
 
-The age bits of every subscriber advance by one, saturating at 3, in each cycle in which ``now[21:0]`` is 0, and clear when the subscriber word is written by a decision or by configuration. A non-conforming decision happens only for a subscriber released by a saturated lap count (see calendar).
+The age bits of every subscriber advance by one, saturating at 3, in each cycle in which ``now[21:0]`` is 0, and clear when the subscriber word is written by a decision or by configuration. A write and an advance at one edge leave the age at 0. A non-conforming decision happens only for a subscriber released by a saturated lap count (see calendar). It does not write the word and leaves the age bits as they are.
+
+Because a release can come up to ``P`` plus two cycles after the eligibility time, and the bucket then counts from the release, the sustained rate is met only where ``tau`` is at least ``P``. With a smaller ``tau`` the achieved rate is lower. The peak rate is an upper bound, never exceeded.
 
 Group and port shapers
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -220,11 +222,11 @@ Head charge
 The head-charge unit takes one head update per frame. For queue *q* of subscriber *s* with packet length ``L`` and the subscriber's profile, it computes:
 
 - ``X = L + overhead``;
-- the wire length ``W = X`` or, with the ATM bit set, ``W = 53 * ceil(X / 48)``, limited to 2,047;
+- the wire length ``W = X`` or, with the ATM bit set, ``W = 53 * ceil(X / 48)``, in either case limited to 2,047 (so ATM subscribers must keep ``X`` at or below 1,824 bytes to be charged in full);
 - the charge ``C = floor(W * increment / 256)`` cycles, where ``increment`` is the profile's 20-bit cycles per byte in units of 1/256;
 - the stored charge ``(m, e)`` with ``C`` rounded up: ``e`` is the smallest exponent with ``ceil(C / 2^e) < 512``, ``m = ceil(C / 2^e)``. The decision uses ``m << e``, which is ``C`` for ``C < 512`` and at most ``2^e - 1`` above it otherwise. Charges beyond 511 x 2^15 are stored as ``(511, 15)``.
 
-It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = D - ceil(W_old / 16)``. If that is negative, a new round starts: ``QUANTUM[i]`` is added to the deficit of every queue *i* of the subscriber (the charged one included), each result is limited to the range 0 to 255, and all four queue words are written back with their heads unchanged. Without the new round, only queue *q*'s word is written. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
+It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = max(D - ceil(W_old / 16), -128)``. The deficit is a signed 8-bit number in 16-byte units, so a queue keeps its debt. If the result is negative, a new round starts: ``QUANTUM[i]`` is added to the deficit of every queue *i* of the subscriber (the charged one included), each result is limited to 127, and all four queue words are written back with their heads unchanged. Without the new round, only queue *q*'s word is written. The byte shares of backlogged queues of one priority follow their quanta when every quantum lies between the largest wire length in 16-byte units and 127. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
 
 Configuration races
 ^^^^^^^^^^^^^^^^^^^
@@ -371,7 +373,7 @@ Queue word (one macro per queue *q*, address *s*):
    * - 10:0
      - ``wire_length`` of the head
    * - 18:11
-     - ``deficit``
+     - ``deficit`` (signed)
    * - 27:19
      - charge mantissa ``m``
    * - 31:28
@@ -397,7 +399,7 @@ Both clocks must run during either reset. Each reset passes a three-flop synchro
      - Effect of this reset alone
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer in progress is held and completes after the clear, and a write in progress may be performed twice.
+     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer in progress is held and completes after the clear, and a write in progress may be performed twice.
    * - ``ahb_rst_n``
      - 8 ``ahb_clk`` cycles
      - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. After the reset, ``ahb_hreadyout`` is high and the first transfer waits until the core side has finished any earlier access.
