@@ -1,0 +1,57 @@
+# SYNTHESIS
+# Netlist of one level: $(1) is the level, whose RTL, SDC and macro views the Makefile names.
+define synth_rule
+$(BUILD)/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(KIT_STAMP)
+	mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_FILES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$(or $$($(1)_MACRO_LIBS),none)" \
+	SYNTH_BLACKBOXES="$$(or $$($(1)_BLACKBOXES),none)" SYNTH_DONT_USE="$(PLATFORM_DONT_USE) DFFHQx4*" \
+	SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(BUILD)/$(1)/synth.new.v SYNTH_STAGES=$(BUILD)/$(1)/stages \
+	SYNTH_REPORTS=$(BUILD)/$(1)/synth gatesyn tools/synth.tcl 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	python3 flow/kit/check_netlist.py $(BUILD)/$(1)/synth.new.v
+	mv $(BUILD)/$(1)/synth.new.v $$@
+endef
+
+# PLACE AND ROUTE
+# The stock flow runs with the router in place of OpenROAD, from the synthesized netlist as it is.
+# Its own synthesis step is marked as done, or every call would start again from there.
+PNR := /usr/local/bin/laypnr
+PNR_SCRIPT = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(HQS_ROOT)/flow/hqs_slice/config.mk HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
+  WORK_HOME=$(SLICE)/orfs OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SLICE_RTL="$(hqs_slice_RTL)" \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+$(SLICE)/placed.def: $(SLICE)/synth.v $(SLICE_FLOW)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp flow/hqs_slice/flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	rm -f $(SLICE_RESULTS)/1_synth.*
+	$(ORFS_SLICE) clean_floorplan clean_place
+	$(ORFS_SLICE) place
+	EXPORT_ODB=$(SLICE_RESULTS)/3_place.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(SLICE)/placed.v \
+	EXPORT_EQUIVALENCE=$(SLICE)/placed_eq.v $(PNR_SCRIPT) flow/export.tcl
+
+# One stage of the flow, to restart from the stage that changed: make orfs-slice STEP=do-3_3_place_gp
+orfs-slice:
+	$(ORFS_SLICE) $(STEP)
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with the scan enable held low and the scan outputs off both.
+# The checker refuses inputs reached through a link or lying in its own folder, so it runs in the
+# real build folder with its inputs one level below.
+EQ_DIR = $(realpath $(BUILD))/hqs_slice/equivalence
+comma := ,
+space := $(subst x,,x x)
+EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS),'$(realpath $(lib))')))
+eqcheck: $(SLICE)/placed.def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top hqs_slice $(foreach lib,$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS),--lib $(realpath $(lib))) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt --threads $(THREADS) \
+	  -o $(EQ_DIR)/in/reference.v $(hqs_slice_RTL)
+	cp $(SLICE)/placed_eq.v $(EQ_DIR)/in/netlist.v
+	cp -r $(realpath $(SLICE))/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_slice.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml
