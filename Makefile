@@ -1,0 +1,88 @@
+HQS_ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+BUILD := $(HQS_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 6
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.PHONY: all kit synth place eqcheck early floorplan-check image ci signoff clean
+all: place
+
+# KIT
+# A run-time copy of the platform without the withdrawn SRAM, made afresh from the installed kit.
+KIT := $(BUILD)/kit/asap7
+KIT_STAMP := $(BUILD)/kit/asap7.done
+LIB_DIR := $(KIT)/lib/NLDM
+
+kit: $(KIT_STAMP)
+$(KIT_STAMP): flow/kit/setup_kit.py
+	python3 flow/kit/setup_kit.py --source $(FLOW_HOME)/platforms/asap7 --dest $(KIT)
+	touch $@
+
+# Slow corner, LVT and SLVT. The first library read sets the units.
+slow_lib = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SLOW_LIBS := $(call slow_lib,LVT) $(call slow_lib,SLVT)
+SLICE_MACROS := fakeram7_256x32 fakeram7_128x64 fakeram7_64x256
+
+# The platform's own list of barred cells, less the scan flops once they are swapped in, and the
+# one flip-flop that has no scan twin.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# LEVELS
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+hqs_slice_RTL ?= $(call design_files,designs/hqs_slice.json)
+hqs_slice_SDC := constraints/hqs_slice.func.sdc
+hqs_slice_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+
+hqs_top_RTL ?= $(call design_files,designs/hqs_top.json)
+hqs_top_SDC ?= constraints/hqs_top.func.sdc
+hqs_top_MACRO_LIBS ?= $(hqs_slice_MACRO_LIBS)
+
+SLICE := $(BUILD)/hqs_slice
+SLICE_RESULTS := $(SLICE)/orfs/results/asap7/hqs_slice/base
+SLICE_FLOW := $(wildcard flow/hqs_slice/*) flow/export.tcl constraints/hqs_slice.func.sdc
+
+include tools/tools.mk
+-include tools/top.mk
+-include tools/xcheck.mk
+-include flow/hqs_top/top.mk
+
+$(eval $(call synth_rule,hqs_slice))
+$(eval $(call synth_rule,hqs_top))
+
+# SYNTHESIS
+synth: $(SLICE)/synth.v $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
+
+# PLACEMENT
+place: $(SLICE)/placed.def
+
+# CHECKS
+floorplan-check: $(SLICE)/placed.def
+	python3 scripts/check_floorplan.py --def $< --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef
+
+early: $(SLICE)/placed.def $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
+	signoff run signoff/hqs_slice.toml --early build/hqs_slice/placed.def
+	$(if $(hqs_top_RTL),signoff run signoff/hqs_top.toml --early build/hqs_top/synth.v)
+
+image: doc/images/hqs_slice_placed.png
+doc/images/hqs_slice_placed.png: $(SLICE)/placed.def
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$@ KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+
+ci: kit
+	signoff run signoff/hqs_slice.toml --only lock,design,bench
+	$(if $(hqs_top_RTL),signoff run signoff/hqs_top.toml --only lock,design,bench)
+	$(MAKE) synth place
+	$(MAKE) eqcheck early floorplan-check
+
+signoff: place
+	signoff run signoff/hqs_slice.toml
+	$(if $(hqs_top_RTL),signoff run signoff/hqs_top.toml)
+
+clean:
+	rm -rf $(BUILD)/kit $(SLICE) $(BUILD)/hqs_top $(BUILD)/signoff

@@ -1,0 +1,88 @@
+# MACROS BY STORE
+proc store_macros {master pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $count} {
+    utl::error FLW 901 "Expected $count $master macros named $pattern, found [llength $found]."
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place {inst x y orientation args} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation {*}$args
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "macro %-36s %-5s at %8.3f %8.3f" [$inst getName] $orientation \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+proc size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Positions go on the 0.054 um site grid across and the 0.048 um M4 pitch up, so that every
+# macro pin lies on an M4 track.
+proc across {x} { expr {round($x / 0.054) * 0.054} }
+
+set queue [store_macros fakeram7_256x32 $::env(QUEUE_MACROS) 4]
+set profile [store_macros fakeram7_256x32 $::env(PROFILE_MACRO) 1]
+set subscriber [store_macros fakeram7_128x64 $::env(SUBSCRIBER_MACROS) 2]
+set calendar [store_macros fakeram7_64x256 $::env(CALENDAR_MACRO) 1]
+
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / $dbu}]
+set flank_top $::env(FLANK_TOP)
+
+# QUEUE STORE, WEST FLANK
+# Two columns of two, mirrored so that both pin edges face east. The outer column's pins route
+# out through the channel between the columns and over the inner column on M5 and M6.
+lassign [size [lindex $queue 0]] queue_width queue_height
+set inner_column [across [expr {$core_left + $queue_width + $::env(QUEUE_CHANNEL)}]]
+foreach inst $queue column {outer outer inner inner} level {upper lower upper lower} {
+  set x [expr {$column eq "outer" ? $core_left : $inner_column}]
+  set y [expr {$flank_top - ($level eq "upper" ? 1 : 2) * $queue_height}]
+  place $inst $x $y MY
+}
+
+# PROFILE AND SUBSCRIBER STORES, EAST FLANK
+# Pins face west. The profile sits on top with its pin edge in line with the banks' edges.
+lassign [size [lindex $subscriber 0]] bank_width bank_height
+lassign [size $profile] profile_width profile_height
+set east_column [across [expr {$core_right - $bank_width}]]
+if {$east_column + $bank_width > $core_right} {
+  set east_column [expr {$east_column - 0.054}]
+}
+place $profile $east_column [expr {$flank_top - $profile_height}] R0
+place [lindex $subscriber 1] $east_column [expr {$flank_top - $profile_height - $bank_height}] R0
+place [lindex $subscriber 0] $east_column [expr {$flank_top - $profile_height - 2 * $bank_height}] R0
+
+# CALENDAR, NORTH END
+# Turned by 90 degrees so that its pin edge runs across the slice and faces south. The placer
+# cannot snap a turned macro, so its pins are put on the M5 tracks here: they then lie at an odd
+# multiple of 0.024 um.
+lassign [size $calendar] calendar_width calendar_height
+set x [expr {floor(($die_width / 2 - $calendar_height / 2) / 0.048) * 0.048 + 0.024}]
+set y [expr {floor(($core_top - $calendar_width) / 2.16) * 2.16}]
+place $calendar $x $y R90 -exact
+
+# KEEP-OUTS
+# Neither the queue channel nor the pocket beside the profile is wide enough for tapped rows.
+proc edges {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [edges [lindex $queue 1]] outer_left channel_bottom channel_left
+lassign [edges [lindex $queue 2]] channel_right - - channel_top
+odb::dbBlockage_create [ord::get_db_block] $channel_left $channel_bottom $channel_right $channel_top
+lassign [edges $profile] - pocket_bottom pocket_left pocket_top
+odb::dbBlockage_create [ord::get_db_block] $pocket_left $pocket_bottom [$core xMax] $pocket_top
