@@ -1,0 +1,42 @@
+export HQS_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export HQS_BUILD ?= $(HQS_ROOT)/build
+
+# DESIGN
+export DESIGN_NAME = hqs_top
+export DESIGN_NICKNAME = hqs_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(HQS_BUILD)/kit/asap7
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+export SYNTH_NETLIST_FILES = $(HQS_BUILD)/hqs_top/synth.v
+export SDC_FILE = $(HQS_ROOT)/flow/hqs_top/flow.sdc
+
+# SLICES
+# The slices come in as hardened blocks, from the abstract and slow timing view of the slice's layout.
+export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_SLICE_LIB)
+
+# FLOORPLAN
+# Die, core and row halo come from the slice's size, through the plan that the outline script writes.
+export TOP_PLAN = $(HQS_BUILD)/hqs_top/plan.tcl
+include $(HQS_BUILD)/hqs_top/plan.mk
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACEMENT_TCL = $(HQS_ROOT)/flow/hqs_top/floorplan.tcl
+export IO_CONSTRAINTS = $(HQS_ROOT)/flow/hqs_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HQS_ROOT)/flow/hqs_top/place_repair.tcl
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+# M7 is the top's last signal layer, less the reserved bands; M8 and M9 carry only the supplies.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

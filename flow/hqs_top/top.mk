@@ -1,0 +1,50 @@
+# THE TOP
+# The slice's abstract and slow timing view place it as a macro. Until the slice flow writes them,
+# other views of the same ports can be named on the command line.
+TOP := $(BUILD)/hqs_top
+TOP_RESULTS := $(TOP)/orfs/results/asap7/hqs_top/base
+TOP_THREADS ?= 4
+TOP_SLICE_LEF ?= $(SLICE)/views/hqs_slice.lef
+TOP_SLICE_LIB ?= $(SLICE)/views/hqs_slice_slow.lib
+TOP_FLOW := $(wildcard flow/hqs_top/*) flow/export.tcl constraints/hqs_top.func.sdc
+
+hqs_top_MACRO_LIBS := $(TOP_SLICE_LIB)
+hqs_top_BLACKBOXES := hqs_slice
+
+.PHONY: top-plan top-place top-report top-image
+
+# OUTLINE
+top-plan: $(TOP)/plan.mk
+$(TOP)/plan.mk $(TOP)/plan.tcl: $(TOP_SLICE_LEF) scripts/top_floorplan.py
+	mkdir -p $(TOP)
+	python3 scripts/top_floorplan.py --lef $(TOP_SLICE_LEF) --tcl $(TOP)/plan.tcl --make $(TOP)/plan.mk \
+	  | tee $(TOP)/plan.txt
+
+# PLACEMENT
+# Floorplan, grid and placement with timing repair, from the synthesized netlist.
+top-place: $(TOP)/placed.def
+$(TOP)/placed.def: $(TOP)/synth.v $(TOP)/plan.mk $(TOP_FLOW)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp flow/hqs_top/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.*
+	$(ORFS_TOP) clean_floorplan clean_place
+	$(ORFS_TOP) place
+	$(ORFS_TOP) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	EXPORT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP)/placed.v \
+	EXPORT_EQUIVALENCE=$(TOP)/placed_eq.v $(PNR_TOP_SCRIPT) flow/export.tcl
+
+# Slow-corner timing in functional mode, area and pins by edge of the placed top.
+top-report: $(TOP)/placed.def
+	REPORT_LIBS="$(SLOW_LIBS) $(TOP_SLICE_LIB)" REPORT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	REPORT_SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(KIT) \
+	  $(PNR_TOP_SCRIPT) flow/hqs_top/report.tcl 2>&1 | tee $(TOP)/placed_report.txt
+
+# PICTURE
+top-image: doc/images/hqs_top_placed.png
+doc/images/hqs_top_placed.png: $(TOP)/placed.def
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	IMAGE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)" \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/hqs_top/image.tcl
