@@ -33,6 +33,11 @@ $(SLICE)/placed.def: $(SLICE)/synth.v $(SLICE_FLOW)
 	EXPORT_ODB=$(SLICE_RESULTS)/3_place.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(SLICE)/placed.v \
 	EXPORT_EQUIVALENCE=$(SLICE)/placed_eq.v $(PNR_SCRIPT) flow/export.tcl
 
+$(SLICE)/placed_timing.txt: $(SLICE)/placed.def flow/report_timing.tcl
+	REPORT_LIBS="$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)" REPORT_ODB=$(SLICE_RESULTS)/3_place.odb KIT=$(KIT) \
+	REPORT_SDC=constraints/hqs_slice.func.sdc $(PNR_SCRIPT) flow/report_timing.tcl > $@.new
+	mv $@.new $@
+
 # One stage of the flow, to restart from the stage that changed: make orfs-slice STEP=do-3_3_place_gp
 orfs-slice:
 	$(ORFS_SLICE) $(STEP)
