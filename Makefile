@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all kit synth place eqcheck early floorplan-check image ci signoff clean
+.PHONY: all kit synth place timing eqcheck early floorplan-check image ci signoff clean
 all: place
 
 # KIT
@@ -59,30 +59,32 @@ synth: $(SLICE)/synth.v $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
 
 # PLACEMENT
 place: $(SLICE)/placed.def
+timing: $(SLICE)/placed_timing.txt
 
 # CHECKS
 floorplan-check: $(SLICE)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef
 
 early: $(SLICE)/placed.def $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
-	signoff run signoff/hqs_slice.toml --early build/hqs_slice/placed.def
-	$(if $(hqs_top_RTL),signoff run signoff/hqs_top.toml --early build/hqs_top/synth.v)
+	signoff run -j $(THREADS) signoff/hqs_slice.toml --early build/hqs_slice/placed.def
+	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml --early build/hqs_top/synth.v)
 
 image: doc/images/hqs_slice_placed.png
 doc/images/hqs_slice_placed.png: $(SLICE)/placed.def
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$@ KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(SLICE)/placed.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	convert $(SLICE)/placed.png -resize 480x -colors 32 PNG8:$@
 
 ci: kit
-	signoff run signoff/hqs_slice.toml --only lock,design,bench
-	$(if $(hqs_top_RTL),signoff run signoff/hqs_top.toml --only lock,design,bench)
+	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench
+	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench)
 	$(MAKE) synth place
 	$(MAKE) eqcheck early floorplan-check
 
 signoff: place
-	signoff run signoff/hqs_slice.toml
-	$(if $(hqs_top_RTL),signoff run signoff/hqs_top.toml)
+	signoff run -j $(THREADS) signoff/hqs_slice.toml
+	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml)
 
 clean:
 	rm -rf $(BUILD)/kit $(SLICE) $(BUILD)/hqs_top $(BUILD)/signoff

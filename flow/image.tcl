@@ -8,9 +8,10 @@ foreach macro $::env(SLICE_MACROS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells, macros, pins and the M5 and M6 straps; the M1 and M2 rails would hide the cells.
-set shown {}
-foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5 M7 V6 V7 M8 V8 M9 V9 Pad} {
-  lappend shown [list "Layers/$layer" false]
+# Cells, macros and pins only. Below about 0.15 um a pixel the cells are not drawn, so the
+# picture is made large and reduced afterwards.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 480 {*}[concat {*}[lmap option $shown {list -display_option $option}]] $::env(IMAGE_OUT)
+save_image -width 900 {*}$options $::env(IMAGE_OUT)
