@@ -35,8 +35,15 @@ $(SLICE)/placed.def: $(SLICE)/synth.v $(SLICE_FLOW)
 
 $(SLICE)/placed_timing.txt: $(SLICE)/placed.def flow/report_timing.tcl
 	REPORT_LIBS="$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)" REPORT_ODB=$(SLICE_RESULTS)/3_place.odb KIT=$(KIT) \
-	REPORT_SDC=constraints/hqs_slice.func.sdc $(PNR_SCRIPT) flow/report_timing.tcl > $@.new
+	REPORT_SDC=constraints/hqs_slice.func.sdc HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/report_timing.tcl > $@.new
 	mv $@.new $@
+
+# Abstract and slow timing view for the top, from the placed slice until it is routed.
+SLICE_VIEWS := $(SLICE)/views/hqs_slice.lef $(SLICE)/views/hqs_slice_slow.lib
+$(SLICE_VIEWS) &: $(SLICE)/placed.def flow/hqs_slice/views.tcl constraints/hqs_slice.func.sdc
+	VIEW_LIBS="$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)" VIEW_ODB=$(SLICE_RESULTS)/3_place.odb KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
+	VIEW_SDC=constraints/hqs_slice.func.sdc VIEW_LEF=$(SLICE)/views/hqs_slice.lef VIEW_LIB=$(SLICE)/views/hqs_slice_slow.lib \
+	  $(PNR_SCRIPT) flow/hqs_slice/views.tcl
 
 # One stage of the flow, to restart from the stage that changed: make orfs-slice STEP=do-3_3_place_gp
 orfs-slice:
