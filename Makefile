@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all kit synth place timing eqcheck early floorplan-check image ci signoff clean
+.PHONY: all kit synth place timing views eqcheck early floorplan-check image ci signoff clean
 all: place
 
 # KIT
@@ -60,6 +60,7 @@ synth: $(SLICE)/synth.v $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
 # PLACEMENT
 place: $(SLICE)/placed.def
 timing: $(SLICE)/placed_timing.txt
+views: $(SLICE_VIEWS)
 
 # CHECKS
 floorplan-check: $(SLICE)/placed.def
