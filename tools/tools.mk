@@ -1,7 +1,14 @@
+# TOOLS
+# A step whose tool is missing fails rather than passing unchecked.
+tools-check:
+	@for tool in gatesyn $(PNR) eqcheck signoff openroad; do \
+	  command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
 # SYNTHESIS
 # Netlist of one level: $(1) is the level, whose RTL, SDC and macro views the Makefile names.
 define synth_rule
-$(BUILD)/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(KIT_STAMP)
+$(BUILD)/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) tools/synth.tcl $(KIT_STAMP)
 	mkdir -p $(BUILD)/$(1)/synth
 	SYNTH_TOP=$(1) SYNTH_FILES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$(or $$($(1)_MACRO_LIBS),none)" \
