@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all kit synth place timing views eqcheck early floorplan-check image ci signoff clean
+.PHONY: tools-check all kit synth place timing views eqcheck early floorplan-check image ci signoff clean
 all: place
 
 # KIT
@@ -77,7 +77,7 @@ doc/images/hqs_slice_placed.png: $(SLICE)/placed.def
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	convert $(SLICE)/placed.png -resize 480x -colors 32 PNG8:$@
 
-ci: kit
+ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench)
 	$(MAKE) synth place
