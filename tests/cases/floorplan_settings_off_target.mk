@@ -18,17 +18,17 @@ export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m
 export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-# 245 sites by 488 rows, derived from the synthesized area in the run records.
-export DIE_AREA = 0 0 105.84 131.76
-export CORE_AREA = 1.08 1.08 104.76 130.68
+# 2374 sites by 587 rows at 53% utilization, derived from the first synthesized area in the run records.
+export DIE_AREA = 0 0 130.356 160.65
+export CORE_AREA = 1.08 1.08 129.276 159.57
 
 export MACRO_PLACEMENT_TCL = $(HQS_ROOT)/flow/hqs_slice/macro_place.tcl
-export QUEUE_MACROS = *queue*
-export SUBSCRIBER_MACROS = *sub*
-export PROFILE_MACRO = *profile*
-export CALENDAR_MACRO = *calendar*
+export QUEUE_MACROS = u_queue_store.*
+export SUBSCRIBER_MACROS = u_subscriber_store.*
+export PROFILE_MACRO = u_profile_store.*
+export CALENDAR_MACRO = u_calendar.*
 export QUEUE_CHANNEL = 5.4
-export FLANK_TOP = 95.04
+export FLANK_TOP = 123.12
 export MACRO_HALO = 2.16 1.08
 export MACRO_PLACE_HALO = $(MACRO_HALO)
 
@@ -42,7 +42,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export CLOCK_PIN_LAYER = M5
 export CLOCK_PIN_X = 40.0
-export SIGNAL_PIN_SPAN = 12 94
+export SIGNAL_PIN_SPAN = 12 118
 
 export PRE_IO_PLACEMENT_TCL = $(HQS_ROOT)/flow/hqs_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl

@@ -1,0 +1,6 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001,2026-12-23,3b17239,hqs_slice,synthesis,,,,,,10077.978,45641,first synthesis of the slice RTL; 7912 registers; area includes 3925 um2 of macro Liberty area
+001,2026-12-23,3b17239,hqs_top,synthesis,,,,,,1355.5,7818,first synthesis of the top's own logic with the slices as black boxes and a clock-only constraint file; 3064 registers
+002,2026-12-23,1c9ee52,hqs_slice,placement,0,0,6.5,0.0984,,11046,50463,trial outline 130.4 x 160.7 um; worst setup path +17.8 ps; utilization 54.4%; ideal clocks
+003,2026-12-23,3b17239,hqs_slice,placement,,,,,,,,failed in the placement check: 3000 scan enable pins unconstrained under a false path; fixed by a multicycle
+005,2026-12-23,cbd85e0,hqs_slice,placement,0,0,10.6,0.0996,,11297,52147,slice RTL grown to 46929 cells and 8404 registers; worst setup path +6.8 ps; utilization 55.6%
