@@ -30,7 +30,6 @@ export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HQS_ROOT)/flow/hqs_top/place_repair.tcl
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,14 +1,10 @@
 source $::env(TOP_PLAN)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-lassign [dict get $top_plan die] die_width die_height
 lassign [dict get $top_plan west] west_left west_bottom west_right west_top
 lassign [dict get $top_plan spine] spine_left spine_bottom spine_right spine_top
 set centre [dict get $top_plan centre]
-set slots [dict get $top_plan slots]
-lassign [dict get $top_plan slice] slice_width slice_height
 
-# Each region holds the cells whose names begin with one of the prefixes; other cells may still use it.
+# A region is a fence in both directions: its cells stay inside, and no other cell, port buffer or
+# repair buffer may enter. So the regions are kept small, off the pin edges, and most of the spine stays free.
 proc hint {name box prefixes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -35,27 +31,30 @@ proc hint {name box prefixes} {
 }
 
 # WEST COLUMN
-# Input buffers and the dispatcher sit by the enqueue pins, and each grant port by its own pins.
-# Regions must not overlap, or the legalizer cannot place their members.
-hint enqueue [list $west_left [expr {$centre - 16}] $west_right [expr {$centre + 16}]] {g_enq[ u_dispatch. u_core_reset_sync.}
-hint grant_north [list $west_left [expr {$centre + 16}] $west_right [expr {$centre + 64}]] {g_grant[0]. g_grant[1]. g_grant[2]. g_grant[3].}
-hint grant_south [list $west_left [expr {$centre - 64}] $west_right [expr {$centre - 16}]] {g_grant[4]. g_grant[5]. g_grant[6]. g_grant[7].}
+# The enqueue buffers and the dispatcher sit by the enqueue pins, a few microns in from the edge.
+set edge_strip 3.0
+hint enqueue [list [expr {$west_left + $edge_strip}] [expr {$centre - 12}] $west_right [expr {$centre + 20}]] \
+  {g_enq[ u_dispatch. u_core_reset_sync.}
 
 # The AHB slave takes the north-west corner under its pins.
-hint register_access [list $west_left [expr {$west_top - 48}] $west_right $west_top] {u_ahb. u_ahb_reset_sync.}
+hint register_access [list $west_left [expr {$west_top - 40}] $west_right [expr {$west_top - $edge_strip}]] \
+  {u_ahb. u_ahb_reset_sync.}
 
 # SPINE
-# Each slice's FIFO and pipeline stage sit in the half of the spine that faces it.
+# Each head-update FIFO sits in the half of the spine that faces its slice, in front of the slice's
+# head-update pins. The spine stages stay free, so the placer can put them midway to the west column.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach k {0 1 2 3 4 5 6 7} {
-  set left [lindex $slots $k 0]
-  set right [expr {$left + $slice_width}]
+  set pin [[$block findInst u_slice$k] findITerm hu_valid]
+  set x [expr {[lindex [$pin getAvgXY] 1] / double($dbu)}]
   if {$k < 4} {
-    set box [list $left $centre $right $spine_top]
+    set box [list [expr {$x - 20}] $centre [expr {$x + 20}] $spine_top]
   } else {
-    set box [list $left $spine_bottom $right $centre]
+    set box [list [expr {$x - 20}] $spine_bottom [expr {$x + 20}] $centre]
   }
-  hint spine_$k $box [list "g_spine\[$k\]."]
+  hint fifo_$k $box [list "g_spine\[$k\].u_hu_fifo."]
 }
 
 # XOFF is registered where its pins enter, at the east end of the spine.
-hint xoff [list [expr {$spine_right - 16}] $spine_bottom $spine_right $spine_top] {u_xoff.}
+hint xoff [list [expr {$spine_right - 12}] $spine_bottom [expr {$spine_right - $edge_strip}] $spine_top] {u_xoff.}

@@ -11,7 +11,7 @@ TOP_FLOW := $(wildcard flow/hqs_top/*) flow/export.tcl constraints/hqs_top.func.
 hqs_top_MACRO_LIBS := $(TOP_SLICE_LIB)
 hqs_top_BLACKBOXES := hqs_slice
 
-.PHONY: top-plan top-place top-report top-image
+.PHONY: top-plan top-place top-report top-bumps top-ir top-image
 
 # OUTLINE
 top-plan: $(TOP)/plan.mk
@@ -37,14 +37,43 @@ $(TOP)/placed.def: $(TOP)/synth.v $(TOP)/plan.mk $(TOP_FLOW)
 # Slow-corner timing in functional mode, area and pins by edge of the placed top.
 top-report: $(TOP)/placed.def
 	REPORT_LIBS="$(SLOW_LIBS) $(TOP_SLICE_LIB)" REPORT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
-	REPORT_SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(KIT) \
+	REPORT_SDC=constraints/hqs_top.func.sdc PLATFORM_DIR=$(KIT) \
 	  $(PNR_TOP_SCRIPT) flow/hqs_top/report.tcl 2>&1 | tee $(TOP)/placed_report.txt
 
+# SUPPLY
+# Bumps on a 32.4 um square grid, VDD and VSS alternating, each with a 16 um pad over the M9 straps.
+# The drop estimate feeds the placed grid there, at the typical corner with 36 mW for each slice.
+TOP_BUMP_PITCH ?= 32.4
+TOP_BUMP_PAD ?= 16
+TOP_SLICE_MW ?= 36
+TOP_SLICE_TYPICAL_LIB ?= $(SLICE)/views/hqs_slice_typical.lib
+typical_lib = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib
+
+top-bumps: $(TOP)/bumps/sources.toml
+$(TOP)/bumps/sources.toml: $(TOP)/placed.def flow/hqs_top/bumps.tcl
+	mkdir -p $(TOP)/bumps
+	BUMP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
+	BUMP_DIR=$(TOP)/bumps BUMP_TOML=$@ BUMP_VOLTS=0.7 $(PNR_TOP_SCRIPT) flow/hqs_top/bumps.tcl
+
+top-ir: $(TOP)/bumps/sources.toml
+	for net in VDD VSS; do \
+	  IR_LIBS="$(call typical_lib,LVT) $(call typical_lib,SLVT) $(TOP_SLICE_TYPICAL_LIB)" \
+	  IR_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IR_SDC=constraints/hqs_top.func.sdc PLATFORM_DIR=$(KIT) \
+	  IR_SLICE_MW=$(TOP_SLICE_MW) IR_NET=$$net IR_VOLTS=0.7 IR_VSRC=$(TOP)/bumps/$$net.vsrc \
+	  IR_OUT=$(TOP)/bumps/$$net.voltage.csv $(PNR_TOP_SCRIPT) flow/hqs_top/ir.tcl \
+	  > $(TOP)/bumps/$$net.log 2>&1 || exit 1; \
+	  grep -A9 "IR report" $(TOP)/bumps/$$net.log; \
+	done
+
 # PICTURE
+# Cells show only when drawn large, so the picture is drawn wide and then reduced to a small palette.
 top-image: doc/images/hqs_top_placed.png
 doc/images/hqs_top_placed.png: $(TOP)/placed.def
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TOP)/placed_wide.png \
 	IMAGE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)" \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/hqs_top/image.tcl
+	convert $(TOP)/placed_wide.png -resize 1400x -colors 64 $@
