@@ -402,9 +402,9 @@ Both clocks must run during either reset. Each reset passes a three-flop synchro
      - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer in progress is held and completes after the clear, and a write in progress may be performed twice.
    * - ``ahb_rst_n``
      - 8 ``ahb_clk`` cycles
-     - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. After the reset, ``ahb_hreadyout`` is high and the first transfer waits until the core side has finished any earlier access.
+     - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. ``ahb_hreadyout`` is held low from the fourth ``ahb_clk`` edge after the fall to the fourth edge after the rise, so no transfer is taken while the slave is in reset. The first transfer after the reset waits until the core side has finished any earlier access.
 
-With both resets at their minimum length, together or in any order, the block reaches the same state as after a long reset, whatever its state before. An access in the first AHB cycle after ``ahb_rst_n`` rises is accepted. An access in the first cycle after ``core_rst_n`` rises waits for the store clear. ``enqN_ready`` rises within 300 cycles of ``core_rst_n`` rising.
+With both resets at their minimum length, together or in any order, the block reaches the same state as after a long reset, whatever its state before. An access offered from the first AHB cycle after ``ahb_rst_n`` rises is accepted as soon as ``ahb_hreadyout`` rises. An access in the first cycle after ``core_rst_n`` rises waits for the store clear. ``enqN_ready`` rises within 300 cycles of ``core_rst_n`` rising.
 
 Latencies
 ---------
