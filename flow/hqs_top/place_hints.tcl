@@ -31,10 +31,16 @@ proc hint {name box prefixes} {
 }
 
 # WEST COLUMN
-# The enqueue buffers and the dispatcher sit by the enqueue pins, a few microns in from the edge.
+# The enqueue buffers and the dispatcher sit by the enqueue pins, and the grant ports by theirs, a few
+# microns in from the edge, where the port buffers go.
 set edge_strip 3.0
-hint enqueue [list [expr {$west_left + $edge_strip}] [expr {$centre - 12}] $west_right [expr {$centre + 20}]] \
+set inner [expr {$west_left + $edge_strip}]
+hint enqueue [list $inner [expr {$centre - 12}] $west_right [expr {$centre + 20}]] \
   {g_enq[ u_dispatch. u_core_reset_sync.}
+hint grant_north [list $inner [expr {$centre + 20}] $west_right [expr {$centre + 56}]] \
+  {g_grant[0]. g_grant[1]. g_grant[2]. g_grant[3].}
+hint grant_south [list $inner [expr {$centre - 48}] $west_right [expr {$centre - 12}]] \
+  {g_grant[4]. g_grant[5]. g_grant[6]. g_grant[7].}
 
 # The AHB slave takes the north-west corner under its pins.
 hint register_access [list $west_left [expr {$west_top - 40}] $west_right [expr {$west_top - $edge_strip}]] \

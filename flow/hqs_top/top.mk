@@ -46,7 +46,8 @@ top-report: $(TOP)/placed.def
 TOP_BUMP_PITCH ?= 32.4
 TOP_BUMP_PAD ?= 16
 TOP_SLICE_MW ?= 36
-TOP_SLICE_TYPICAL_LIB ?= $(SLICE)/views/hqs_slice_typical.lib
+# The slices' power is given, so any timing view of the slice serves to link it.
+TOP_SLICE_TYPICAL_LIB ?= $(TOP_SLICE_LIB)
 typical_lib = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib
