@@ -4,3 +4,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 002,2026-12-23,1c9ee52,hqs_slice,placement,0,0,6.5,0.0984,,11046,50463,trial outline 130.4 x 160.7 um; worst setup path +17.8 ps; utilization 54.4%; ideal clocks
 003,2026-12-23,3b17239,hqs_slice,placement,,,,,,,,failed in the placement check: 3000 scan enable pins unconstrained under a false path; fixed by a multicycle
 005,2026-12-23,cbd85e0,hqs_slice,placement,0,0,10.6,0.0996,,11297,52147,slice RTL grown to 46929 cells and 8404 registers; worst setup path +6.8 ps; utilization 55.6%
+006,2026-12-23,f2e20b1,hqs_top,placement,-4214,-727161,,,,2791.2,23195,failed: placement regions over the whole spine kept repair buffers out; a second slew repair added 9490 buffers on detours
+007,2026-12-23,10d5351,hqs_top,placement,0,0,4.3,0.0906,,1677.8,10417,trial outline 569.5 x 347.5 um from the slice's views; worst setup path +202.7 ps; top's rows 7.4% full; drop estimate 0.66%
