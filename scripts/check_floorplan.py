@@ -211,9 +211,9 @@ def main():
     # Macros: count, orientation and pin channels
     if len(macros) != int(need("SLICE_MACRO_COUNT")):
         faults.append(f"{len(macros)} macros, expected {need('SLICE_MACRO_COUNT')}")
-    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
     boxes = {name: placed_box(part, masters) for name, part in macros.items()}
     channel = float(need("QUEUE_CHANNEL_MIN"))
+    front_min = float(need("PIN_FRONT_MIN"))
     for name, part in sorted(macros.items()):
         box = boxes[name]
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
@@ -222,12 +222,11 @@ def main():
         if normal is None:
             faults.append(f"{name} in {part['orient']} has no single pin edge")
             continue
-        towards = (centre[0] - (box[0] + box[2]) / 2, centre[1] - (box[1] + box[3]) / 2)
-        length = math.hypot(*towards) or 1.0
-        facing = (normal[0] * towards[0] + normal[1] * towards[1]) / length
-        results.append(f"macro {name} {part['master']} {part['orient']} pins face {normal}, {facing:.2f} toward the centre")
-        if facing < 0.5:
-            faults.append(f"{name} turns its pins away from the logic ({part['orient']})")
+        # the pin edge faces open core, not the die's edge
+        front = {(1, 0): core[2] - box[2], (-1, 0): box[0] - core[0], (0, 1): core[3] - box[3], (0, -1): box[1] - core[1]}[normal]
+        results.append(f"macro {name} {part['master']} {part['orient']} pins face {normal}, {front:.1f} um of core in front")
+        if front < front_min:
+            faults.append(f"{name} turns its pins to the edge of the core ({part['orient']}, {front:.1f} um)")
         # the space in front of the pin edge, up to the next macro
         for other, other_box in boxes.items():
             if other == name:

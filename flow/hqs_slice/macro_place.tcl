@@ -67,13 +67,13 @@ place [lindex $subscriber 1] $east_column [expr {$flank_top - $profile_height - 
 place [lindex $subscriber 0] $east_column [expr {$flank_top - $profile_height - 2 * $bank_height}] R0
 
 # CALENDAR, NORTH END
-# Turned by 90 degrees so that its pin edge runs across the slice and faces south. The placer
-# cannot snap a turned macro, so its pins are put on the M5 tracks here: they then lie at an odd
-# multiple of 0.024 um.
+# Upright at the middle of the north edge, with its pins facing west over the north-west logic.
+# Turned by 90 degrees, its M4 pins would lie along a horizontal edge, and the router finds no access
+# point to any of them.
 lassign [size $calendar] calendar_width calendar_height
-set x [expr {floor(($die_width / 2 - $calendar_height / 2) / 0.048) * 0.048 + 0.024}]
-set y [expr {floor(($core_top - $calendar_width) / 2.16) * 2.16}]
-place $calendar $x $y R90 -exact
+set x [across [expr {$die_width / 2 - $calendar_width / 2}]]
+set y [expr {floor(($core_top - $calendar_height) / 2.16) * 2.16}]
+place $calendar $x $y R0
 
 # KEEP-OUTS
 # Neither the queue channel nor the pocket beside the profile is wide enough for tapped rows.

@@ -20,7 +20,3 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # The SRAM supply pins are M4 bars along the macro's width, joined to the M5 straps that cross them.
 define_pdn_grid -name sram_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid sram_upright -layers {M4 M5}
-# A turned macro has its bars upright, beside the M5 straps and never across them, so they are
-# joined to the M6 straps by stacked vias.
-define_pdn_grid -name sram_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid sram_turned -layers {M4 M6}
