@@ -28,6 +28,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
 
+# SCAN
+# Every flop of the top becomes its scan twin after the floorplan, as in the slice, and the top's two
+# chains are stitched by place after the first global placement.
+export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/scan_stitch.tcl
+
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl
 export PLACE_DENSITY = 0.40
