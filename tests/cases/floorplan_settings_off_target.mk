@@ -28,7 +28,7 @@ export SUBSCRIBER_MACROS = u_subscriber_store.*
 export PROFILE_MACRO = u_profile_store.*
 export CALENDAR_MACRO = u_calendar.*
 export QUEUE_CHANNEL = 5.4
-export FLANK_TOP = 123.12
+export FLANK_TOP = 110.16
 export MACRO_HALO = 2.16 1.08
 export MACRO_PLACE_HALO = $(MACRO_HALO)
 
@@ -55,6 +55,15 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# Placement is judged at the slow corner alone. From the tree on, both corners are loaded, each
+# with the SRAM views, which the platform's lists lack.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HQS_ROOT)/flow/hqs_slice/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -67,4 +76,5 @@ export SLICE_UTILIZATION_BAND = 50 58
 export SLICE_MACRO_COUNT = 8
 export SLICE_BLOCKAGES = 2
 export QUEUE_CHANNEL_MIN = 6.0
+export PIN_FRONT_MIN = 10.0
 export SUPPLY_PIN_LAYER = M6
