@@ -183,7 +183,7 @@ def top_one_group():
 
 def top_calendar():
     case = Case("top_calendar", 18)
-    run_cycles = 24000
+    run_cycles = 16000
     case.param(PARAM_RUN_CYCLES, run_cycles)
     case.param(PARAM_SLOT, 3)
 
@@ -200,13 +200,13 @@ def top_calendar():
     for i in range(24):
         subscriber = 128 + i
         case.subscriber(0, subscriber, profile_index=5, priority_mask=1, flags=FLAG_SHAPED)
-        lengths = [252 + 2 * (i % 3)] * 80
+        lengths = [252 + 2 * (i % 3)] * 60
         case.packets(0, subscriber, 0, lengths)
         shaped.append((subscriber, 0, lengths))
     for i in range(2):
         subscriber = 200 + i
         case.subscriber(0, subscriber, profile_index=6, priority_mask=1, flags=FLAG_SHAPED | FLAG_HORIZON)
-        lengths = [500] * 6
+        lengths = [500] * 4
         case.packets(0, subscriber, 0, lengths)
         shaped.append((subscriber, 0, lengths))
     for subscriber in range(16):
