@@ -11,7 +11,7 @@ TOP_FLOW := $(wildcard flow/hqs_top/*) flow/export.tcl constraints/hqs_top.func.
 hqs_top_MACRO_LIBS := $(TOP_SLICE_LIB)
 hqs_top_BLACKBOXES := hqs_slice
 
-.PHONY: top-plan top-place top-report top-bumps top-ir top-image
+.PHONY: top-plan top-place top-check top-check-faults top-report top-bumps top-ir top-image
 
 # OUTLINE
 top-plan: $(TOP)/plan.mk
@@ -33,6 +33,17 @@ $(TOP)/placed.def: $(TOP)/synth.v $(TOP)/plan.mk $(TOP_FLOW)
 	$(ORFS_TOP) $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	EXPORT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP)/placed.v \
 	EXPORT_EQUIVALENCE=$(TOP)/placed_eq.v $(PNR_TOP_SCRIPT) flow/export.tcl
+
+# FLOORPLAN CHECK
+top-check: $(TOP)/placed.def
+	python3 scripts/top_check_floorplan.py --def $< --lef $(TOP_SLICE_LEF)
+
+# The check must also fail on a copy with the first south slice turned and one M7 band missing.
+top-check-faults: $(TOP)/placed.def
+	sed -f tests/cases/top_floorplan_faults.sed $< > $(TOP)/faulty.def
+	! python3 scripts/top_check_floorplan.py --def $(TOP)/faulty.def --lef $(TOP_SLICE_LEF) | tee $(TOP)/faulty.txt
+	grep -q "u_slice4 in N" $(TOP)/faulty.txt
+	grep -q "full-height M7 blockages" $(TOP)/faulty.txt
 
 # Slow-corner timing in functional mode, area and pins by edge of the placed top.
 top-report: $(TOP)/placed.def
