@@ -45,6 +45,14 @@ $(SLICE)/placed_timing.txt: $(SLICE)/placed.def flow/report_timing.tcl
 	REPORT_SDC=constraints/hqs_slice.func.sdc HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/report_timing.tcl > $@.new
 	mv $@.new $@
 
+# Clock tree, routing and the merged GDS, on both corners.
+$(SLICE)/final.def: $(SLICE)/placed.def
+	$(ORFS_SLICE) CORNERS="WC BC" clean_cts clean_route clean_finish
+	$(ORFS_SLICE) CORNERS="WC BC" finish
+	EXPORT_ODB=$(SLICE_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(SLICE)/final.v \
+	EXPORT_EQUIVALENCE=$(SLICE)/final_eq.v $(PNR_SCRIPT) flow/export.tcl
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
+
 # Abstract and slow timing view for the top, from the placed slice until it is routed.
 SLICE_VIEWS := $(SLICE)/views/hqs_slice.lef $(SLICE)/views/hqs_slice_slow.lib
 $(SLICE_VIEWS) &: $(SLICE)/placed.def flow/hqs_slice/views.tcl constraints/hqs_slice.func.sdc
