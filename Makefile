@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views eqcheck early floorplan-check image ci signoff clean
+.PHONY: tools-check all kit synth place timing views final eqcheck early floorplan-check image ci signoff clean
 all: place
 
 # KIT
@@ -61,6 +61,7 @@ synth: $(SLICE)/synth.v $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
 place: $(SLICE)/placed.def
 timing: $(SLICE)/placed_timing.txt
 views: $(SLICE_VIEWS)
+final: $(SLICE)/final.def
 
 # CHECKS
 floorplan-check: $(SLICE)/placed.def
@@ -83,7 +84,7 @@ ci: tools-check kit
 	$(MAKE) synth place
 	$(MAKE) eqcheck early floorplan-check
 
-signoff: place
+signoff: final
 	signoff run -j $(THREADS) signoff/hqs_slice.toml
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml)
 
