@@ -6,6 +6,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 005,2026-12-23,cbd85e0,hqs_slice,placement,0,0,10.6,0.0996,,11297,52147,slice RTL grown to 46929 cells and 8404 registers; worst setup path +6.8 ps; utilization 55.6%
 006,2026-12-23,f2e20b1,hqs_top,placement,-4214,-727161,,,,2791.2,23195,failed: placement regions over the whole spine kept repair buffers out; a second slew repair added 9490 buffers on detours
 007,2026-12-23,10d5351,hqs_top,placement,0,0,4.3,0.0906,,1677.8,10417,trial outline 569.5 x 347.5 um from the slice's views; worst setup path +202.7 ps; top's rows 7.4% full; drop estimate 0.66%
-006,2026-12-23,cbd85e0,hqs_slice,global route,,,,,,,,turned calendar: the router found no access point for any of its 521 pins (DRT-0073)
-007,2026-12-23,0b0e37e,hqs_slice,placement,0,0,9.0,0.1000,,11300,52163,calendar upright at the north end with pins west; flanks lowered; worst setup path +39.5 ps
-007,2026-12-23,a6f9d62,hqs_slice,detailed route,0,0,0,,4,11615,113974,both corners after routing by the flow's own report; 4 M4 spacing markers at macro pins; cells include fill
+008,2026-12-23,cbd85e0,hqs_slice,global route,,,,,,,,turned calendar: the router found no access point for any of its 521 pins (DRT-0073)
+009,2026-12-23,0b0e37e,hqs_slice,placement,0,0,9.0,0.1000,,11300,52163,calendar upright at the north end with pins west; flanks lowered; worst setup path +39.5 ps
+009,2026-12-23,a6f9d62,hqs_slice,detailed route,0,0,0,,4,11615,113974,both corners after routing by the flow's own report; 4 M4 spacing markers at macro pins; cells include fill

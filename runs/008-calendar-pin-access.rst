@@ -22,7 +22,7 @@ at least 10 um of open core.
 
    * - Figure
      - Turned (run 005)
-     - Upright (run 007)
+     - Upright (run 009)
    * - Placed setup WNS / worst slack
      - 0 / +6.8 ps
      - 0 / +39.5 ps
