@@ -192,7 +192,7 @@ Each subscriber has two GCRA buckets, a sustained one (``tat_s``) and a peak one
 - age 2: ``T`` is kept if ``(T - now) mod 2^24 < 2^22``, else replaced by ``now``;
 - age 3: ``T`` is replaced by ``now``.
 
-With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decision, using the ``now`` of its C2 cycle:
+With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decision, using the ``now`` of its C0 cycle:
 
 - reads ``d_s = T_s - now`` and ``d_p = T_p - now`` as signed 24-bit numbers and grants if ``d_s <= tau`` and ``d_p <= 0`` (the subscriber *conforms*), comparing in 25 bits so that ``tau`` cannot wrap; otherwise it issues no grant, spends its frame, and re-inserts the subscriber in the calendar;
 - on a grant writes ``tat_s = min(a_s + C, now + 2^23 - 1)`` and ``tat_p = min(a_p + (C >> p), now + 2^23 - 1)``, so stored times stay under 2^23 ahead of ``now``. ``C`` is the stored charge ``m << e`` of the granted queue;
@@ -205,14 +205,14 @@ Because a release can come up to ``P`` plus two cycles after the eligibility tim
 Group and port shapers
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each group and the port has a credit in units of 1/256 byte, which is 0 after reset. Every cycle it rises by its rate register, up to a cap of ``BURST`` bytes (a lower ``BURST`` clamps a higher credit at the next cycle), and each grant lowers it by 256 times the grant's wire length. A rate write does not change the credit. A group or port with a negative credit is not eligible. With the reset rates (0xFFFF) these shapers never hold back a 200GbE port.
+Each group and the port has a credit in units of 1/256 byte, which is full (``BURST`` bytes) after reset. Every cycle it rises by its rate register, up to a cap of ``BURST`` bytes (a lower ``BURST`` clamps a higher credit at the next cycle), and each grant lowers it by 256 times the grant's wire length. A rate write does not change the credit. A group or port with a negative credit is not eligible. With the reset rates (0xFFFF) these shapers never hold back a 200GbE port.
 
 Calendar
 ^^^^^^^^
 
 The calendar has 64 slots. The slot period is ``P = 2^SLOT`` cycles (``SLOT`` from 3 to 15). Slot service ``k`` (counted from 0 after reset) is due at ``now = k*P``. It reads slot ``k mod 64`` at the end (E0 edge) of the first C2 cycle whose ``now`` (unwrapped) is at least ``k*P``, and that edge is the *slot read* of the service. The read releases every subscriber in the slot's bitmap whose lap count is 0, decrements the lap count of the others, and writes the word back in the next frame with only those left, merged with any insertion made in between.
 
-An insertion is read at E1 and written at E2 of the frame after its decision. It counts from the next service still to come, which is the first service whose slot read edge is later than the insertion's write edge, due at ``T_next``. For eligibility time ``E`` it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and at most one slot period and two cycles after it. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``. ``SLOT`` must be written only while no subscriber waits in the calendar (after the store clear, before traffic). Release times after a write at another time are not specified.
+An insertion is read at E1 and written at E2 of the frame after its decision. It counts from the next service still to come, which is the first service whose slot read edge is later than the insertion's write edge, due at ``T_next``. For eligibility time ``E`` it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and at most one slot period and two cycles after it. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``. ``SLOT`` must be written only while no subscriber waits in the calendar (after the store clear, before traffic). The service already due under the old value comes first, and the new period counts from it, so traffic that is shaped should start only after that service (4,096 cycles after the clear at the reset value). Release times after a write at another time are not specified.
 
 A released subscriber with backlog is granted within 12 cycles of its slot read, measured from the slot read edge to the first ``core_clk`` edge at which ``gntK_valid`` is sampled high at the top, when nothing else in the slice requests, ``gntK_ready`` is high and no credit is missing.
 
@@ -231,7 +231,7 @@ It writes the queue word with the new head and charges the deficit of the old he
 Configuration races
 ^^^^^^^^^^^^^^^^^^^
 
-- A configuration write of subscriber *s* sets its profile and priority mask and restarts both buckets at ``now`` (both times set to the ``now`` of the write, age cleared). When a decision on *s* is in flight, the write is merged into that decision's write: the grant is issued and not charged, and the subscriber stays eligible. Otherwise the word is written at a bank edge that no decision or head update uses. If no such edge comes for four frames, the head-charge unit holds its next subscriber read for one frame to make one. A ``SUB[s]`` read uses a free bank edge by the same rule. A subscriber waiting in the calendar stays there until it is released.
+- A configuration write of subscriber *s* sets its profile and priority mask and restarts both buckets at ``now`` (both times set to the ``now`` of the write, age cleared). When a decision on *s* is in flight, the write is merged into that decision's write: the grant is issued, its group and port are charged but its subscriber buckets are not, and the subscriber stays eligible. Otherwise the word is written at a bank edge that no decision or head update uses. If no such edge comes for four frames, the head-charge unit holds its next subscriber read for one frame to make one. A ``SUB[s]`` read uses a free bank edge by the same rule. A subscriber waiting in the calendar stays there until it is released.
 - The priority bits of queues already backlogged keep their old value until their next head update. When a ``SUB[s]`` write meets a head update of *s* already past its subscriber read, the head update uses the old profile and priority mask. Whether a grant that meets a configuration write is charged, and the backlog mask read back in ``SUB[s]``, depend on timing that is not seen at the ports, so the testbench must accept either outcome.
 - A profile write takes effect for head updates whose profile read comes after it. Charges already in queue words are not recomputed.
 - A head update and a decision on one subscriber in the same cycle act on different queues, because the queue of a head update is not backlogged. Both take effect.
@@ -399,7 +399,7 @@ Both clocks must run during either reset. Each reset passes a three-flop synchro
      - Effect of this reset alone
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer in progress is held and completes after the clear, and a write in progress may be performed twice.
+     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer that has not reached the core when the reset takes effect is held and completes after the clear, and such a write may be performed twice. A write that reached the core before the reset took effect is cleared by it, even where its OKAY comes after, because the reset returns every register to its reset value and software configures the block again after every core reset.
    * - ``ahb_rst_n``
      - 8 ``ahb_clk`` cycles
      - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. ``ahb_hreadyout`` is held low from the fourth ``ahb_clk`` edge after the fall to the fourth edge after the rise, so no transfer is taken while the slave is in reset. The first transfer after the reset waits until the core side has finished any earlier access.
