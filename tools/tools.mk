@@ -72,7 +72,7 @@ EQ_DIR = $(realpath $(BUILD))/hqs_slice/equivalence
 comma := ,
 space := $(subst x,,x x)
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS),'$(realpath $(lib))')))
-eqcheck: $(SLICE)/placed.def
+equivalence: $(SLICE)/placed.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top hqs_slice $(foreach lib,$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS),--lib $(realpath $(lib))) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt --threads $(THREADS) \
