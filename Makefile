@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views final eqcheck early floorplan-check image ci signoff clean
+.PHONY: tools-check all kit synth place timing views final equivalence early floorplan-check image ci signoff clean
 all: place
 
 # KIT
@@ -82,7 +82,7 @@ ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench)
 	$(MAKE) synth place
-	$(MAKE) eqcheck early floorplan-check
+	$(MAKE) equivalence early floorplan-check
 
 signoff: final
 	signoff run -j $(THREADS) signoff/hqs_slice.toml

@@ -23,7 +23,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# The shift clock is shared with the spine as in functional mode.
+# The shift period is split with the spine as in functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget [expr {0.5 * $period}]
