@@ -9,9 +9,10 @@ arrival, and the timer left its paths untimed::
     Warning: There is 1 input port missing set_input_delay.
     Warning: There are 73 unconstrained endpoints.
 
-The 73 endpoints are the test enables of the clock gates, and the scan enables of all 3,071 scan flops
-had no timed path either, so no buffer tree was built for them. The layout's constraints now give the
-scan enable an arrival at the mean clock edge, and the floorplan's check is clean.
+The 73 endpoints are the test enables of the clock gates. The check runs before the scan swap, so the
+scan enables of the 3,071 scan flops were untimed as well, and only the slew repair sized their tree.
+The layout's constraints now give the scan enable an arrival at the mean clock edge, and the
+floorplan's check is clean.
 
 .. list-table::
    :header-rows: 1
