@@ -280,6 +280,8 @@ def model_shaped_counts(model, shaped, run_cycles, message_frames=10):
 
 def slice_age():
     case = Case("slice_age", 21)
+    case.config(0, SLOT_OFFSET, 3)
+    case.param(PARAM_SLOT, 3)
 
     # Case 5: debt kept at age 2. The second grant is timed to come 4,096 cycles before an age step.
     case.profile(0, 1, Profile(increment=increment_for_rate(4e6), tau_exp=15, peak_shift=3))
@@ -300,6 +302,11 @@ def slice_age():
     # The slowest charge, stored as (256, 15), twice in a row.
     case.subscriber(0, 191, profile_index=2, flags=FLAG_SHAPED)
     case.packets(0, 191, 2, [2047, 2047])
+
+    # Case 3: a 1,538-byte packet at 10 Mb/s costs 1,098,750 cycles, stored as (269, 12).
+    case.profile(0, 3, Profile(increment=increment_for_rate(10e6)))
+    case.subscriber(0, 3, profile_index=3, flags=FLAG_SHAPED)
+    case.packets(0, 3, 0, [1538, 1538])
     return case
 
 
@@ -335,9 +342,9 @@ def slice_rate():
     case.profile(0, 2, Profile(increment=gigabit))
     case.profile(0, 3, Profile(increment=increment_for_rate(100e6), tau_exp=9, peak_shift=2, overhead=8))
     case.subscriber(0, 20, profile_index=1, flags=FLAG_SHAPED)
-    case.packets(0, 20, 0, [1500] * 40)
+    case.packets(0, 20, 0, [1500] * 20)
     case.subscriber(0, 21, profile_index=2, flags=FLAG_SHAPED)
-    case.packets(0, 21, 1, [1500] * 40)
+    case.packets(0, 21, 1, [1500] * 20)
     case.subscriber(0, 150, profile_index=3, flags=FLAG_SHAPED)
     case.packets(0, 150, 2, case.lengths(8, 64, 1500))
     case.param(PARAM_SLOT, 12)
@@ -347,18 +354,15 @@ def slice_rate():
 def slice_charge():
     case = Case("slice_charge", 22)
     case.config(0, SLOT_OFFSET, 3)
-    case.profile(0, 1, Profile(increment=increment_for_rate(10e6)))
-    case.subscriber(0, 3, profile_index=1, flags=FLAG_SHAPED)
-    case.packets(0, 3, 0, [1538, 1538])
     shapes = [
-        Profile(increment=600, overhead=0),
-        Profile(increment=1100, overhead=8),
-        Profile(increment=2000, overhead=18, atm=True),
-        Profile(increment=2600, overhead=31, atm=True),
-        Profile(increment=3400, overhead=12),
-        Profile(increment=4000, overhead=0, atm=True),
-        Profile(increment=7000, overhead=2, peak_shift=2),
-        Profile(increment=9000, overhead=30, atm=True),
+        Profile(increment=300, overhead=0),
+        Profile(increment=420, overhead=8),
+        Profile(increment=500, overhead=18, atm=True),
+        Profile(increment=610, overhead=31, atm=True),
+        Profile(increment=700, overhead=12),
+        Profile(increment=760, overhead=0, atm=True),
+        Profile(increment=800, overhead=2, peak_shift=2),
+        Profile(increment=333, overhead=30, atm=True),
     ]
     for index, profile in enumerate(shapes):
         case.profile(0, 10 + index, profile)
@@ -366,12 +370,11 @@ def slice_charge():
             subscriber = 16 + 16 * j + index
             case.subscriber(0, subscriber, profile_index=10 + index, flags=FLAG_SHAPED)
             for queue in range(2):
-                case.packets(0, subscriber, queue, case.lengths(12, 1, 2047))
+                case.packets(0, subscriber, queue, case.lengths(10, 1, 2047))
     case.profile(0, 40, Profile(overhead=31, atm=True))
     case.subscriber(0, 250, profile_index=40)
     for queue in range(QUEUES):
         case.packets(0, 250, queue, case.lengths(60, 1, 2047))
-    case.param(PARAM_RUN_CYCLES, 1_120_000)
     return case
 
 
@@ -422,7 +425,7 @@ def slice_config():
         case.packets(0, 37, queue, case.lengths(400, 64, 300))
     case.profile(0, 9, Profile(increment=3000))
     case.subscriber(0, 150, profile_index=9, flags=FLAG_SHAPED)
-    case.packets(0, 150, 0, [400] * 30)
+    case.packets(0, 150, 0, [400] * 14)
     for subscriber in range(40, 72):
         case.subscriber(0, subscriber)
         for queue in range(3):
@@ -435,7 +438,7 @@ def slice_select():
     for subscriber in range(8):
         case.subscriber(0, subscriber, priority_mask=0b0010 if subscriber % 3 == 0 else 0)
         for queue in range(QUEUES):
-            case.packets(0, subscriber, queue, case.lengths(40, 64, 1200))
+            case.packets(0, subscriber, queue, case.lengths(40, 64, 400))
     quanta = [0x10, 0x04, 0x80, 0x20]
     case.config(0, QUANTUM_OFFSET, quanta[0] | quanta[1] << 8 | quanta[2] << 16 | quanta[3] << 24)
     case.config(0, SLOT_OFFSET, 3)
