@@ -9,5 +9,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 008,2026-12-23,cbd85e0,hqs_slice,global route,,,,,,,,turned calendar: the router found no access point for any of its 521 pins (DRT-0073)
 009,2026-12-23,0b0e37e,hqs_slice,placement,0,0,9.0,0.1000,,11300,52163,calendar upright at the north end with pins west; flanks lowered; worst setup path +39.5 ps
 009,2026-12-23,a6f9d62,hqs_slice,detailed route,0,0,0,,4,11615,113974,both corners after routing by the flow's own report; 4 M4 spacing markers at macro pins; cells include fill
-008,2026-12-23,a6991e6,hqs_top,placement,0,0,19.7,0.0930,,1863.0,10547,top flops swapped for scan and stitched into chains 32 (2975) and 33 (96); worst setup path +225.6 ps; floorplan check clean
-009,2026-12-23,0dee512,hqs_top,placement,0,0,15.9,0.0949,,1890.6,10852,scan enable given an arrival in the layout; 73 unconstrained clock-gate enables now timed; worst setup path +188.6 ps
+010,2026-12-23,a6991e6,hqs_top,placement,0,0,19.7,0.0930,,1863.0,10547,top flops swapped for scan and stitched into chains 32 (2975) and 33 (96); worst setup path +225.6 ps; floorplan check clean
+011,2026-12-23,0dee512,hqs_top,placement,0,0,15.9,0.0949,,1890.6,10852,scan enable given an arrival in the layout; 73 unconstrained clock-gate enables now timed; worst setup path +188.6 ps

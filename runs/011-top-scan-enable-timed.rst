@@ -18,8 +18,8 @@ floorplan's check is clean.
    :header-rows: 1
 
    * - Figure
-     - Run 008
-     - Run 009
+     - Run 010
+     - Run 011
    * - Unconstrained endpoints at the floorplan
      - 73
      - 0

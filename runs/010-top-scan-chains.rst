@@ -11,7 +11,7 @@ floorplan check was added to the flow at the same time and passed on this layout
 
    * - Figure
      - Run 007
-     - Run 008
+     - Run 010
    * - Scan flops, chain 32 / chain 33
      - none
      - 2,975 / 96
