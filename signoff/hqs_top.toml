@@ -1,0 +1,56 @@
+include = "signoff/hqs_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hqs_top/synth.v"
+def = "build/hqs_top/final.def"
+gds = "build/hqs_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hqs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hqs_top.shift.sdc"]
+
+# HARDENED SLICE
+[[macro]]
+name = "hqs_slice"
+lef = "build/hqs_slice/views/hqs_slice.lef"
+gds = "build/hqs_slice/final.gds"
+lib = { slow = "build/hqs_slice/views/hqs_slice_slow.lib", typical = "build/hqs_slice/views/hqs_slice_typical.lib", fast = "build/hqs_slice/views/hqs_slice_fast.lib" }
+
+# MEMORIES INSIDE THE SLICES
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Scan ports carry no functional data, so in functional mode they keep a fifth of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.224]
+output_ns = [0.0, 0.224]
+
+# Shift mode runs at 100 MHz, and every port keeps half of that period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
