@@ -38,7 +38,7 @@ hqs_slice_RTL ?= $(call design_files,designs/hqs_slice.json)
 hqs_slice_SDC := constraints/hqs_slice.func.sdc
 hqs_slice_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
-hqs_top_RTL ?= $(call design_files,designs/hqs_top.json)
+hqs_top_RTL ?= $(call design_files,design.json)
 hqs_top_SDC ?= constraints/hqs_top.func.sdc
 hqs_top_MACRO_LIBS ?= $(hqs_slice_MACRO_LIBS)
 
