@@ -58,7 +58,7 @@ Top bench
    * - Run
      - What it checks
    * - ``+test=workload``
-     - All eight slices saturated by 48 queues each, one packet per queue at a time, while AHB writes and reads run. Egress holds the grant ports for the first 250 cycles, so that each slice has heads installed. Prints ``FIGURE grant_interval_cycles``, the longest mean interval of any slice over its saturated window, which must be 3.0. Frames lost while mature heads waited fail the run.
+     - All eight slices saturated by 48 queues each, one packet per queue at a time, while AHB writes and reads run. Egress holds the grant ports for the first 250 cycles, so that each slice has heads installed. Prints ``FIGURE grant_interval_cycles``, the longest mean interval of any slice over its saturated window, which must be 3.0, and ``saturated_from_ns`` and ``saturated_to_ns``, the window in which all eight are saturated, for the power activity. Frames lost while mature heads waited fail the run.
    * - ``+test=latency``
      - Uncontended. One shaped subscriber on each slice is released by the calendar at ``SLOT`` = 12, with its eligibility placed mid-slot. The slot read edge follows from the reset rule for ``now``. Prints ``FIGURE grant_latency_cycles``, the largest count from the slot read edge to the first edge with ``gntK_valid`` high, which must lie between 1 and 12. Also message to grant on idle slices, at most 30.
    * - ``+test=reset_core``
@@ -181,7 +181,7 @@ Where *Interface and behaviour* leaves a point open, the benches test this readi
 What is not checked
 -------------------
 
-- ``GROUPS`` at 8 and 32: a bench may not override parameters, so only the planned value runs. Subscribers 0 to 7 form one group at any legal value.
+- ``GROUPS`` at 8 and 32 in sign-off: a bench may not override parameters, so only the planned value runs there. Subscribers 0 to 7 form one group at any legal value, and ``one_group`` and ``latency`` passed (3.0000 and 9 cycles) on copies of the RTL built with 8 and with 32 groups.
 - The turns between ports at a full slice (row 22) and the order of delivery between ports are not seen at the ports, except through the deficits.
 - Whether a grant that meets a configuration write is charged, and the backlog mask read back for an active subscriber, which the specification leaves to timing.
 - Scan shift and the netlists, which sign-off runs from these benches.
