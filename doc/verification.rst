@@ -197,4 +197,4 @@ On the RTL with the slice configuration merged (its latest commit at the time of
 - an AHB write answered just after a core reset takes effect is erased by the store clear (offsets 7 to 9 of ``reset_core``);
 - after ``SLOT`` is written, the first release still waits for the service due under the old value, up to 1,650 cycles late in ``calendar``.
 
-The top bench takes about 31 s for its ten runs in Verilator. The slice bench takes about 23 s without ``age``. That run needs 2^24 cycles and passes, but takes about 500 s in Verilator (8 s in the four-state simulator), because the slice's per-subscriber loops are slow to evaluate there. Sign-off accepts it with a note, and gate-level runs and mutants of the slice then take far longer.
+The top bench takes 11 to 31 s for its ten runs in Verilator, depending on how fast the RTL evaluates, and the slice bench 3 to 23 s without ``age``. That run needs 2^24 cycles of the slice, so it sets the slice bench's time alone: the slice must simulate at about 0.45 M cycles a second for the bench to stay within 40 s. Sign-off accepts a longer bench with a note, but its gate-level runs and mutants then take far longer.
