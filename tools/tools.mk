@@ -45,39 +45,90 @@ $(SLICE)/placed_timing.txt: $(SLICE)/placed.def flow/report_timing.tcl
 	REPORT_SDC=constraints/hqs_slice.func.sdc HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/report_timing.tcl > $@.new
 	mv $@.new $@
 
-# Clock tree, routing and the merged GDS, on both corners.
-$(SLICE)/final.def: $(SLICE)/placed.def
-	$(ORFS_SLICE) CORNERS="WC BC" clean_cts clean_route clean_finish
-	$(ORFS_SLICE) CORNERS="WC BC" finish
+# Routed timing at the slow and the fast corner, each in a session of its own.
+$(SLICE)/routed_timing.txt: $(SLICE)/final.def flow/report_timing.tcl
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  echo "CORNER $$corner"; \
+	  REPORT_LIBS="$$libs $(hqs_slice_MACRO_LIBS)" REPORT_ODB=$(SLICE_RESULTS)/6_final.odb REPORT_PARASITICS=extracted \
+	  REPORT_SDC=constraints/hqs_slice.func.sdc KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done > $@.new
+	mv $@.new $@
+
+# Clock tree, global route, detailed route and the merged GDS, on both corners. Every stage keeps its
+# database, and a change to a stage's scripts runs the flow again from that stage on.
+ORFS_ROUTED = $(ORFS_SLICE) CORNERS="WC BC"
+SLICE_REPORTS := $(SLICE)/orfs/reports/asap7/hqs_slice/base
+
+$(SLICE)/cts.done: $(SLICE)/placed.def flow/hqs_slice/pre_cts.tcl flow/hqs_slice/post_cts.tcl
+	$(ORFS_ROUTED) clean_cts
+	$(ORFS_ROUTED) cts
+	touch $@
+
+# The global route hook stops the flow while the route overflows or setup is far from met.
+$(SLICE)/grt.done: $(SLICE)/cts.done flow/hqs_slice/fastroute.tcl flow/hqs_slice/check_global_route.tcl
+	$(ORFS_ROUTED) clean_route
+	rm -f $(SLICE_REPORTS)/congestion*.rpt
+	$(ORFS_ROUTED) grt
+	touch $@
+
+$(SLICE)/route.done: $(SLICE)/grt.done
+	rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_route.*
+	$(ORFS_ROUTED) route
+	touch $@
+
+$(SLICE)/final.def: $(SLICE)/route.done
+	$(ORFS_ROUTED) clean_finish
+	$(ORFS_ROUTED) finish
 	EXPORT_ODB=$(SLICE_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(SLICE)/final.v \
 	EXPORT_EQUIVALENCE=$(SLICE)/final_eq.v $(PNR_SCRIPT) flow/export.tcl
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
 
-# Abstract and slow timing view for the top, from the placed slice until it is routed.
-SLICE_VIEWS := $(SLICE)/views/hqs_slice.lef $(SLICE)/views/hqs_slice_slow.lib
-$(SLICE_VIEWS) &: $(SLICE)/placed.def flow/hqs_slice/views.tcl constraints/hqs_slice.func.sdc
-	VIEW_LIBS="$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)" VIEW_ODB=$(SLICE_RESULTS)/3_place.odb KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
-	VIEW_SDC=constraints/hqs_slice.func.sdc VIEW_LEF=$(SLICE)/views/hqs_slice.lef VIEW_LIB=$(SLICE)/views/hqs_slice_slow.lib \
-	  $(PNR_SCRIPT) flow/hqs_slice/views.tcl
+# Abstract and timing views of the routed slice for the top, each corner in a session of its own.
+SLICE_VIEWS := $(SLICE)/views/hqs_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/hqs_slice_$(corner).lib)
+$(SLICE_VIEWS) &: $(SLICE)/final.def flow/hqs_slice/views.tcl constraints/hqs_slice.func.sdc
+	VIEW_LIBS="$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)" VIEW_CORNER=slow VIEW_LIB=$(SLICE)/views/hqs_slice_slow.lib \
+	VIEW_LEF=$(SLICE)/views/hqs_slice.lef VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=constraints/hqs_slice.func.sdc \
+	KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/hqs_slice/views.tcl
+	VIEW_LIBS="$(TYPICAL_LIBS) $(hqs_slice_MACRO_LIBS)" VIEW_CORNER=typical VIEW_LIB=$(SLICE)/views/hqs_slice_typical.lib \
+	VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=constraints/hqs_slice.func.sdc \
+	KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/hqs_slice/views.tcl
+	VIEW_LIBS="$(FAST_LIBS) $(hqs_slice_MACRO_LIBS)" VIEW_CORNER=fast VIEW_LIB=$(SLICE)/views/hqs_slice_fast.lib \
+	VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=constraints/hqs_slice.func.sdc \
+	KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/hqs_slice/views.tcl
+
+# Clock arrivals at the registers, port registers and SRAM clock pins, after the tree and after routing.
+clock_report = REPORT_LIBS="$(2) $(hqs_slice_MACRO_LIBS)" REPORT_CORNER=$(1) REPORT_ODB=$(3) REPORT_PARASITICS=$(4) \
+  REPORT_SDC=constraints/hqs_slice.func.sdc KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/hqs_slice/clock_report.tcl
+$(SLICE)/clock_tree.txt: $(SLICE)/cts.done flow/hqs_slice/clock_report.tcl
+	$(call clock_report,slow,$(SLOW_LIBS),$(SLICE_RESULTS)/4_cts.odb,placement) > $@.new
+	$(call clock_report,fast,$(FAST_LIBS),$(SLICE_RESULTS)/4_cts.odb,placement) >> $@.new
+	mv $@.new $@
+$(SLICE)/clock_routed.txt: $(SLICE)/final.def flow/hqs_slice/clock_report.tcl
+	$(call clock_report,slow,$(SLOW_LIBS),$(SLICE_RESULTS)/6_final.odb,extracted) > $@.new
+	$(call clock_report,fast,$(FAST_LIBS),$(SLICE_RESULTS)/6_final.odb,extracted) >> $@.new
+	mv $@.new $@
 
 # One stage of the flow, to restart from the stage that changed: make orfs-slice STEP=do-3_3_place_gp
 orfs-slice:
 	$(ORFS_SLICE) $(STEP)
 
 # EQUIVALENCE
-# The placed netlist against the RTL, with the scan enable held low and the scan outputs off both.
+# The placed netlist, or the routed one with EQ_STAGE=final, against the RTL, with the scan enable
+# held low and the scan outputs off both.
 # The checker refuses inputs reached through a link or lying in its own folder, so it runs in the
 # real build folder with its inputs one level below.
 EQ_DIR = $(realpath $(BUILD))/hqs_slice/equivalence
 comma := ,
 space := $(subst x,,x x)
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS),'$(realpath $(lib))')))
-equivalence: $(SLICE)/placed.def
+EQ_STAGE ?= placed
+equivalence: $(SLICE)/$(EQ_STAGE).def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top hqs_slice $(foreach lib,$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS),--lib $(realpath $(lib))) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt --threads $(THREADS) \
 	  -o $(EQ_DIR)/in/reference.v $(hqs_slice_RTL)
-	cp $(SLICE)/placed_eq.v $(EQ_DIR)/in/netlist.v
+	cp $(SLICE)/$(EQ_STAGE)_eq.v $(EQ_DIR)/in/netlist.v
 	cp -r $(realpath $(SLICE))/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" \
 	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_slice.yaml > $(EQ_DIR)/job.yaml
