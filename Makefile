@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views final equivalence early floorplan-check image ci signoff clean
+.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-sim scan-sim-faults equivalence early floorplan-check image ci signoff clean
 all: place
 
 # KIT
@@ -24,6 +24,9 @@ slow_lib = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7
   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 SLOW_LIBS := $(call slow_lib,LVT) $(call slow_lib,SLVT)
+corner_lib = $(subst _SS_,_$(2)_,$(call slow_lib,$(1)))
+TYPICAL_LIBS := $(call corner_lib,LVT,TT) $(call corner_lib,SLVT,TT)
+FAST_LIBS := $(call corner_lib,LVT,FF) $(call corner_lib,SLVT,FF)
 SLICE_MACROS := fakeram7_256x32 fakeram7_128x64 fakeram7_64x256
 
 # The platform's own list of barred cells, less the scan flops once they are swapped in, and the
@@ -44,7 +47,9 @@ hqs_top_MACRO_LIBS ?= $(hqs_slice_MACRO_LIBS)
 
 SLICE := $(BUILD)/hqs_slice
 SLICE_RESULTS := $(SLICE)/orfs/results/asap7/hqs_slice/base
-SLICE_FLOW := $(wildcard flow/hqs_slice/*) flow/export.tcl constraints/hqs_slice.func.sdc
+# Scripts of the clock tree and later stages rerun the flow from their own stage, not from placement.
+SLICE_LATE_FLOW := $(addprefix flow/hqs_slice/,pre_cts.tcl post_cts.tcl check_global_route.tcl clock_report.tcl views.tcl)
+SLICE_FLOW := $(filter-out $(SLICE_LATE_FLOW),$(wildcard flow/hqs_slice/*)) flow/export.tcl constraints/hqs_slice.func.sdc
 
 include tools/tools.mk
 -include tools/top.mk
@@ -62,6 +67,8 @@ place: $(SLICE)/placed.def
 timing: $(SLICE)/placed_timing.txt
 views: $(SLICE_VIEWS)
 final: $(SLICE)/final.def
+routed-timing: $(SLICE)/routed_timing.txt
+clock-report: $(SLICE)/clock_tree.txt $(SLICE)/clock_routed.txt
 
 # CHECKS
 floorplan-check: $(SLICE)/placed.def
@@ -70,6 +77,16 @@ floorplan-check: $(SLICE)/placed.def
 early: $(SLICE)/placed.def $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --early build/hqs_slice/placed.def
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml --early build/hqs_top/synth.v)
+
+# SCAN
+# A random pattern through every chain of the routed netlist, and the same run on a copy with chain 2
+# cut in the middle, which must fail.
+SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(SLICE)/final.v --libs $(SLOW_LIBS) \
+  --models tb/cells/ICGx1_ASAP7_75t_L.sv $(wildcard tb/sram/*.sv) --bench tb/scan/hqs_slice_scan_tb.sv --threads $(THREADS)
+scan-sim: $(SLICE)/final.def
+	$(SCAN_SIM) --out $(SLICE)/scan_sim
+scan-sim-faults: $(SLICE)/final.def
+	! $(SCAN_SIM) --cut 2 --out $(SLICE)/scan_sim_cut
 
 image: doc/images/hqs_slice_placed.png
 doc/images/hqs_slice_placed.png: $(SLICE)/placed.def

@@ -1,7 +1,7 @@
 # Views of a saved stage for sign-off and equivalence, which read DEF and Verilog.
 read_db $::env(EXPORT_ODB)
 write_def $::env(EXPORT_DEF)
-write_verilog -remove_cells {TAPCELL*} $::env(EXPORT_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EXPORT_NETLIST)
 
 # EQUIVALENCE COPY
 # The scan outputs carry the chains, which the RTL ties low, so the copy for equivalence drops them.
@@ -11,4 +11,4 @@ foreach port [[ord::get_db_block] getBTerms] {
     odb::dbBTerm_destroy $port
   }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(EXPORT_EQUIVALENCE)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EXPORT_EQUIVALENCE)

@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from slice_band import keepout  # noqa: E402
+
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SUPPLY = ("VDD", "VSS")
 
@@ -94,7 +97,8 @@ def read_def(path):
 
     for statement in section("BLOCKAGES").split(";"):
         match = re.search(r"PLACEMENT.*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
-        if match:
+        # the end caps of the rows may stand in a soft blockage
+        if match and "SOFT" not in statement:
             design["blockages"].append(tuple(int(value) / design["units"] for value in match.groups()))
 
     design["special_layers"] = set(re.findall(r"\b(M\d|Pad)\b", section("SPECIALNETS")))
@@ -253,7 +257,7 @@ def main():
                  if any(overlaps(placed_box(part, masters), keepout) for keepout in keepouts)]
     if intruders:
         faults.append(f"{len(intruders)} cells inside macro halos or blockages, such as {intruders[0]}")
-    band = float(need("SUPPLY_PIN_KEEPOUT"))
+    band = keepout(die[2] - die[0], die[3] - die[1], float(need("SUPPLY_PIN_MARGIN")))
     band_box = ((die[2] - band) / 2, (die[2] + band) / 2)
     supply_layer = need("SUPPLY_PIN_LAYER")
     supply_shapes = 0
@@ -268,7 +272,7 @@ def main():
                 wrong_layer.append(f"{name} on {port['layer']}")
             if min(port["box"][2], band_box[1]) > max(port["box"][0], band_box[0]) + 0.001:
                 in_band.append(f"{name} at x {port['box'][0]:.2f}")
-    results.append(f"{supply_shapes} supply pin shapes on {supply_layer}, reserved band from x {band_box[0]:.2f} to {band_box[1]:.2f}")
+    results.append(f"{supply_shapes} supply pin shapes on {supply_layer}, band and margin from x {band_box[0]:.3f} to {band_box[1]:.3f}")
     if wrong_layer:
         faults.append(f"{len(wrong_layer)} supply pin shapes off {supply_layer}, such as {wrong_layer[0]}")
     if in_band:

@@ -28,14 +28,22 @@ export SUBSCRIBER_MACROS = u_subscriber_store.*
 export PROFILE_MACRO = u_profile_store.*
 export CALENDAR_MACRO = u_calendar.*
 export QUEUE_CHANNEL = 5.4
+# Gcell width of the global router on this kit, checked after every global route.
+export ROUTE_GCELL = 0.57
+# Width of the strip in front of the calendar's pin edge that global placement leaves empty, halo included.
+export CALENDAR_PIN_STRIP = 6.48
 export FLANK_TOP = 110.16
+# Each SRAM's lowest pin lies 0.048 um above its lower edge, closer than the 0.072 um that M4 needs
+# from the obstruction of a macro stacked right below, so stacked macros stand ten M4 tracks apart.
+export MACRO_STACK_GAP = 0.48
 export MACRO_HALO = 2.16 1.08
 export MACRO_PLACE_HALO = $(MACRO_HALO)
 
 export TAPCELL_TCL = $(HQS_ROOT)/flow/hqs_slice/tapcell.tcl
 export PDN_TCL = $(HQS_ROOT)/flow/hqs_slice/pdn.tcl
 export POST_PDN_TCL = $(HQS_ROOT)/flow/hqs_slice/supply_pins.tcl
-export SUPPLY_PIN_KEEPOUT = 43.2
+# The M6 supply pins stop this far short of the top's M7 band on each side, two widths of its M7 strap.
+export SUPPLY_PIN_MARGIN = 1.08
 
 export IO_CONSTRAINTS = $(HQS_ROOT)/flow/hqs_slice/pins.tcl
 export IO_PLACER_H = M4
@@ -60,6 +68,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # with the SRAM views, which the platform's lists lack.
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL = $(HQS_ROOT)/flow/hqs_slice/pre_cts.tcl
+# The tree builder spends skew on timing unless it is bounded. 40 ps keeps the port registers well
+# inside 5% of the period from the mean arrival, which the port budgets count from.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HQS_ROOT)/flow/hqs_slice/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
@@ -69,6 +81,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(HQS_ROOT)/flow/hqs_slice/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HQS_ROOT)/flow/hqs_slice/check_global_route.tcl
+# Setup slack, in ps, that a global route may still miss by before detailed routing, 2% of the period.
+export ROUTE_SETUP_FLOOR = -22
 
 # TARGETS FOR THE FLOORPLAN CHECK
 export SLICE_UTILIZATION = 53

@@ -40,8 +40,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / $dbu}]
 set flank_top $::env(FLANK_TOP)
+set gap $::env(MACRO_STACK_GAP)
 
 # QUEUE STORE, WEST FLANK
 # Two columns of two, mirrored so that both pin edges face east. The outer column's pins route
@@ -50,7 +50,7 @@ lassign [size [lindex $queue 0]] queue_width queue_height
 set inner_column [across [expr {$core_left + $queue_width + $::env(QUEUE_CHANNEL)}]]
 foreach inst $queue column {outer outer inner inner} level {upper lower upper lower} {
   set x [expr {$column eq "outer" ? $core_left : $inner_column}]
-  set y [expr {$flank_top - ($level eq "upper" ? 1 : 2) * $queue_height}]
+  set y [expr {$level eq "upper" ? $flank_top - $queue_height : $flank_top - 2 * $queue_height - $gap}]
   place $inst $x $y MY
 }
 
@@ -63,15 +63,20 @@ if {$east_column + $bank_width > $core_right} {
   set east_column [expr {$east_column - 0.054}]
 }
 place $profile $east_column [expr {$flank_top - $profile_height}] R0
-place [lindex $subscriber 1] $east_column [expr {$flank_top - $profile_height - $bank_height}] R0
-place [lindex $subscriber 0] $east_column [expr {$flank_top - $profile_height - 2 * $bank_height}] R0
+place [lindex $subscriber 1] $east_column [expr {$flank_top - $profile_height - $bank_height - $gap}] R0
+place [lindex $subscriber 0] $east_column [expr {$flank_top - $profile_height - 2 * ($bank_height + $gap)}] R0
 
-# CALENDAR, NORTH END
-# Upright at the middle of the north edge, with its pins facing west over the north-west logic.
-# Turned by 90 degrees, its M4 pins would lie along a horizontal edge, and the router finds no access
-# point to any of them.
+# CALENDAR, NORTH-EAST CORNER
+# Upright against the east edge, with its pins facing west over the north logic. Turned by 90
+# degrees, its M4 pins would lie along a horizontal edge, where the router finds no access point.
+# In the middle of the north edge, logic placed east of it fed its west pins over it on M6 alone,
+# and the global route overflowed there.
+# The global router's gcells are ROUTE_GCELL wide from the die's origin. The pin edge stands on the
+# last site short of a gcell boundary, so that the gcell that holds the pins is not cut by the macro.
 lassign [size $calendar] calendar_width calendar_height
-set x [across [expr {$die_width / 2 - $calendar_width / 2}]]
+set gcell $::env(ROUTE_GCELL)
+set boundary [expr {floor(($core_right - $calendar_width) / $gcell) * $gcell}]
+set x [expr {(ceil($boundary / 0.054 - 1e-6) - 1) * 0.054}]
 set y [expr {floor(($core_top - $calendar_height) / 2.16) * 2.16}]
 place $calendar $x $y R0
 
@@ -86,3 +91,11 @@ lassign [edges [lindex $queue 2]] channel_right - - channel_top
 odb::dbBlockage_create [ord::get_db_block] $channel_left $channel_bottom $channel_right $channel_top
 lassign [edges $profile] - pocket_bottom pocket_left pocket_top
 odb::dbBlockage_create [ord::get_db_block] $pocket_left $pocket_bottom [$core xMax] $pocket_top
+
+# The wires into the calendar's 521 pins crowded the global route in front of its pin edge, so the
+# global placer keeps cells out of a strip there. The blockage is soft because the rows' end caps
+# stand in it.
+lassign [edges $calendar] pins_right strip_bottom - strip_top
+set strip_left [expr {$pins_right - round($::env(CALENDAR_PIN_STRIP) * $dbu)}]
+set strip [odb::dbBlockage_create [ord::get_db_block] $strip_left $strip_bottom $pins_right $strip_top]
+$strip setSoft

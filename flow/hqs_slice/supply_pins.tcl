@@ -4,7 +4,13 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [[$block getDieArea] xMax]
-set keepout [expr {round($::env(SUPPLY_PIN_KEEPOUT) * $dbu)}]
+set height [[$block getDieArea] yMax]
+
+# The band is one twelfth of the top's die width, so it is taken from the top's outline script, which
+# derives that die from this slice's size. The margin keeps the top's M7 straps and their vias clear of it.
+set keepout_um [exec python3 $::env(HQS_ROOT)/scripts/slice_band.py --width [expr {double($width) / $dbu}] \
+  --height [expr {double($height) / $dbu}] --margin $::env(SUPPLY_PIN_MARGIN)]
+set keepout [expr {round($keepout_um * $dbu)}]
 set band_left [expr {($width - $keepout) / 2}]
 set band_right [expr {($width + $keepout) / 2}]
 
@@ -42,4 +48,4 @@ foreach port [$block getBTerms] {
     }
   }
 }
-utl::info FLW 930 "Supply pins: $cut cut at the reserved band, $kept shapes left outside it."
+utl::info FLW 930 "Supply pins: $cut cut at the reserved band and its margin ($keepout_um um), $kept shapes left outside it."

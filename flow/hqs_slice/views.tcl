@@ -1,4 +1,5 @@
-# Abstract and slow-corner timing view of the slice for the top, from a saved stage.
+# Abstract and timing view of the routed slice for the top, one corner a session. With several corners
+# loaded, every view would get the slow corner's clock-to-output.
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
@@ -13,10 +14,14 @@ set copy [file rootname $::env(VIEW_LIB)].sdc
 set sink [open $copy w]
 puts $sink [join $lines "\n"]
 close $sink
+set ::clock_tree_built 1
 read_sdc $copy
+set_propagated_clock [all_clocks]
 source $::env(KIT)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
 
-file mkdir [file dirname $::env(VIEW_LEF)]
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-write_timing_model -library_name hqs_slice_slow $::env(VIEW_LIB)
+file mkdir [file dirname $::env(VIEW_LIB)]
+write_timing_model -library_name hqs_slice_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
