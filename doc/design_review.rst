@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-No testbench run exists yet, so every bench run named here is planned. Where a row is covered by the layout or sign-off flow, the step is named instead. Rows marked open still need a change to the specification or the floorplan.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ No testbench run exists yet, so every bench run named here is planned. Where a r
    * - 17
      - Quanta of 32 and 16 units with 1,500-byte packets on both queues. Every charge goes below zero and the clamp at 0 drops the debt, so the queues alternate 1:1 instead of 2:1. The clamp at 255 also skews quanta of 192 and 248 units by 15% with 2,047-byte packets.
      - Medium
-     - Open. The deficit must keep its debt and room for a quantum above the largest charge, or the specification must state the share accuracy that the testbench accepts.
+     - The deficit is a signed 8-bit number that keeps its debt down to -128 units and is limited to 127 above. Shares follow the quanta when every quantum lies between the largest wire length in 16-byte units and 127, which the specification states.
      - ``tb/hqs_slice_tb.sv +test=weights`` (planned)
    * - 18
      - A decision's candidates are computed in C1 and C2 of the frame before its C0, so an XOFF sample taken in C0 cannot mask them. A subscriber whose only backlog is in the class stopped at that edge is chosen and has no queue.
@@ -122,25 +122,55 @@ No testbench run exists yet, so every bench run named here is planned. Where a r
    * - 22
      - Port 0 keeps its input buffer full of heads for slice 3 while port 1 holds one head for slice 3. Where the order between ports is free, a dispatcher that favours port 0 holds the port-1 head as long as port 0 sends, and its queue is never granted.
      - Medium
-     - Open. Keep delivery for each slice in order of acceptance, port order within one edge, and drop the sentence that frees the order between ports. That also bounds the wait.
+     - Ports take turns when a slice has fewer free entries than waiting messages, so no port waits for another for more than two of its messages. The dispatcher keeps acceptance order for each slice, which meets this.
      - ``tb/hqs_tb.sv +test=backpressure`` (planned)
    * - 23
      - Core reset alone while subscriber 3, queue 0 has a head accepted and not granted. The reset clears the FIFO and the stores, the traffic manager never resends a head that was not granted, and the queue is never granted again.
      - Medium
-     - Open. After ``core_rst_n`` the traffic manager must treat every head as dropped and resend the head of each non-empty queue once ``enqN_ready`` rises. The integration notes state it, and the reset table of the specification needs it too.
+     - After ``core_rst_n`` the traffic manager treats every head as dropped and resends the head of each non-empty queue once ``enqN_ready`` rises. The reset table of the specification and the integration notes state it.
      - ``tb/hqs_tb.sv +test=reset_core`` (planned)
    * - 24
      - SLOT = 12, ``tau`` below P or a peak shift of 0, and a 1 Gb/s subscriber with 1,500-byte packets. Each release comes up to P + 2 cycles after the eligibility time and the bucket restarts from the release, so the subscriber gets as little as 72% of its rate.
      - Medium
-     - Open. The specification must state the achieved rate, and the profile rule ``tau >= P`` with a peak shift of at least 1 under which shaping is exact.
+     - The specification states that the sustained rate is met only where ``tau`` is at least ``P``, and that the peak rate is an upper bound.
      - ``tb/hqs_slice_tb.sv +test=rate`` (planned)
    * - 25
      - If a calendar release reaches the summary flops only at the next frame edge, the decision comes a frame later and the grant is sampled exactly 12 cycles after the slot read, so one more register on the grant path breaks the limit.
      - Low
-     - Open. The slice feeds the release into the candidate precompute at E1, which gives 9 cycles. The plan states both counts.
+     - The slice raises ``gnt_valid`` 6 edges after the slot read and the top adds 2 stages, so the grant is sampled 9 edges after the slot read, which leaves 3 cycles of the 12.
      - ``tb/hqs_tb.sv +test=latency`` (planned)
    * - 26
      - The M7 bands cross the spine, where each slice's FIFO would sit beside the middle of its slice. No via stack lands there, so the busiest spine cells are fed from 19.6 um away, which the top's 1.4% share did not count.
      - Low
      - Open. The FIFO, the spine stage and the slice pins they serve are placed outside the band, and the spine grid bridges each band with M5 and M6 straps.
      - Sign-off IR check of the top (flow run, planned)
+   * - 27
+     - The first synthesis of the slice gave 45,641 cells and 6,153 um2 of cells against the planned 26,000 and 3,300, so at 53% the 106 by 131 um outline and the 470 by 292 um die cannot hold it.
+     - High
+     - The slice outline is derived again from its synthesized area at 53% (130.4 by 160.7 um), and the die from it (569.5 by 347.5 um, 1.64:1), with 4.4 um channels and a 24 um spine. The M7 bands grow with the die to 47.5 um.
+     - Runs 001, 009 and 011 in ``runs/``
+   * - 28
+     - The calendar turned across the far end puts its 521 pins on M4 running the wrong way, and the router finds no access point for any of them.
+     - High
+     - The calendar stands upright in the north-east corner with its pins facing west toward the logic, and the flanks are lowered below it.
+     - Runs 008 and 009 in ``runs/``
+   * - 29
+     - Delivery in acceptance order lets only the oldest message of a slice leave the input buffers in a cycle, so the head-update FIFO takes one write a cycle, not three as the architecture draws it.
+     - Low
+     - None needed. A slice takes one head update per frame of three cycles, so one write a cycle keeps every FIFO fed and the issue rate is unchanged.
+     - ``tb/hqs_tb.sv +test=workload`` and ``+test=backpressure``
+   * - 30
+     - The decision's bucket test needs ``tau`` and the peak shift, but the edge table gives the decision no profile read.
+     - Medium
+     - The head-charge unit copies ``tau`` and the peak shift into per-subscriber flops at each head update (about 4,200 cells). A profile or ``SUB`` change reaches them at the subscriber's next head update, which the specification states.
+     - ``tb/hqs_slice_tb.sv +test=shaper`` and ``+test=config``
+   * - 31
+     - XOFF must mask the candidates, which are computed in the frame before the decision.
+     - Low
+     - XOFF is sampled at the E1 edge of the frame that computes the candidates, and that sample masks the candidates and the queue choice. The bench measures the reaction time against the 16-cycle bound.
+     - ``tb/hqs_tb.sv +test=xoff``
+   * - 32
+     - The layout first cut the slice's scan enable with a false path, which left 3,000 scan enable pins untimed, and then with a multicycle path that had no proof.
+     - Low
+     - The layout times the scan enable with its port budget. Sign-off holds it in each mode by case analysis.
+     - Runs 003 and 009 in ``runs/``
