@@ -112,7 +112,7 @@ Both benches read ``tests/cases/`` only. ``+seed=N`` changes the gaps and random
 Four-state check
 ----------------
 
-``tb/run_xcheck.sh`` runs the latency run of the top bench in the four-state simulator from an X start (the command line is in ``tools/``). The bench fails on an unknown ``enqN_ready``, ``gntK_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` once each reset has acted, and the script passes only on ``BENCH PASS`` with no such failure. It failed, as it must, on a copy of the RTL with ``enq0_ready`` left undriven.
+``tb/run_xcheck.sh`` runs two runs of the top bench in the four-state simulator from an X start: ``latency``, uncontended, and ``backpressure``, with every grant port and all three enqueue ports busy (the command line is in ``tools/``). The bench fails on an unknown ``enqN_ready``, ``gntK_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` once each reset has acted, and the script passes only when both runs end on ``BENCH PASS`` with no such failure. It failed, as it must, on a copy of the RTL with ``enq0_ready`` left undriven.
 
 Design review coverage
 ----------------------
@@ -195,6 +195,7 @@ On the RTL with the slice configuration merged (its latest commit at the time of
 
 - the queue choice does not follow the signed deficits, so queues wait that the specification grants first, and modelled orders differ;
 - an AHB write answered just after a core reset takes effect is erased by the store clear (offsets 7 to 9 of ``reset_core``);
-- after ``SLOT`` is written, the first release still waits for the service due under the old value, up to 1,650 cycles late in ``calendar``.
+- after ``SLOT`` is written, the first release still waits for the service due under the old value, up to 1,650 cycles late in ``calendar``;
+- in the four-state simulation of ``backpressure``, ``gnt3_valid`` is unknown from cycle 328, after an unknown calendar word read during the store clear has reached the clock gates of the lap counts, so ``tb/run_xcheck.sh`` fails.
 
 The top bench takes 11 to 31 s for its ten runs in Verilator, depending on how fast the RTL evaluates, and the slice bench 3 to 23 s without ``age``. That run needs 2^24 cycles of the slice, so it sets the slice bench's time alone: the slice must simulate at about 0.45 M cycles a second for the bench to stay within 40 s. Sign-off accepts a longer bench with a note, but its gate-level runs and mutants then take far longer.
