@@ -196,6 +196,6 @@ On the RTL with the slice configuration merged (its latest commit at the time of
 - the queue choice does not follow the signed deficits, so queues wait that the specification grants first, and modelled orders differ;
 - an AHB write answered just after a core reset takes effect is erased by the store clear (offsets 7 to 9 of ``reset_core``);
 - after ``SLOT`` is written, the first release still waits for the service due under the old value, up to 1,650 cycles late in ``calendar``;
-- in the four-state simulation of ``backpressure``, ``gnt3_valid`` is unknown from cycle 328, after an unknown calendar word read during the store clear has reached the clock gates of the lap counts, so ``tb/run_xcheck.sh`` fails.
+- in the four-state runs, grant valids become unknown after the store clear (an unknown calendar word read during the clear reaches the clock gates of the lap counts), so ``tb/run_xcheck.sh`` fails.
 
 The top bench takes 11 to 31 s for its ten runs in Verilator, depending on how fast the RTL evaluates, and the slice bench 3 to 23 s without ``age``. That run needs 2^24 cycles of the slice, so it sets the slice bench's time alone: the slice must simulate at about 0.45 M cycles a second for the bench to stay within 40 s. Sign-off accepts a longer bench with a note, but its gate-level runs and mutants then take far longer.
