@@ -198,4 +198,4 @@ On the RTL with the slice configuration merged (its latest commit at the time of
 - after ``SLOT`` is written, the first release still waits for the service due under the old value, up to 1,650 cycles late in ``calendar``;
 - in the four-state runs, grant valids become unknown after the store clear (an unknown calendar word read during the clear reaches the clock gates of the lap counts), so ``tb/run_xcheck.sh`` fails.
 
-The top bench takes 11 to 31 s for its ten runs in Verilator, depending on how fast the RTL evaluates, and the slice bench 3 to 23 s without ``age``. That run needs 2^24 cycles of the slice, so it sets the slice bench's time alone: the slice must simulate at about 0.45 M cycles a second for the bench to stay within 40 s. Sign-off accepts a longer bench with a note, but its gate-level runs and mutants then take far longer.
+The top bench takes 8 to 31 s for its ten runs in Verilator, depending on how fast the RTL evaluates, and the slice bench 3 to 23 s without ``age``. That run needs 2^24 cycles of the slice, so it sets the slice bench's time alone: it took 42 s on the latest RTL, and the slice must simulate at about 0.45 M cycles a second for the whole bench to stay within 40 s. Sign-off accepts a longer bench with a note, but its gate-level runs and mutants then take far longer.
