@@ -16,6 +16,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# The slice's layout gives a slow timing view only until its routed views for each corner are
+# written, and that view then stands in at every corner. Its arcs get twice the cells' derate for as
+# long as its fast view is missing. Timed flat, the slices have no view and this does not apply.
+set slice_views [file join [expr {[info exists ::env(HQS_ROOT)] ? $::env(HQS_ROOT) : "."}] build/hqs_slice/views]
+set slice_model [get_lib_cells -quiet */hqs_slice]
+if {[llength $slice_model] && ![file exists $slice_views/hqs_slice_fast.lib]} {
+  set_timing_derate -early 0.90 -cell_delay $slice_model
+  set_timing_derate -late 1.10 -cell_delay $slice_model
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -59,9 +59,20 @@ def read_def(path):
         supply.append(("wire", layer, min(float(x1), float(x2)) / units - half, max(float(x1), float(x2)) / units + half))
 
     nets = {}
+    signal_m7 = []
     for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section(text, "NETS"), re.M | re.S):
-        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
-    return die, components, pins, blockages, supply, nets
+        connections = body.split("+ ROUTED")[0]
+        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                         for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+        # signal wires on M7 and the cuts that reach M7 from below, by x
+        for layer, rest in re.findall(r"(?:ROUTED|NEW) (M\d+) ([^\n]*)", body):
+            points = re.findall(r"\( (\S+) \S+(?: \S+)? \)", rest)
+            xs = [float(x) / units for x in points if x != "*"]
+            if layer == "M7":
+                signal_m7 += [(name, x) for x in xs]
+            elif re.search(r"\)\s*VIA67", rest) and xs:
+                signal_m7.append((name, xs[-1]))
+    return die, components, pins, blockages, supply, nets, signal_m7
 
 
 # CHECKS
@@ -73,7 +84,7 @@ def main():
     args = parser.parse_args()
 
     plan = outline(*read_lef(args.lef))
-    die, components, pins, blockages, supply, nets = read_def(args.def_path)
+    die, components, pins, blockages, supply, nets, signal_m7 = read_def(args.def_path)
     faults = []
 
     def need(condition, text):
@@ -106,6 +117,8 @@ def main():
               if (kind == "wire" and layer == "M7" or kind == "via" and layer in ("M7", "M8"))
               and any(low < right and high > left for left, right in plan["bands"])]
     need(not landed, f"{len(landed)} supply wires or vias on M7 inside a band, such as {landed[:1]}")
+    crossing = [(net, round(x, 3)) for net, x in signal_m7 if any(left < x < right for left, right in plan["bands"])]
+    need(not crossing, f"{len(crossing)} signal wires or cuts on M7 inside a band, such as {crossing[:1]}")
 
     # pins
     width, height = die[2], die[3]

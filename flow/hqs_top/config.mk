@@ -16,6 +16,8 @@ export SDC_FILE = $(HQS_ROOT)/flow/hqs_top/flow.sdc
 # The slices come in as hardened blocks, from the abstract and slow timing view of the slice's layout.
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SLICE_LIB)
+export TOP_SLICE_GDS ?= $(HQS_BUILD)/hqs_slice/final.gds
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 
 # FLOORPLAN
 # Die, core and row halo come from the slice's size, through the plan that the outline script writes.
@@ -45,3 +47,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(HQS_ROOT)/flow/hqs_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HQS_ROOT)/flow/hqs_top/check_global_route.tcl
+# Setup slack, in ps, that a global route may still miss by before detailed routing, 2% of the period.
+export ROUTE_SETUP_FLOOR = -22
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(HQS_ROOT)/flow/hqs_top/final_report.tcl
+
+# CLOCK TREE
+# From the tree on both corners are loaded. Until the slice's layout writes a fast view, its slow
+# view stands in at the fast corner.
+export TOP_SLICE_FAST_LIB ?= $(or $(wildcard $(dir $(TOP_SLICE_LIB))hqs_slice_fast.lib),$(TOP_SLICE_LIB))
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
+# The router's own settings for the top come first, then the slice clock taps.
+export PRE_CTS_TCL = $(HQS_ROOT)/tools/top_pre_cts.tcl
+export CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_L
+# The tree builder spends skew on timing unless it is bounded. 40 ps keeps the port registers well
+# inside 5% of the period from the mean arrival, which the port budgets count from. Clock nets keep
+# the normal spacing, because at double spacing they took the last M2 tracks at the spine's mouth.
+export CTS_ARGS = -max_skew 40 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HQS_ROOT)/flow/hqs_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15

@@ -1,17 +1,26 @@
 # THE TOP
-# The slice's abstract and slow timing view place it as a macro. Until the slice flow writes them,
+# The slice's abstract and timing views place it as a macro. Until the slice flow writes them,
 # other views of the same ports can be named on the command line.
 TOP := $(BUILD)/hqs_top
 TOP_RESULTS := $(TOP)/orfs/results/asap7/hqs_top/base
 TOP_THREADS ?= 4
 TOP_SLICE_LEF ?= $(SLICE)/views/hqs_slice.lef
 TOP_SLICE_LIB ?= $(SLICE)/views/hqs_slice_slow.lib
-TOP_FLOW := $(wildcard flow/hqs_top/*) flow/export.tcl constraints/hqs_top.func.sdc
+# Scripts of the clock tree and later stages rerun the flow from their own stage, not from placement.
+TOP_LATE_FLOW := $(addprefix flow/hqs_top/,pre_cts.tcl post_cts.tcl fastroute.tcl check_global_route.tcl \
+  final_report.tcl routed_report.tcl)
+TOP_FLOW := $(filter-out $(TOP_LATE_FLOW),$(wildcard flow/hqs_top/*)) flow/export.tcl constraints/hqs_top.func.sdc
+
+# Until the slice's layout writes a fast view, its slow view stands in at the fast corner.
+export TOP_SLICE_FAST_LIB ?= $(or $(wildcard $(dir $(TOP_SLICE_LIB))hqs_slice_fast.lib),$(TOP_SLICE_LIB))
+TOP_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 hqs_top_MACRO_LIBS := $(TOP_SLICE_LIB)
 hqs_top_BLACKBOXES := hqs_slice
 
-.PHONY: top-plan top-place top-check top-check-faults top-report top-bumps top-ir top-image
+.PHONY: top-plan top-place top-check top-check-faults top-report top-bumps top-ir top-image top-cts top-clock-report \
+  top-grt top-route top-final top-routed-report top-flat top-flat-fault top-check-final \
+  top-check-final-faults top-clock-routed top-clock-fault top-image-routed top-routed
 
 # OUTLINE
 top-plan: $(TOP)/plan.mk
@@ -34,6 +43,107 @@ $(TOP)/placed.def: $(TOP)/synth.v $(TOP)/plan.mk $(TOP_FLOW)
 	EXPORT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP)/placed.v \
 	EXPORT_EQUIVALENCE=$(TOP)/placed_eq.v $(PNR_TOP_SCRIPT) flow/export.tcl
 
+# CLOCK TREE
+# Both corners are loaded from here on. The flow's tree step starts from its plain placement, so the
+# timing-repaired placement takes its place first.
+TOP_CORNERS := CORNERS="WC BC"
+top-cts: $(TOP)/cts.def
+$(TOP)/cts.def: $(TOP)/placed.def $(TOP_SLICE_LIB) flow/hqs_top/config.mk flow/hqs_top/pre_cts.tcl \
+  flow/hqs_top/post_cts.tcl tools/top_pre_cts.tcl constraints/hqs_top.func.sdc
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(ORFS_TOP) $(TOP_CORNERS) clean_cts clean_route clean_finish
+	$(ORFS_TOP) $(TOP_CORNERS) cts
+	EXPORT_ODB=$(TOP_RESULTS)/4_cts.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP)/cts.v \
+	EXPORT_EQUIVALENCE=$(TOP)/cts_eq.v $(PNR_TOP_SCRIPT) flow/export.tcl
+
+# ROUTING
+# The global route hook stops the flow while the route overflows, setup is far from met or hold is
+# missed. Each stage keeps its database, so a change to a stage's scripts reruns it from there.
+TOP_REPORTS := $(TOP)/orfs/reports/asap7/hqs_top/base
+top-grt: $(TOP)/grt.done
+$(TOP)/grt.done: $(TOP)/cts.def flow/hqs_top/fastroute.tcl flow/hqs_top/check_global_route.tcl
+	$(ORFS_TOP) $(TOP_CORNERS) clean_route
+	rm -f $(TOP_REPORTS)/congestion*.rpt
+	$(ORFS_TOP) $(TOP_CORNERS) grt
+	touch $@
+
+top-route: $(TOP)/route.done
+$(TOP)/route.done: $(TOP)/grt.done
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.*
+	$(ORFS_TOP) $(TOP_CORNERS) route
+	touch $@
+
+# Fill, the final report and the GDS, with the slice's own GDS merged in.
+top-final: $(TOP)/final.def
+$(TOP)/final.def: $(TOP)/route.done flow/hqs_top/final_report.tcl $(SLICE)/final.def
+	$(ORFS_TOP) $(TOP_CORNERS) clean_finish
+	$(ORFS_TOP) $(TOP_CORNERS) finish
+	EXPORT_ODB=$(TOP_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP)/final.v \
+	EXPORT_EQUIVALENCE=$(TOP)/final_eq.v $(PNR_TOP_SCRIPT) flow/export.tcl
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+# Routed timing in both modes at the slow and the fast corner, each in a session of its own.
+top-routed-report: $(TOP)/routed_report.txt
+$(TOP)/routed_report.txt: $(TOP)/final.def flow/hqs_top/routed_report.tcl constraints/hqs_top.func.sdc constraints/hqs_top.shift.sdc
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIBS) $(TOP_SLICE_LIB)"; \
+	  [ $$corner = fast ] && libs="$(TOP_FAST_LIBS) $(TOP_SLICE_FAST_LIB)"; \
+	  for mode in func shift; do \
+	    REPORT_LIBS="$$libs" REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner $(PNR_TOP_SCRIPT) flow/hqs_top/routed_report.tcl || exit 1; \
+	  done; \
+	done > $@.new
+	mv $@.new $@
+
+# FLAT TIMING
+# The whole block across the hierarchy: the top's routed netlist and parasitics with each slice's own
+# netlist and parasitics, in both modes at the slow and the fast corner.
+TOP_SLICE_NETLIST ?= $(SLICE)/final.v
+TOP_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+SLICE_SRAM_LIBS := $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+flat_timing = ( for corner in slow fast; do \
+	  libs="$(SLOW_LIBS) $(SLICE_SRAM_LIBS)"; \
+	  [ $$corner = fast ] && libs="$(TOP_FAST_LIBS) $(SLICE_SRAM_LIBS)"; \
+	  for mode in func shift; do \
+	    FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FLAT_SLICE_NETLIST=$(1) FLAT_SLICE_SPEF=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(PNR_TOP_SCRIPT) scripts/top_flat_timing.tcl || exit 1; \
+	  done; \
+	done )
+
+top-flat: $(TOP)/flat_timing.txt
+$(TOP)/flat_timing.txt: $(TOP)/final.def $(SLICE)/final.def scripts/top_flat_timing.tcl constraints/hqs_top.func.sdc constraints/hqs_top.shift.sdc
+	$(call flat_timing,$(TOP_SLICE_NETLIST),$(TOP_SLICE_SPEF)) > $@.new
+	grep "^FLAT" $@.new
+	mv $@.new $@
+
+# The flat timing must fail when a slice's parasitics are missing, and when they hold no net.
+top-flat-fault: $(TOP)/final.def
+	! $(call flat_timing,$(TOP_SLICE_NETLIST),$(TOP)/missing_slice.spef) > $(TOP)/flat_fault.txt 2>&1
+	grep -q "missing_slice.spef is missing" $(TOP)/flat_fault.txt
+	! $(call flat_timing,$(TOP_SLICE_NETLIST),tests/cases/slice_without_nets.spef) > $(TOP)/flat_fault.txt 2>&1
+	grep -q "loaded drivers have no parasitics" $(TOP)/flat_fault.txt
+
+# Insertion delay and skew of each clock at both corners, and how far the port registers lie from
+# the mean arrival that the port budgets count from.
+top-clock-report: $(TOP)/cts.def
+	CLOCK_WC_LIBS="$(SLOW_LIBS) $(TOP_SLICE_LIB)" CLOCK_BC_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_FAST_LIB)" \
+	CLOCK_ODB=$(TOP_RESULTS)/4_cts.odb CLOCK_SDC=constraints/hqs_top.func.sdc PLATFORM_DIR=$(KIT) \
+	  $(PNR_TOP_SCRIPT) scripts/top_clock_report.tcl 2>&1 | tee $(TOP)/clock_report.txt
+
+# The same on the routed top, with extracted parasitics.
+top-clock-routed: $(TOP)/final.def
+	CLOCK_WC_LIBS="$(SLOW_LIBS) $(TOP_SLICE_LIB)" CLOCK_BC_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_FAST_LIB)" \
+	CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_SDC=constraints/hqs_top.func.sdc \
+	PLATFORM_DIR=$(KIT) $(PNR_TOP_SCRIPT) scripts/top_clock_report.tcl 2>&1 | tee $(TOP)/clock_routed.txt
+
+# The report must fail on the placed top, whose clocks have no tree yet.
+top-clock-fault: $(TOP)/placed.def
+	! CLOCK_WC_LIBS="$(SLOW_LIBS) $(TOP_SLICE_LIB)" CLOCK_BC_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_FAST_LIB)" \
+	CLOCK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb CLOCK_SDC=constraints/hqs_top.func.sdc PLATFORM_DIR=$(KIT) \
+	  $(PNR_TOP_SCRIPT) scripts/top_clock_report.tcl > $(TOP)/clock_fault.txt 2>&1
+	grep -q "a clock misses its bar" $(TOP)/clock_fault.txt
+
 # FLOORPLAN CHECK
 top-check: $(TOP)/placed.def
 	python3 scripts/top_check_floorplan.py --def $< --lef $(TOP_SLICE_LEF)
@@ -44,6 +154,15 @@ top-check-faults: $(TOP)/placed.def
 	! python3 scripts/top_check_floorplan.py --def $(TOP)/faulty.def --lef $(TOP_SLICE_LEF) | tee $(TOP)/faulty.txt
 	grep -q "u_slice4 in N" $(TOP)/faulty.txt
 	grep -q "full-height M7 blockages" $(TOP)/faulty.txt
+
+# The routed top keeps its floorplan, and no signal wire or cut of its own lands on M7 in a band.
+top-check-final: $(TOP)/final.def
+	python3 scripts/top_check_floorplan.py --def $< --lef $(TOP_SLICE_LEF)
+
+top-check-final-faults: $(TOP)/final.def
+	sed -f tests/cases/top_route_faults.sed $< > $(TOP)/faulty_route.def
+	! python3 scripts/top_check_floorplan.py --def $(TOP)/faulty_route.def --lef $(TOP_SLICE_LEF) | tee $(TOP)/faulty_route.txt
+	grep -q "signal wires or cuts on M7 inside a band" $(TOP)/faulty_route.txt
 
 # Slow-corner timing in functional mode, area and pins by edge of the placed top.
 top-report: $(TOP)/placed.def
@@ -89,3 +208,19 @@ doc/images/hqs_top_placed.png: $(TOP)/placed.def
 	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)" \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/hqs_top/image.tcl
 	convert $(TOP)/placed_wide.png -resize 1400x -colors 64 $@
+
+# The routed picture stays under 100 KB, so it is reduced further.
+top-image-routed: doc/images/hqs_top_routed.png
+doc/images/hqs_top_routed.png: $(TOP)/final.def flow/hqs_top/image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TOP)/routed_wide.png \
+	IMAGE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)" \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/hqs_top/image.tcl
+	convert $(TOP)/routed_wide.png -resize 900x -colors 32 PNG8:$@
+	test $$(stat -c %s $@) -lt 102400
+
+# EVERYTHING AFTER THE SLICE
+# Sign-off of the top reads the routed layout and GDS, and the own checks run beside it.
+top-routed: top-final top-check-final top-check-final-faults top-clock-routed top-routed-report top-flat top-flat-fault
+signoff: top-routed

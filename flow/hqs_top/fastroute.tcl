@@ -1,0 +1,7 @@
+# The top's cells sit in the spine and the west column, where M2 is taken up by pin access, so M2
+# keeps the platform's reserve. Above it the spine's tracks are free of cells, and the reserve is
+# smaller so that the east-west buses find room where the FIFOs crowd the spine.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.10
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
