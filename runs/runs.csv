@@ -11,3 +11,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 009,2026-12-23,a6f9d62,hqs_slice,detailed route,0,0,0,,4,11615,113974,both corners after routing by the flow's own report; 4 M4 spacing markers at macro pins; cells include fill
 010,2026-12-23,a6991e6,hqs_top,placement,0,0,19.7,0.0930,,1863.0,10547,top flops swapped for scan and stitched into chains 32 (2975) and 33 (96); worst setup path +225.6 ps; floorplan check clean
 011,2026-12-23,0dee512,hqs_top,placement,0,0,15.9,0.0949,,1890.6,10852,scan enable given an arrival in the layout; 73 unconstrained clock-gate enables now timed; worst setup path +188.6 ps
+013,2026-12-23,da7df1f,hqs_top,clock tree,-402,-38205,-359,,,,,failed: tree built on the placed slice's view whose clock pin carries 2335 fF and no tree; latency 1006 to 1213 ps and 2783 ps of slew; the top is timed on routed slice views from here on
+014,2026-12-23,c3036e6,hqs_top,global route,,,,44,,,,first global route after the tree: 44 gcells over at a FIFO region edge and the spine's mouth with 2433 crosstalk buffers; 10% reserve above M2 and cures off gave 2; 0 on the final slice views without a clock spacing rule
+015,2026-12-23,c3036e6,hqs_top,placement,0,0,22.3,,,1846.0,10480,placed again on the slice's routed views; worst setup path +246.9 ps; rows 8.1% full
+015,2026-12-23,c3036e6,hqs_top,global route,0,0,13.6,0,,,,both corners after repair; worst setup path +66.1 ps
+015,2026-12-23,c3036e6,hqs_top,detailed route,0,0,9.7,0,0,2155.0,13954,routed at SS and FF with the slice GDS merged; worst setup +93.3 ps; sign-off timing +89.2 ps setup and +6.3 ps hold at FF; flat +38.6 ps setup and +8.2 ps hold
