@@ -81,6 +81,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(HQS_ROOT)/flow/hqs_slice/fastroute.tcl
+# At a derating of 0.25, two of three placements of one netlist left a gcell beside the calendar one
+# track over capacity, though with free tracks. At 0.2 none of three did, and detailed routing still ends clean.
+export ROUTE_LAYER_ADJUSTMENT = 0.2
 export POST_GLOBAL_ROUTE_TCL = $(HQS_ROOT)/flow/hqs_slice/check_global_route.tcl
 # Setup slack, in ps, that a global route may still miss by before detailed routing, 2% of the period.
 export ROUTE_SETUP_FLOOR = -22
