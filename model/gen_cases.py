@@ -29,6 +29,7 @@ PARAM_GROUP_RATE = 5
 PARAM_BURST = 6
 PARAM_CASE5_SEND = 7
 PARAM_WRAP_RETURN = 8
+PARAM_TRAFFIC_START = 9
 
 SLOT_OFFSET = 0x0000
 QUANTUM_OFFSET = 0x0004
@@ -37,6 +38,10 @@ BURST_OFFSET = 0x000C
 GROUP_RATE_OFFSET = 0x0100
 SUB_OFFSET = 0x4000
 PROFILE_OFFSET = 0x8000
+
+# A SLOT write after the clear takes effect from the service due under the reset value (now = 4,096),
+# so shaped traffic starts after it, on a frame and slot boundary.
+SHAPED_START = 4152
 
 
 class Case:
@@ -186,6 +191,7 @@ def top_calendar():
     run_cycles = 16000
     case.param(PARAM_RUN_CYCLES, run_cycles)
     case.param(PARAM_SLOT, 3)
+    case.param(PARAM_TRAFFIC_START, SHAPED_START)
 
     # Eligibility 62 to 64 slots ahead, so that insertions fall into the slot under service.
     case.config(0, SLOT_OFFSET, 3)
@@ -215,7 +221,7 @@ def top_calendar():
             case.packets(0, subscriber, queue, case.lengths(200, 64, 300))
     for subscriber, queue, lengths in shaped:
         model.configure_subscriber(subscriber, 5 if subscriber < 200 else 6, 1)
-    counts = model_shaped_counts(model, shaped, run_cycles)
+    counts = model_shaped_counts(model, shaped, run_cycles, SHAPED_START)
     for subscriber, count in counts.items():
         case.expect(0, subscriber, max(count - 2, 0), count + 1)
 
@@ -244,8 +250,10 @@ def top_calendar():
     return case
 
 
-def model_shaped_counts(model, shaped, run_cycles, message_frames=10):
-    """Grants per shaped subscriber over the run, with a saturating filler of normal priority."""
+def model_shaped_counts(model, shaped, run_cycles, start, message_frames=10):
+    """Grants per shaped subscriber over the run from now = start, with a saturating filler of normal priority."""
+    model.now = start
+    model.calendar.next_service = start >> model.calendar.slot_exp
     pending = []
     position = {}
     for subscriber, queue, lengths in shaped:
@@ -257,7 +265,7 @@ def model_shaped_counts(model, shaped, run_cycles, message_frames=10):
     counts = {subscriber: 0 for subscriber, _, _ in shaped}
     lengths_of = {subscriber: lengths for subscriber, _, lengths in shaped}
     frame = 0
-    while model.now < run_cycles:
+    while model.now < start + run_cycles:
         for grant in model.frame():
             _, subscriber, queue, _, _, _ = grant
             model.grant_credits += 1
@@ -383,6 +391,7 @@ def slice_horizon():
     run_cycles = 60000
     case.param(PARAM_RUN_CYCLES, run_cycles)
     case.param(PARAM_SLOT, 3)
+    case.param(PARAM_TRAFFIC_START, SHAPED_START)
     case.config(0, SLOT_OFFSET, 3)
     case.profile(0, 5, Profile(increment=512))
     case.profile(0, 6, Profile(increment=5120))
@@ -412,7 +421,7 @@ def slice_horizon():
             case.packets(0, subscriber, queue, case.lengths(400, 64, 300))
     for subscriber, _, _, profile_index in shaped:
         model.configure_subscriber(subscriber, profile_index, 1)
-    counts = model_shaped_counts(model, [(s, q, l) for s, q, l, _ in shaped], run_cycles)
+    counts = model_shaped_counts(model, [(s, q, l) for s, q, l, _ in shaped], run_cycles, SHAPED_START)
     for subscriber, count in counts.items():
         case.expect(0, subscriber, max(count - 2, 0), count + 1)
     return case

@@ -212,7 +212,11 @@ def slot_read_now(due):
 class CreditShaper:
     rate: int = 0xFFFF
     burst: int = 0x800
-    credit: int = 0
+    credit: int = None      # full after reset
+
+    def __post_init__(self):
+        if self.credit is None:
+            self.credit = self.burst * CREDIT_UNIT
 
     def cycle(self):
         self.credit = min(self.credit + self.rate, self.burst * CREDIT_UNIT)
@@ -268,6 +272,7 @@ class Slice:
         self.last_group = groups - 1
         self.last_in_group = [(g + 1) * (SUBSCRIBERS // groups) - 1 for g in range(groups)]
         self.head_updates = deque()
+        self.config_writes = deque()
         self.insertions = []
         self.xoff = 0
         self.sequence = 0
@@ -286,6 +291,10 @@ class Slice:
         state.profile = profile
         state.priority_mask = priority_mask
         state.buckets.restart(self.now)
+
+    def write_subscriber(self, subscriber, profile, priority_mask):
+        """SUB[s] write over the configuration bus, taken by the next frame."""
+        self.config_writes.append((subscriber, profile, priority_mask))
 
     def enqueue(self, subscriber, queue, length, tag=None):
         self.head_updates.append((subscriber, queue, length, tag))
@@ -325,12 +334,13 @@ class Slice:
                 return s
         return None
 
-    def decision(self, grants):
+    def decision(self, grants, write=None):
+        """One decision at the now of its C0 cycle, with the frame's SUB[s] write, if any."""
         if self.grant_credits == 0 or not self.port.eligible():
-            return
+            return None
         subscriber = self.select()
         if subscriber is None:
-            return
+            return None
         state = self.subs[subscriber]
         g = self.group_of(subscriber)
         self.last_group = g
@@ -342,7 +352,12 @@ class Slice:
             self.spent_frames += 1
             state.eligible = False
             self.insertions.append((subscriber, eligible_at))
-            return
+            return None
+        merged = write is not None and write[0] == subscriber
+        if merged:
+            # The write replaces the decision's bucket update, so the grant charges only group and port.
+            self.configure_subscriber(*write)
+            eligible_at = None
         self.last_in_group[g] = subscriber
         state.backlog[queue] = False
         self.port.charge(head.wire)
@@ -353,6 +368,7 @@ class Slice:
         if eligible_at is not None:
             state.eligible = False
             self.insertions.append((subscriber, eligible_at))
+        return subscriber if merged else None
 
     def head_update(self):
         if not self.head_updates:
@@ -373,7 +389,10 @@ class Slice:
         for subscriber, eligible_at in self.insertions:
             self.calendar.insert(subscriber, eligible_at)
         self.insertions = []
-        self.decision(grants)
+        write = self.config_writes.popleft() if self.config_writes else None
+        merged = self.decision(grants, write)
+        if write is not None and merged is None:
+            self.configure_subscriber(*write)
         self.head_update()
         for _ in range(FRAME):
             if self.now & (AGE_PERIOD - 1) == 0:

@@ -154,6 +154,69 @@ class SliceFrames(unittest.TestCase):
                 model.grant_credits += 1
         self.assertEqual(grants, [9, 3])
 
+    def test_node_credits_full_after_reset(self):
+        model = Slice()
+        model.port.rate = 0
+        for shaper in model.group:
+            shaper.rate = 0
+        for subscriber in range(4):
+            for queue in range(4):
+                model.enqueue(subscriber, queue, 500)
+        grants = []
+        for _ in range(60):
+            for grant in model.frame():
+                grants.append(grant)
+                model.grant_credits += 1
+        # 2,048 bytes of credit, and a grant is taken while the credit is not negative
+        self.assertEqual(len(grants), 5)
+        self.assertEqual(model.port.credit, (0x800 - 5 * 500) * 256)
+
+    def test_decision_uses_now_of_its_first_cycle(self):
+        model = Slice()
+        model.profiles[1] = Profile(increment=256)
+        model.configure_subscriber(5, 1, 0)
+        model.enqueue(5, 0, 100)
+        grants = []
+        for _ in range(4):
+            grants += model.frame()
+        decided_at = grants[0][0]
+        self.assertEqual(decided_at % 3, 0)
+        self.assertEqual(model.subs[5].buckets.tat_s, decided_at + 100)
+
+    def test_merged_write_charges_group_and_port_only(self):
+        model = Slice()
+        model.port.rate = 0
+        model.group[0].rate = 0
+        model.profiles[1] = Profile(increment=256 * 50)
+        model.configure_subscriber(5, 1, 0)
+        model.enqueue(5, 0, 400)
+        model.enqueue(5, 1, 400)
+        model.frame()
+        model.write_subscriber(5, 1, 0b0010)
+        grants = model.frame()
+        self.assertEqual(len(grants), 1)
+        self.assertEqual(model.subs[5].buckets.tat_s, grants[0][0])
+        self.assertEqual(model.subs[5].buckets.tat_p, grants[0][0])
+        self.assertTrue(model.subs[5].eligible)
+        self.assertEqual(model.port.credit, (0x800 - 400) * 256)
+        self.assertEqual(model.group[0].credit, (0x800 - 400) * 256)
+        self.assertEqual(model.subs[5].priority_mask, 0b0010)
+        # no bucket charge, so the second queue goes at once
+        grants = model.frame()
+        self.assertEqual(len(grants), 1)
+
+    def test_unmerged_write_restarts_the_buckets(self):
+        model = Slice()
+        model.profiles[1] = Profile(increment=256 * 50)
+        model.configure_subscriber(5, 1, 0)
+        model.enqueue(5, 0, 400)
+        model.frame()
+        model.frame()
+        self.assertFalse(model.subs[5].eligible)
+        model.write_subscriber(9, 1, 0)
+        model.frame()
+        self.assertEqual(model.subs[9].buckets.tat_s, model.now - 3)
+
     def test_credits_stop_the_port(self):
         model = Slice()
         for queue in range(4):
