@@ -88,12 +88,19 @@ scan-sim: $(SLICE)/final.def
 scan-sim-faults: $(SLICE)/final.def
 	! $(SCAN_SIM) --cut 2 --out $(SLICE)/scan_sim_cut
 
-image: doc/images/hqs_slice_placed.png
+image: doc/images/hqs_slice_placed.png doc/images/hqs_slice_routed.png
 doc/images/hqs_slice_placed.png: $(SLICE)/placed.def
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(SLICE)/placed.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	convert $(SLICE)/placed.png -resize 480x -colors 32 PNG8:$@
+
+# The routed slice with its M5 and M6 wires.
+doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(SLICE)/routed.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
+	IMAGE_LAYERS="M5 M6" openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	convert $(SLICE)/routed.png -resize 480x -colors 32 PNG8:$@
 
 ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench

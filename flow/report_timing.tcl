@@ -12,7 +12,12 @@ read_sdc $::env(REPORT_SDC)
 source $::env(KIT)/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+  set spef [file rootname $::env(REPORT_ODB)]_[pid].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }

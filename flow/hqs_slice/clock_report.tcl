@@ -8,7 +8,12 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(KIT)/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
-  extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+  set spef [file rootname $::env(REPORT_ODB)]_[pid].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -50,14 +55,14 @@ set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [ll
 # PORT REGISTERS
 set at_ports {}
 foreach port [all_inputs -no_clocks] {
-  foreach end [get_fanout -from $port -endpoints_only] {
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
     foreach pin [clock_pin $end] {
       dict set at_ports [get_full_name $pin] $pin
     }
   }
 }
 foreach port [all_outputs] {
-  foreach start [get_fanin -to $port -startpoints_only] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
     foreach pin [clock_pin $start] {
       dict set at_ports [get_full_name $pin] $pin
     }

@@ -18,7 +18,11 @@ set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
 source $::env(KIT)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+set spef [file rootname $::env(VIEW_LIB)].spef
+write_spef $spef
+read_spef $spef
 
 file mkdir [file dirname $::env(VIEW_LIB)]
 write_timing_model -library_name hqs_slice_$::env(VIEW_CORNER) $::env(VIEW_LIB)
