@@ -1,9 +1,14 @@
 import argparse
 import random
+import re
 from pathlib import Path
 
 from hqs_model import (Profile, Slice, head_charge, charge_value, wrr_sequence, increment_for_rate,
                        QUEUES, SLOTS, MAX_LAP)
+
+# The slice's group count is read from its package, so the cases follow the RTL as built.
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "hqs_pkg.sv"
+GROUPS = int(re.search(r"localparam int GROUPS = (\d+);", PACKAGE.read_text()).group(1))
 
 # RECORD LAYOUT
 
@@ -197,7 +202,7 @@ def top_calendar():
     case.config(0, SLOT_OFFSET, 3)
     case.profile(0, 5, Profile(increment=512))
     case.profile(0, 6, Profile(increment=5120))
-    model = Slice()
+    model = Slice(groups=GROUPS)
     model.slot_exp = 3
     model.calendar.slot_exp = 3
     model.profiles[5] = case.profiles[(0, 5)]
@@ -396,7 +401,7 @@ def slice_horizon():
     case.profile(0, 5, Profile(increment=512))
     case.profile(0, 6, Profile(increment=5120))
     case.profile(0, 7, Profile(increment=20000))
-    model = Slice()
+    model = Slice(groups=GROUPS)
     model.slot_exp = 3
     model.calendar.slot_exp = 3
     for index in (5, 6, 7):
