@@ -16,3 +16,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 015,2026-12-23,c3036e6,hqs_top,placement,0,0,22.3,,,1846.0,10480,placed again on the slice's routed views; worst setup path +246.9 ps; rows 8.1% full
 015,2026-12-23,c3036e6,hqs_top,global route,0,0,13.6,0,,,,both corners after repair; worst setup path +66.1 ps
 015,2026-12-23,c3036e6,hqs_top,detailed route,0,0,9.7,0,0,2155.0,13954,routed at SS and FF with the slice GDS merged; worst setup +93.3 ps; sign-off timing +89.2 ps setup and +6.3 ps hold at FF; flat +38.6 ps setup and +8.2 ps hold
+016,2026-12-23,23ce953,hqs_slice,synthesis,,,,,,9883.5,44118,GROUPS 8 chosen from trial synthesis at 8 16 32 (44118 46963 55683 cells); 8018 registers; estimated slack +3 ps
