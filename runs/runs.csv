@@ -17,3 +17,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 015,2026-12-23,c3036e6,hqs_top,global route,0,0,13.6,0,,,,both corners after repair; worst setup path +66.1 ps
 015,2026-12-23,c3036e6,hqs_top,detailed route,0,0,9.7,0,0,2155.0,13954,routed at SS and FF with the slice GDS merged; worst setup +93.3 ps; sign-off timing +89.2 ps setup and +6.3 ps hold at FF; flat +38.6 ps setup and +8.2 ps hold
 016,2026-12-23,23ce953,hqs_slice,synthesis,,,,,,9883.5,44118,GROUPS 8 chosen from trial synthesis at 8 16 32 (44118 46963 55683 cells); 8018 registers; estimated slack +3 ps
+012,2026-12-23,6fb71f9,hqs_slice,global route,0,0,15.0,0,,,,at 8 groups; calendar in the north-east corner with a soft strip before its pins and layers derated by 0.2; worst setup path +28.5 ps at both corners
+012,2026-12-23,6fb71f9,hqs_slice,detailed route,0,0,12.4,0,0,11262.9,52846,own report on extracted wires one corner a session; setup +34.3 ps at SS; hold +34.1 ps at SS and +12.4 ps at FF; 8018 registers; SRAMs on the register tree; cells without fill
