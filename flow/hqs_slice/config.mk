@@ -74,6 +74,8 @@ export PRE_CTS_TCL = $(HQS_ROOT)/flow/hqs_slice/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HQS_ROOT)/flow/hqs_slice/post_cts.tcl
+# Distance of an SRAM clock driver from the end of its row, one pitch of the M5 and M6 straps.
+export SRAM_CLOCK_ROW_MARGIN = 5.4
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING

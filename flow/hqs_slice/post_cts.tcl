@@ -20,6 +20,22 @@ proc on_free_tree {net} {
   return 0
 }
 
+# A row that ends at a macro is fed from one side only, over thin rails up to its first strap. Two
+# drivers at such an end pushed the ground drop past the slice's share, so a driver stands on a
+# register that is at least one strap pitch from the end of its row, and that far from other drivers.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round($::env(SRAM_CLOCK_ROW_MARGIN) * $dbu)}]
+set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box yMin] [$box xMin] [$box xMax] }]
+proc inside_row {x y rows reach} {
+  foreach row $rows {
+    lassign $row bottom left right
+    if {$y == $bottom && $x >= $left && $x < $right} {
+      return [expr {$x - $left >= $reach && $right - $x >= $reach}]
+    }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -28,6 +44,7 @@ foreach inst [$block getInsts] {
   set leaf [$driver getInst]
   if {![regexp $::clock_tree_cell [[$leaf getMaster] getName]] || ![on_free_tree [[$leaf findITerm A] getNet]]} continue
   lassign [$inst getLocation] x y
+  if {![inside_row $x $y $rows $reach]} continue
   lappend leaves [list $x $y $leaf]
 }
 if {![llength $leaves]} {
@@ -50,6 +67,10 @@ foreach entry $::sram_clock_pins {
     }
   }
   lassign $best - x y leaf
+  set leaves [lmap candidate $leaves {
+    lassign $candidate other_x other_y
+    expr {abs($other_x - $x) + abs($other_y - $y) < $reach ? [continue] : $candidate}
+  }]
 
   set driver [odb::dbInst_create $block [$leaf getMaster] "sram_clock_driver_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
