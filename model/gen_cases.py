@@ -35,6 +35,7 @@ PARAM_BURST = 6
 PARAM_CASE5_SEND = 7
 PARAM_WRAP_RETURN = 8
 PARAM_TRAFFIC_START = 9
+PARAM_GROUPS = 10
 
 SLOT_OFFSET = 0x0000
 QUANTUM_OFFSET = 0x0004
@@ -56,6 +57,7 @@ class Case:
         self.records = []
         self.profiles = {}
         self.subscribers = {}
+        self.param(PARAM_GROUPS, GROUPS)
 
     def config(self, slice_index, offset, data):
         address = (slice_index << 16) | offset
