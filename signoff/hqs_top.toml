@@ -1,4 +1,4 @@
-include = "signoff/hqs_top.limits.toml"
+include = ["signoff/hqs_top.limits.toml", "signoff/hqs_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -54,3 +54,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# POWER
+# The workload's saturated window gives the activity.
+[power]
+workload = "test=workload"
+from_ns = "saturated_from_ns"
+to_ns = "saturated_to_ns"
