@@ -36,6 +36,7 @@ PARAM_CASE5_SEND = 7
 PARAM_WRAP_RETURN = 8
 PARAM_TRAFFIC_START = 9
 PARAM_GROUPS = 10
+PARAM_SWEEP = 16             # slot exponents of the sweep, one key each from here
 
 SLOT_OFFSET = 0x0000
 QUANTUM_OFFSET = 0x0004
@@ -257,6 +258,38 @@ def top_calendar():
     return case
 
 
+def top_profiles():
+    case = Case("top_profiles", 19)
+    case.param(PARAM_SLOT, 3)
+    case.param(PARAM_TRAFFIC_START, SHAPED_START)
+
+    # Every subscriber of every slice is shaped. Profile 0, which needs no SUB write, has tau equal to the
+    # charge and a peak shift of 1, so that both buckets take turns in holding a subscriber back. The odd
+    # subscribers are strict and wait 0 to 15 laps of the calendar.
+    length = 400
+    for k in range(8):
+        case.config(k, SLOT_OFFSET, 3)
+        case.profile(k, 0, Profile(increment=1024 * 256 // length, tau_exp=3, peak_shift=1))
+        for lap in range(16):
+            case.profile(k, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length)))
+        case.profile(k, 30, Profile())
+        case.profile(k, 31, Profile(overhead=20, atm=True))
+        for subscriber in range(8, 256):
+            queue = subscriber % QUEUES
+            profile, count = (0, 4) if subscriber % 2 == 0 else (10 + (subscriber // 2) % 16, 3)
+            case.subscriber(k, subscriber, profile_index=profile, flags=FLAG_SHAPED)
+            case.packets(k, subscriber, queue, [length] * count)
+
+        # Unshaped: two queues that charge their deficits down to the floor, and ATM cell tax.
+        case.subscriber(k, 0, profile_index=30)
+        for queue in range(2):
+            case.packets(k, 0, queue, [2047] * 8)
+        case.subscriber(k, 1, profile_index=31)
+        for queue in range(QUEUES):
+            case.packets(k, 1, queue, case.lengths(8, 1, 1800))
+    return case
+
+
 def model_shaped_counts(model, shaped, run_cycles, start, message_frames=10):
     """Grants per shaped subscriber over the run from now = start, with a saturating filler of normal priority."""
     model.now = start
@@ -415,7 +448,10 @@ def slice_horizon():
         lengths = [248 + i % 9] * 200
         case.packets(0, subscriber, 0, lengths)
         shaped.append((subscriber, 0, lengths, 5))
-    for i, (profile_index, length) in enumerate(((6, 500), (6, 700), (7, 300), (7, 400))):
+    # Subscriber 224 has a wide tau, so only its peak bucket makes its re-checks non-conforming.
+    case.profile(0, 8, Profile(increment=20480, tau_exp=15, peak_shift=2))
+    model.profiles[8] = case.profiles[(0, 8)]
+    for i, (profile_index, length) in enumerate(((6, 500), (6, 700), (7, 300), (7, 400), (8, 500))):
         subscriber = 220 + i
         case.subscriber(0, subscriber, profile_index=profile_index, priority_mask=1,
                         flags=FLAG_SHAPED | FLAG_HORIZON)
@@ -470,16 +506,71 @@ def slice_select():
 
 def slice_shaper():
     case = Case("slice_shaper", 26)
-    case.config(0, PORT_RATE_OFFSET, 0x1400)
+
+    # First every group is held to its own rate under a port that never binds, then the port binds.
+    members = 256 // GROUPS
+    weights = [2 + g % 4 for g in range(GROUPS)]
+    case.config(0, PORT_RATE_OFFSET, 0x2800)
     case.config(0, BURST_OFFSET, 0x300)
-    case.config(0, GROUP_RATE_OFFSET, 0x0600)
-    case.param(PARAM_PORT_RATE, 0x1400)
-    case.param(PARAM_GROUP_RATE, 0x0600)
+    for g in range(GROUPS):
+        case.config(0, GROUP_RATE_OFFSET + 4 * g, 0x1E00 * weights[g] // sum(weights))
+    case.param(PARAM_PORT_RATE, 0x1000)
     case.param(PARAM_BURST, 0x300)
-    for subscriber in list(range(8)) + list(range(248, 256)):
+    for g in range(GROUPS):
+        for subscriber in (g * members, g * members + members - 1):
+            case.subscriber(0, subscriber)
+            for queue in range(QUEUES):
+                case.packets(0, subscriber, queue, case.lengths(40, 64, 200))
+    return case
+
+
+def slice_profiles():
+    case = Case("slice_profiles", 30)
+    case.config(0, SLOT_OFFSET, 3)
+    case.param(PARAM_SLOT, 3)
+    case.param(PARAM_TRAFFIC_START, SHAPED_START)
+
+    # Even subscribers have tau equal to their charge and a peak shift of 1, so that both buckets take
+    # turns in holding them back. Odd ones are strict and wait 0 to 15 laps of the calendar. A subscriber
+    # given another's tau, peak shift or lap count is then granted early, or later than the release bound.
+    length = 400
+    for exponent in range(1, 6):
+        cycles = 1 << (exponent + 7)
+        case.profile(0, exponent, Profile(increment=cycles * 256 // length, tau_exp=exponent, peak_shift=1))
+    for lap in range(16):
+        case.profile(0, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length)))
+    for subscriber in range(8, 256):
+        queue = subscriber % QUEUES
+        if subscriber % 2 == 0:
+            profile, count = 1 + (subscriber // 2) % 5, 4
+        else:
+            profile, count = 10 + (subscriber // 2) % 16, 3
+        case.subscriber(0, subscriber, profile_index=profile, priority_mask=1 << queue, flags=FLAG_SHAPED)
+        case.packets(0, subscriber, queue, [length] * count)
+
+    # An unshaped filler keeps the port busy, so that a frame spent on an early release is seen.
+    for subscriber in range(8):
         case.subscriber(0, subscriber)
         for queue in range(QUEUES):
-            case.packets(0, subscriber, queue, case.lengths(80, 100, 400))
+            case.packets(0, subscriber, queue, case.lengths(400, 64, 300))
+    return case
+
+
+def slice_slots():
+    case = Case("slice_slots", 31)
+
+    # Subscriber 200 + i is shaped for the i-th slot period, charged two and a half periods a packet.
+    exponents = [e for e in range(3, 16) if e != 12]
+    for index, exponent in enumerate(exponents):
+        cycles = 5 << (exponent - 1)
+        case.profile(0, 40 + index, Profile(increment=-(-cycles * 256 // 500)))
+        case.param(PARAM_SWEEP + index, exponent)
+        case.subscriber(0, 200 + index, profile_index=40 + index, priority_mask=1, flags=FLAG_SHAPED)
+        case.packets(0, 200 + index, 0, [500, 500])
+    for subscriber in range(8):
+        case.subscriber(0, subscriber)
+        for queue in range(QUEUES):
+            case.packets(0, subscriber, queue, case.lengths(20, 64, 300))
     return case
 
 
@@ -493,8 +584,8 @@ def slice_reset():
 
 
 CASES = [top_workload, top_latency, top_reset, top_backpressure, top_xoff, top_config_race, top_one_group,
-         top_calendar, slice_age, slice_horizon, slice_weights, slice_rate, slice_charge, slice_config,
-         slice_select, slice_shaper, slice_reset]
+         top_calendar, top_profiles, slice_age, slice_horizon, slice_weights, slice_rate, slice_charge, slice_config,
+         slice_select, slice_shaper, slice_reset, slice_profiles, slice_slots]
 
 
 def main():
