@@ -19,3 +19,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 016,2026-12-23,23ce953,hqs_slice,synthesis,,,,,,9883.5,44118,GROUPS 8 chosen from trial synthesis at 8 16 32 (44118 46963 55683 cells); 8018 registers; estimated slack +3 ps
 012,2026-12-23,6fb71f9,hqs_slice,global route,0,0,15.0,0,,,,at 8 groups; calendar in the north-east corner with a soft strip before its pins and layers derated by 0.2; worst setup path +28.5 ps at both corners
 012,2026-12-23,6fb71f9,hqs_slice,detailed route,0,0,12.4,0,0,11262.9,52846,own report on extracted wires one corner a session; setup +34.3 ps at SS; hold +34.1 ps at SS and +12.4 ps at FF; 8018 registers; SRAMs on the register tree; cells without fill
+017,2026-12-23,6fb71f9,hqs_slice,sign-off,0,0,11.8,0,0,11200.2,50689,whole sign-off failed on the VSS drop of 0.642% at two SRAM clock drivers at a row end and on mutants at 70%; 25 checks passed; setup +40.7 ps at SS
+017,2026-12-23,9ab7292,hqs_slice,sign-off,0,0,13.1,0,0,11196.7,50703,whole sign-off with drivers off the row ends: drop 0.562%; setup +28.1 ps at SS; fails only the shaper run under change and mutants at 80%; figures in runs/signoff.csv
