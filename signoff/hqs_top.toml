@@ -61,3 +61,33 @@ reason = "scan flops are swapped in and stitched after placement"
 workload = "test=workload"
 from_ns = "saturated_from_ns"
 to_ns = "saturated_to_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and loads only the first stage of its three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_rst_n"]
+to = ["u_ahb_reset_sync.stages"]
+modes = ["func"]
+reason = "the AHB reset pin is asynchronous and loads only the first stage of its three-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_ahb.request_write", "u_crossing.state_q"]
+reason = "request and acknowledge of the four-phase handshake between the AHB slave and the core side, each a level from one flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_addr", "u_ahb.request_wdata"]
+reason = "held by the AHB side from before its request rises until it sees the acknowledge; the core side uses them only once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.response_data"]
+reason = "held by the core side while its acknowledge is high; the AHB side loads it only once its synchronized acknowledge is high"
