@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-sim scan-sim-faults equivalence early floorplan-check image ci signoff clean
+.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-sim scan-sim-faults equivalence early floorplan-check image ci own-checks signoff clean
 all: place
 
 # KIT
@@ -54,6 +54,7 @@ SLICE_FLOW := $(filter-out $(SLICE_LATE_FLOW),$(wildcard flow/hqs_slice/*)) flow
 include tools/tools.mk
 -include tools/top.mk
 -include tools/xcheck.mk
+-include tools/long_bench.mk
 -include flow/hqs_top/top.mk
 
 $(eval $(call synth_rule,hqs_slice))
@@ -103,12 +104,22 @@ doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 	convert $(SLICE)/routed.png -resize 480x -colors 32 PNG8:$@
 
 ci: tools-check kit
-	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench
-	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench)
+	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,mutants
+	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,mutants
+	$(MAKE) long-bench xcheck
+	cd model && python3 -m unittest -q
 	$(MAKE) synth place
 	$(MAKE) equivalence early floorplan-check
+	python3 scripts/check_vt_mix.py $(SLICE)/placed.v
 
-signoff: final
+# The project's own checks beside the sign-off command: the long slice run, the four-state run, the
+# scan shift through every slice chain, the Vt mix of both final netlists and the floorplan checks.
+own-checks: final
+	$(MAKE) long-bench xcheck scan-sim floorplan-check
+	python3 scripts/check_vt_mix.py $(SLICE)/final.v
+	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
+
+signoff: final own-checks
 	signoff run -j $(THREADS) signoff/hqs_slice.toml
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml)
 
