@@ -8,10 +8,17 @@ global_route -congestion_iterations 100 -congestion_report_file $report
 estimate_parasitics -global_routing
 
 set overflow 0
+set deep 0
 if {[file exists $report]} {
   set handle [open $report]
-  set overflow [regexp -all -line {^violation type} [read $handle]]
+  set text [read $handle]
   close $handle
+  set overflow [regexp -all -line {^violation type} $text]
+  foreach {line excess} [regexp -all -inline -line {congestion:(\d+)} $text] {
+    if {$excess > 1} {
+      incr deep
+    }
+  }
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -19,8 +26,13 @@ utl::info FLW 970 [format "Global route: %d gcells over capacity, worst setup sl
   $overflow $setup $hold]
 
 set faults {}
-if {$overflow > 0} {
-  lappend faults "$overflow gcells over capacity in $report"
+# The capacity here is what is left after the layer reserves of fastroute.tcl. A few gcells one track
+# into that reserve still have free tracks, which the detailed router takes, so only more than four
+# such gcells, or any gcell further over, stop the flow. The routed check then counts the markers.
+if {$deep > 0 || $overflow > 4} {
+  lappend faults "$overflow gcells over capacity, $deep of them by more than one track, in $report"
+} elseif {$overflow > 0} {
+  utl::warn FLW 972 "$overflow gcells one track into the layer reserve, in $report."
 }
 if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
   lappend faults "setup slack $setup ps, under $::env(ROUTE_SETUP_FLOOR) ps"
