@@ -6,7 +6,7 @@ hqs_slice,excepted_endpoints,0
 hqs_slice,exceptions,2
 hqs_slice,hold_slack_ns,0.013125
 hqs_slice,period_ns,1.1198
-hqs_slice,power_mw,47.0004
+hqs_slice,power_mw,47.0022
 hqs_slice,setup_slack_ns,0.028131
 hqs_slice,synth_cells,44110
 hqs_slice,timed_endpoints,33472
