@@ -3,7 +3,7 @@ Plan
 
 Periyar-HQS is the hierarchical QoS scheduler of the broadband gateway. Eight identical scheduler slices (``hqs_slice``, instances ``u_slice0`` to ``u_slice7``), one for each 200GbE port, sit under a shared top (``hqs_top``) that holds the enqueue dispatcher, the eight grant ports, the XOFF inputs and the AHB-Lite slave. We close it on the ASAP7 kit at 893 MHz, a period of 1.1198 ns. What is seen at the ports and registers is specified in *Interface and behaviour*. This note derives the sizes, margins, floorplan and clocking that follow from it.
 
-No synthesis or layout run has been made yet. Every instance count, area, outline and coordinate below is an estimate from the kit's macro LEF sizes and the planned instance counts. The trial layouts replace them at RTL freeze, and the last section lists what is still open.
+The sections below derive the plan from the kit's macro LEF sizes and the planned instance counts, and their figures are estimates where they say so. The trial layouts have since replaced most of them, and the last section sets each estimate beside the trial figure and the run in ``runs/`` that gave it.
 
 Levels and names
 ----------------
@@ -388,33 +388,53 @@ Threshold voltage mix
 
 Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps may use it only on paths that need it, which we expect to be the C2 update, the C1 bank mux, the C0 selection and the long spine paths. Each routed run reports the SLVT share. There is no figure yet.
 
-Open figures
-------------
+Trial figures
+-------------
+
+The trial syntheses and layouts replaced the estimates as below. The slice came out 1.7 times the planned size, because the per-subscriber flops (backlog, priority, eligibility, age, lap count, and the copies of ``tau`` and the peak shift that the decision needs) and their read multiplexers take about 27,000 cells alone. The outline and the die were therefore derived again with the same rules: 53% utilization for the slice, channels of 4.4 um, a spine of 24.03 um and a west column of 32.6 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Replaced by
-   * - Slice instances and cell area
-     - 26,000, 3,300 um2
-     - Slice synthesis
-   * - Top instances
+     - Trial
+     - Run
+   * - Slice instances after synthesis
+     - 26,000
+     - 44,110 at ``GROUPS`` = 8 (46,963 at 16, 55,683 at 32)
+     - 016, 017
+   * - Slice cells placed and cell area
+     - 3,300 um2
+     - 50,703 cells, 7,163 um2
+     - 017
+   * - Top instances of its own
      - 14,000
-     - Top synthesis
+     - 7,796 after synthesis, 14,754 routed (3,152 of them hold buffers)
+     - 018
    * - Slice outline
      - 106 um x 131 um
-     - Trial slice layout at RTL freeze
-   * - Die and band coordinates
+     - 130.356 um x 160.650 um, sized at 53% from the first synthesis, 55.4% at the last
+     - 009, 017
+   * - Die
      - 470 um x 292 um
-     - Trial top layout at RTL freeze
-   * - SRAM power
-     - 2 mW each
-     - Kept as the specification's estimate
-   * - IR-drop split
-     - 0.6% slice, 1.4% top
-     - First full pass
+     - 569.484 um x 347.490 um (1.64:1)
+     - 015, 018
+   * - M7 bands
+     - 39.2 um
+     - 47.457 um at x 75.145, 209.929, 344.714 and 479.498 um
+     - 015
+   * - Slice static drop
+     - 0.6% share
+     - 0.562% (VDD), SRAMs at 2 mW
+     - 017
    * - SLVT share
+     - at most 28%
+     - 6.5% of the slice, 2.0% of the top
+     - 017, 018
+   * - Slice power at the workload
      - none
-     - First routed run
+     - 47.0 mW, 36.3 mW of it in the SRAMs' estimate
+     - 017
+
+The slice's utilization is 2.4 points over the 53% that sized its outline, because the RTL grew after the first synthesis. The outline is set again from the frozen RTL.
