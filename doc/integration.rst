@@ -6,7 +6,7 @@ Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight pl
 Outline and pins
 ----------------
 
-The block is a rectangle of about 470 um by 292 um (estimate), with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power.
+The block is a rectangle of 569.484 um by 347.490 um (1.64:1), with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power.
 
 .. list-table::
    :header-rows: 1
@@ -104,35 +104,35 @@ The chip's fabric buses cross the block from north to south on M7. The block lea
      - x to (um)
      - y (um)
    * - 0
-     - 55.4
-     - 94.6
-     - 0 to 292
+     - 75.145
+     - 122.602
+     - 0 to 347.490
    * - 1
-     - 166.4
-     - 205.6
-     - 0 to 292
+     - 209.929
+     - 257.387
+     - 0 to 347.490
    * - 2
-     - 277.4
-     - 316.6
-     - 0 to 292
+     - 344.714
+     - 392.171
+     - 0 to 347.490
    * - 3
-     - 388.4
-     - 427.6
-     - 0 to 292
+     - 479.498
+     - 526.955
+     - 0 to 347.490
 
-The coordinates are from the block's lower-left corner and are estimates for a die of 470 um by 292 um, with bands 39.2 um wide centred at 75, 186, 297 and 408 um. They are fixed when the outline is set at RTL freeze.
+The coordinates are from the block's lower-left corner, for the trial outline of runs 015 and 018, with bands 47.457 um wide. They are set again with the outline at RTL freeze.
 
 Power
 -----
 
 - The block has one supply and one ground. Its supply pins are its M9 straps, and the M8 and M9 straps cover the whole die.
 - The static IR-drop limit is 2% per rail from the feed points to the cells. It is split as 0.6% inside a slice and 1.4% at the top, with each of the 64 SRAMs counted at 2 mW (an estimate, 128 mW in all).
-- We check the top's 1.4% with each rail fed at points on a 50 um grid on M9, the supply and ground grids offset by 25 um. The block has no bumps of its own, so these points stand for where the chip's grid lands on the block. At 50 um every slice (106 um by 131 um) has at least four feed points of each rail above it, and most of the die lies within 36 um of one. The drop is then spent in the M8 and M9 straps and the via stacks instead of long runs to the slice pins. A coarser feed from the chip means the top's drop check must be run again with the chip's points.
+- We check the top's 1.4% with the rails fed at bumps on a 32.4 um square grid, supply and ground alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its net under it. The block has no bumps of its own, so these points stand for where the chip's bumps land on the block. The feed points are written by ``make top-power-sources`` into the top's sign-off configuration.
 
 Hand-off views
 --------------
 
-Each view is delivered for the slice and for the top once that level signs off. None has been built yet.
+Each view is delivered for the slice and for the top once that level signs off. The slice's LEF, its Liberty for SS, TT and FF and its SPEF are written from its routed layout into ``build/hqs_slice/views/``, and the slice has signed off (run 017). The top's views follow its own sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -115,7 +115,7 @@ Every macro has its pins on one edge along its height. The pin edges add up to 5
 
 - The queue store sits on the west flank two by two, in two columns of two macros. It is 2 x 42.0 = 84.0 um tall and 2 x 8.36 + 5.0 = 21.7 um wide, with a pin channel of at least 5 um between the columns for the outer column's pins. Both columns are placed MY so that the pins face east.
 - The profile macro and both subscriber banks sit on the east flank in one column, 42.0 + 2 x 21.6 = 85.2 um tall and 16.72 um wide, placed R0 with the pins facing west.
-- The calendar sits across the far end between the flanks, with its pin edge toward the eligibility and lap-count flops.
+- The calendar sits across the far end between the flanks, with its pin edge toward the eligibility and lap-count flops. In the trial layout it stands upright in the north-east corner with its pins facing west, because the router found no access to the pins of the turned macro (runs 008 and 012).
 - Both flank stacks start at the spine-facing edge, which carries every slice pin. The head-charge unit sits between the pins and the east flank.
 
 At the far end the macros take 21.7 + 33.25 + 16.72 = 71.7 um of the 106 um width, and the flank stacks leave 131 - 85.2 = 45.8 um of flank above them for standard cells. We draw the slice at LEF sizes before the outline is frozen.
@@ -259,7 +259,7 @@ The chip's fabric buses cross the block from north to south on M7 and take a thi
 
 These coordinates are estimates for a die width of 470 um (bands of 39.2 um, centred at 75, 186, 297 and 408 um). Every band runs from y = 0 to the full die height. Inside a band the top routes no M7 and lands no power via stack through M7. Over each slice column the top keeps 106 - 39.2 = 66.8 um of M7, about 1,040 tracks, for its north-south routes.
 
-In slice coordinates a band covers x = 33.4 um to 72.6 um, the middle 37% of the slice, and it is the same on all eight copies. The slice places its M6 supply pins only at x < 33.4 um and x > 72.6 um. The bands also cross the spine, so the FIFO and spine stage of each slice are placed outside its band, beside the slice's head-update, grant and configuration pins (see Power and IR drop).
+In slice coordinates a band covers x = 33.4 um to 72.6 um, the middle 37% of the slice, and it is the same on all eight copies. The slice places its M6 supply pins only at x < 33.4 um and x > 72.6 um (at the trial outline, x < 40.370 um and x > 89.986 um, the band plus 1.08 um a side). The bands also cross the spine, so the FIFO and spine stage of each slice are placed outside its band, beside the slice's head-update, grant and configuration pins (see Power and IR drop).
 
 Buffers and credits
 -------------------
