@@ -91,3 +91,23 @@ reason = "held by the AHB side from before its request rises until it sees the a
 scheme = "qualified"
 from = ["u_crossing.response_data"]
 reason = "held by the core side while its acknowledge is high; the AHB side loads it only once its synchronized acknowledge is high"
+
+# UNUSED INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]",
+  "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "enq0_data[24]",
+  "enq0_data[25]", "enq0_data[26]", "enq0_data[27]", "enq0_data[28]", "enq0_data[29]",
+  "enq0_data[30]", "enq0_data[31]", "enq0_data[32]", "enq0_data[33]", "enq0_data[34]",
+  "enq0_data[35]", "enq0_data[36]", "enq0_data[37]", "enq0_data[38]", "enq0_data[39]",
+  "enq1_data[24]", "enq1_data[25]", "enq1_data[26]", "enq1_data[27]", "enq1_data[28]",
+  "enq1_data[29]", "enq1_data[30]", "enq1_data[31]", "enq1_data[32]", "enq1_data[33]",
+  "enq1_data[34]", "enq1_data[35]", "enq1_data[36]", "enq1_data[37]", "enq1_data[38]",
+  "enq1_data[39]", "enq2_data[24]", "enq2_data[25]", "enq2_data[26]", "enq2_data[27]",
+  "enq2_data[28]", "enq2_data[29]", "enq2_data[30]", "enq2_data[31]", "enq2_data[32]",
+  "enq2_data[33]", "enq2_data[34]", "enq2_data[35]", "enq2_data[36]", "enq2_data[37]",
+  "enq2_data[38]", "enq2_data[39]"
+]
+reason = "the block decodes only ahb_haddr[19:0], answers single and burst beats alike without HBURST or HPROT, tells only idle from active transfers by HTRANS[1], and ignores the reserved bits 39:24 of the enqueue message, as the interface specification defines"
