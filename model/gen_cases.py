@@ -280,6 +280,11 @@ def top_profiles():
             case.subscriber(k, subscriber, profile_index=profile, flags=FLAG_SHAPED)
             case.packets(k, subscriber, queue, [length] * count)
 
+        # A charge of exactly 320 x 2^7 cycles, past the horizon, whose stored charge needs no rounding.
+        case.profile(k, 29, Profile(increment=20480))
+        case.subscriber(k, 2, profile_index=29, priority_mask=1, flags=FLAG_SHAPED)
+        case.packets(k, 2, 0, [512, 512])
+
         # Unshaped: two queues that charge their deficits down to the floor, and ATM cell tax.
         case.subscriber(k, 0, profile_index=30)
         for queue in range(2):
@@ -287,6 +292,25 @@ def top_profiles():
         case.subscriber(k, 1, profile_index=31)
         for queue in range(QUEUES):
             case.packets(k, 1, queue, case.lengths(8, 1, 1800))
+    return case
+
+
+def top_shaper():
+    case = Case("top_shaper", 20)
+
+    # Every group of every slice at its own rate under a port that does not bind, and every subscriber
+    # backlogged on one queue, so that round robin runs over all members of each group.
+    members = 256 // GROUPS
+    for k in range(8):
+        weights = [2 + (g + k) % 4 for g in range(GROUPS)]
+        case.config(k, PORT_RATE_OFFSET, 0x2800)
+        case.config(k, BURST_OFFSET, 0x300)
+        for g in range(GROUPS):
+            case.config(k, GROUP_RATE_OFFSET + 4 * g, 0x1E00 * weights[g] // sum(weights))
+        for subscriber in range(256):
+            case.subscriber(k, subscriber)
+            case.packets(k, subscriber, subscriber % QUEUES, case.lengths(12, 64, 200))
+    case.param(PARAM_BURST, 0x300)
     return case
 
 
@@ -584,7 +608,7 @@ def slice_reset():
 
 
 CASES = [top_workload, top_latency, top_reset, top_backpressure, top_xoff, top_config_race, top_one_group,
-         top_calendar, top_profiles, slice_age, slice_horizon, slice_weights, slice_rate, slice_charge, slice_config,
+         top_calendar, top_profiles, top_shaper, slice_age, slice_horizon, slice_weights, slice_rate, slice_charge, slice_config,
          slice_select, slice_shaper, slice_reset, slice_profiles, slice_slots]
 
 
