@@ -18,132 +18,132 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - Shallow queues send a new-head and an empty message for every packet, 4.76 G/s against the 2.68 G/s of three ports, so the block stops near 56% of 1.6 Tb/s.
      - High
      - A grant clears the backlog bit and there is no empty message, so each packet costs one message (2.38 of 2.68 G/s).
-     - ``tb/hqs_tb.sv +test=workload`` (planned)
+     - ``tb/hqs_tb.sv +test=workload``
    * - 2
      - All backlog in subscribers 0 to 15 (one group). After each grant nothing is found outside the group, so every second frame is idle (148.8 Mpps).
      - High
      - Two candidates are precomputed (best outside the group, best inside it other than the current subscriber), and C0 picks among three.
-     - ``tb/hqs_tb.sv +test=one_group`` (planned), trial synthesis at ``GROUPS`` 8 and 32
+     - ``tb/hqs_tb.sv +test=one_group``, trial synthesis at ``GROUPS`` 8 and 32
    * - 3
      - A decision reads subscriber 37 at E1, configuration writes its mask at E2, and the decision writes the old word back at E0 after the master has had OKAY.
      - Medium
      - Configuration is held in a register, merged into the write of a decision in flight, and otherwise written on a free edge of the bank.
-     - ``tb/hqs_tb.sv +test=config_race`` (planned)
+     - ``tb/hqs_tb.sv +test=config_race``
    * - 4
      - One configuration write every five frames on the head-charge unit's edge cuts head updates to 0.8 a frame, so a busy slice grants at 238 Mpps and its full FIFO stalls the enqueue ports.
      - Medium
      - Configuration uses the bank that neither the decision nor the head-charge unit uses on that edge, which leaves three free bank edges a frame.
-     - ``tb/hqs_tb.sv +test=workload`` with configuration traffic (planned)
+     - ``tb/hqs_tb.sv +test=workload`` with configuration traffic
    * - 5
      - Registered ready cannot depend on the slice, so 256 heads for one slice drain at one a frame and hold up the other seven slices for 768 cycles.
      - Medium
      - Per-slice credits in the dispatcher, and input buffers that forward any entry whose slice has credit, keeping order for each slice.
-     - ``tb/hqs_tb.sv +test=backpressure`` (planned)
+     - ``tb/hqs_tb.sv +test=backpressure``
    * - 6
      - A subscriber idle for 10 ms returns with a 24-bit time that reads 8.8 ms ahead, and it is never served.
      - Medium
      - Two age bits per subscriber in flops, advanced every 2^22 cycles and cleared by each write.
-     - ``tb/hqs_slice_tb.sv +test=age`` (planned)
+     - ``tb/hqs_slice_tb.sv +test=age`` (the long bench, ``make long-bench``)
    * - 7
      - At SLOT = 3 a subscriber past the 512-cycle horizon is checked again every 171 frames, more than the 0.018% headroom.
      - Medium
      - Lap counts in flops. The service decrements them and writes the slot back, merged with insertions made in between.
-     - ``tb/hqs_slice_tb.sv +test=horizon``, ``tb/hqs_tb.sv +test=calendar`` (planned)
+     - ``tb/hqs_slice_tb.sv +test=horizon``, ``tb/hqs_tb.sv +test=calendar``
    * - 8
      - Core reset alone. A held AHB write reaches slice 0 about 7 cycles after the reset ends, and the store clear erases that word about 66 cycles later.
      - Medium
      - Slices report ready after their clear, and the core side of the crossing holds its acknowledge until all eight have.
-     - ``tb/hqs_tb.sv +test=reset_core`` (planned)
+     - ``tb/hqs_tb.sv +test=reset_core``
    * - 9
      - The macro pin edges add up to 300 um against 262 um of flank on a 106 um by 131 um slice.
      - High
      - Queue store two by two on the west flank with a pin channel, profile and subscriber banks on the east flank, calendar across the far end, all drawn at LEF sizes before freeze.
-     - Trial floorplan of the slice with macro legality and pin access (flow run, planned)
+     - Slice floorplan check and the sign-off placement and macros checks, runs 009 and 017
    * - 10
      - The M7 band covers the middle 37% of each slice where no via stack can land, but the slice's drop check fed every M6 pin and hid about 0.2% of drop.
      - Medium
      - Slice supply pins only outside the band, and the limit split as 0.6% in the slice and 1.4% at the top, checked at the first full pass.
-     - Sign-off IR check at both levels with the top fed at 50 um points (flow run, planned)
+     - Sign-off IR check of the slice (run 017) and of the top fed at its bumps (run 019)
    * - 11
      - An insertion into the slot under service, read but not yet written back, is released a full lap (64 P) late. The same happens when a decision counts from a service whose slot read falls between the decision and its insertion write, with d = 64.
      - Medium
      - An insertion counts from the first service whose slot read edge is later than the insertion's write edge. A release then comes at most P plus two cycles after the eligibility time.
-     - ``tb/hqs_tb.sv +test=calendar`` (planned)
+     - ``tb/hqs_tb.sv +test=calendar``
    * - 12
      - XOFF applied only in the queue choice. Subscribers whose only backlog is in the stopped class still win selection, each such decision finds no queue and spends its frame, and the port can stall.
      - High
      - Backlog is masked with the decision's XOFF sample before the summaries, so a stopped queue never makes its subscriber, group or port look requesting.
-     - ``tb/hqs_tb.sv +test=xoff`` (planned)
+     - ``tb/hqs_tb.sv +test=xoff``
    * - 13
      - At the slowest increment a 2,047-byte head costs 8.38 M cycles (23 bits), which with an 11-bit wire length and 8-bit deficit needs 42 bits in a 32-bit queue word.
      - High
      - The charge is stored as a 9-bit mantissa and 4-bit exponent, rounded up (less than 0.4% over), beside an 11-bit wire length and 8-bit deficit.
-     - ``tb/hqs_slice_tb.sv +test=horizon`` with the slowest profile (planned)
+     - ``tb/hqs_slice_tb.sv +test=charge`` and the long bench's ``+test=age`` with the slowest profile
    * - 14
      - All traffic on subscribers 0 to 127 of one slice, so the decision and the head-charge unit use bank 0 on every edge. A write to idle subscriber 5 never finds a free edge and the AHB transfer waits forever.
      - Medium
      - After four frames without a free edge the head-charge unit holds its next subscriber read for one frame. That spends one head update per such write, which the issue budget allows for configuration.
-     - ``tb/hqs_tb.sv +test=config_race`` (planned)
+     - ``tb/hqs_tb.sv +test=config_race``
    * - 15
      - A subscriber granted a large charge just before an age tick reaches age 2 while its stored time is still ahead, and replacing it with ``now`` forgives the debt.
      - Medium
      - At age 2 a time less than 2^22 ahead is kept, at age 3 it is replaced, the age saturates, and stored times stay under 2^23 ahead.
-     - ``tb/hqs_slice_tb.sv +test=age`` (planned)
+     - ``tb/hqs_slice_tb.sv +test=age`` (the long bench, ``make long-bench``)
    * - 16
      - Queues 0 and 1 of one subscriber backlogged with equal quanta. The served queue's deficit is refilled while the waiting one stays at 0, ties go to queue 0, and queue 1 is granted only while queue 0 waits for its next head.
      - High
      - A charge that goes negative starts a new round, which adds every queue's quantum.
-     - ``tb/hqs_slice_tb.sv +test=weights`` (planned)
+     - ``tb/hqs_slice_tb.sv +test=weights``
    * - 17
      - Quanta of 32 and 16 units with 1,500-byte packets on both queues. Every charge goes below zero and the clamp at 0 drops the debt, so the queues alternate 1:1 instead of 2:1. The clamp at 255 also skews quanta of 192 and 248 units by 15% with 2,047-byte packets.
      - Medium
      - The deficit is a signed 8-bit number that keeps its debt down to -128 units and is limited to 127 above. Shares follow the quanta when every quantum lies between the largest wire length in 16-byte units and 127, which the specification states.
-     - ``tb/hqs_slice_tb.sv +test=weights`` (planned)
+     - ``tb/hqs_slice_tb.sv +test=weights``
    * - 18
      - A decision's candidates are computed in C1 and C2 of the frame before its C0, so an XOFF sample taken in C0 cannot mask them. A subscriber whose only backlog is in the class stopped at that edge is chosen and has no queue.
      - Medium
      - One sample per frame, taken before the decision's candidates are computed, masks both the selection and the queue choice. The 16-cycle XOFF bounds still hold by our count (10 cycles to the last grant, 13 to the first after release).
-     - ``tb/hqs_tb.sv +test=xoff`` (planned)
+     - ``tb/hqs_tb.sv +test=xoff``
    * - 19
      - Under the load of row 14, a read of ``SUB[5]`` never finds a free bank edge and the AHB transfer waits forever.
      - Medium
      - Reads of ``SUB[s]`` use the four-frame rule of writes.
-     - ``tb/hqs_tb.sv +test=config_race`` (planned)
+     - ``tb/hqs_tb.sv +test=config_race``
    * - 20
      - SLOT written from 12 to 3 at service 1,000. The next service was due at cycle 8,008, long past, so services run every other frame to catch up and release subscribers before their eligibility times.
      - Medium
      - SLOT may be written only while no subscriber waits in the calendar, and release times after any other write are not specified.
-     - ``tb/hqs_tb.sv +test=calendar`` (planned)
+     - ``tb/hqs_tb.sv +test=calendar``
    * - 21
      - A class is released while 13 other subscribers of equal priority request. Round robin serves them first, so the released queue waits about 39 cycles against a 16-cycle bound.
      - Low
      - The release bound applies when no other queue of the port requests.
-     - ``tb/hqs_tb.sv +test=xoff`` (planned)
+     - ``tb/hqs_tb.sv +test=xoff``
    * - 22
      - Port 0 keeps its input buffer full of heads for slice 3 while port 1 holds one head for slice 3. Where the order between ports is free, a dispatcher that favours port 0 holds the port-1 head as long as port 0 sends, and its queue is never granted.
      - Medium
      - Ports take turns when a slice has fewer free entries than waiting messages, so no port waits for another for more than two of its messages. The dispatcher keeps acceptance order for each slice, which meets this.
-     - ``tb/hqs_tb.sv +test=backpressure`` (planned)
+     - ``tb/hqs_tb.sv +test=backpressure``
    * - 23
      - Core reset alone while subscriber 3, queue 0 has a head accepted and not granted. The reset clears the FIFO and the stores, the traffic manager never resends a head that was not granted, and the queue is never granted again.
      - Medium
      - After ``core_rst_n`` the traffic manager treats every head as dropped and resends the head of each non-empty queue once ``enqN_ready`` rises. The reset table of the specification and the integration notes state it.
-     - ``tb/hqs_tb.sv +test=reset_core`` (planned)
+     - ``tb/hqs_tb.sv +test=reset_core``
    * - 24
      - SLOT = 12, ``tau`` below P or a peak shift of 0, and a 1 Gb/s subscriber with 1,500-byte packets. Each release comes up to P + 2 cycles after the eligibility time and the bucket restarts from the release, so the subscriber gets as little as 72% of its rate.
      - Medium
      - The specification states that the sustained rate is met only where ``tau`` is at least ``P``, and that the peak rate is an upper bound.
-     - ``tb/hqs_slice_tb.sv +test=rate`` (planned)
+     - ``tb/hqs_slice_tb.sv +test=rate``
    * - 25
      - If a calendar release reaches the summary flops only at the next frame edge, the decision comes a frame later and the grant is sampled exactly 12 cycles after the slot read, so one more register on the grant path breaks the limit.
      - Low
      - The slice raises ``gnt_valid`` 6 edges after the slot read and the top adds 2 stages, so the grant is sampled 9 edges after the slot read, which leaves 3 cycles of the 12.
-     - ``tb/hqs_tb.sv +test=latency`` (planned)
+     - ``tb/hqs_tb.sv +test=latency``
    * - 26
      - The M7 bands cross the spine, where each slice's FIFO would sit beside the middle of its slice. No via stack lands there, so the busiest spine cells are fed from 19.6 um away, which the top's 1.4% share did not count.
      - Low
      - Open. The FIFO, the spine stage and the slice pins they serve are placed outside the band, and the spine grid bridges each band with M5 and M6 straps.
-     - Sign-off IR check of the top (flow run, planned)
+     - Sign-off IR check of the top, run 019
    * - 27
      - The first synthesis of the slice gave 45,641 cells and 6,153 um2 of cells against the planned 26,000 and 3,300, so at 53% the 106 by 131 um outline and the 470 by 292 um die cannot hold it.
      - High
