@@ -103,13 +103,15 @@ doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 	IMAGE_LAYERS="M5 M6" openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	convert $(SLICE)/routed.png -resize 480x -colors 32 PNG8:$@
 
+# The top's early run needs its netlist only, so CI synthesizes the top with the slice as a black box
+# and no timing view, rather than route the slice for its views.
 ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,mutants
 	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,mutants
 	$(MAKE) long-bench xcheck
 	cd model && python3 -m unittest -q
-	$(MAKE) synth place
-	$(MAKE) equivalence early floorplan-check
+	$(MAKE) $(SLICE)/synth.v place
+	$(MAKE) TOP_SLICE_LIB= equivalence early floorplan-check
 	python3 scripts/check_vt_mix.py $(SLICE)/placed.v
 
 # The project's own checks beside the sign-off command: the long slice run, the four-state run, the
