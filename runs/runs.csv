@@ -24,3 +24,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 018,2026-12-23,dac2e4a,hqs_top,global route,0,0,13.9,2,,,,slices at 8 groups; 2 gcells one track into the layer reserve with free tracks after four tries; gate allows up to four
 018,2026-12-23,dac2e4a,hqs_top,detailed route,0,0,10.9,,0,,14754,slices at 8 groups; worst setup +81.0 ps SS; flat +23.6 ps setup SS and +10.9 ps hold FF; SLVT 2.0%
 017,2026-12-23,16d6f16,hqs_slice,sign-off,0,0,13.1,0,0,11196.7,50703,SIGNOFF PASS with 27 checks on the same layout and netlist once the new bench runs had landed; drop 0.562%; setup +28.1 ps at SS; hold +13.1 ps at FF
+019,2026-12-23,91183f1,hqs_top,sign-off,0,0,10.3,,20,2221.9,14754,whole sign-off: 26 passed; failed mutants 70%, 20 M4.S.2 markers, unread inputs (since allowed) and the missing record row; drop 0.775%; setup +68.9 ps
