@@ -272,7 +272,7 @@ def top_profiles():
         case.profile(k, 0, Profile(increment=1024 * 256 // length, tau_exp=3, peak_shift=1))
         for lap in range(16):
             case.profile(k, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length)))
-        case.profile(k, 30, Profile())
+        case.profile(k, 30, Profile(overhead=12))
         case.profile(k, 31, Profile(overhead=20, atm=True))
         for subscriber in range(8, 256):
             queue = subscriber % QUEUES
@@ -285,13 +285,19 @@ def top_profiles():
         case.subscriber(k, 2, profile_index=29, priority_mask=1, flags=FLAG_SHAPED)
         case.packets(k, 2, 0, [512, 512])
 
-        # Unshaped: two queues that charge their deficits down to the floor, and ATM cell tax.
+        # Unshaped: two queues that charge their deficits down to the floor with their overhead cut at
+        # 2,047 bytes, and ATM cell tax.
         case.subscriber(k, 0, profile_index=30)
         for queue in range(2):
             case.packets(k, 0, queue, [2047] * 8)
         case.subscriber(k, 1, profile_index=31)
         for queue in range(QUEUES):
             case.packets(k, 1, queue, case.lengths(8, 1, 1800))
+
+        # One charge past 2^23 cycles, which saturates both buckets.
+        case.profile(k, 28, Profile(increment=0xFFFFF))
+        case.subscriber(k, 3, profile_index=28, flags=FLAG_SHAPED)
+        case.packets(k, 3, 0, [2047])
     return case
 
 
@@ -447,6 +453,14 @@ def slice_charge():
     case.subscriber(0, 250, profile_index=40)
     for queue in range(QUEUES):
         case.packets(0, 250, queue, case.lengths(60, 1, 2047))
+
+    # Overhead past 2,047 bytes is cut to 2,047, and a charge past 2^23 saturates the buckets.
+    case.profile(0, 41, Profile(overhead=12))
+    case.subscriber(0, 251, profile_index=41)
+    case.packets(0, 251, 0, [2047, 2040, 2036, 2035])
+    case.profile(0, 42, Profile(increment=0xFFFFF))
+    case.subscriber(0, 252, profile_index=42, flags=FLAG_SHAPED)
+    case.packets(0, 252, 0, [2047])
     return case
 
 
