@@ -110,7 +110,7 @@ Slice bench
    * - ``+test=reset``
      - ``rst_n`` in mid-traffic six times: quiet outputs, store clear within 300 cycles, register reset values.
    * - ``+test=profiles``
-     - Subscribers 8 to 255 shaped as in the top's run of that name, beside an unshaped filler in subscribers 0 to 7 that must lose no frame, so that an early release, which spends a frame, is seen.
+     - Subscribers 8 to 255 shaped in the same two kinds as in the top's run of that name, with ``tau`` from 256 to 4,096 cycles, beside an unshaped filler in subscribers 0 to 7 that must lose no frame, so that an early release, which spends a frame, is seen.
    * - ``+test=slots``
      - Every ``SLOT`` from 3 to 15 but the reset value 12, each written while the calendar is empty, with a subscriber charged two and a half slot periods a packet and held to the release bound. Up to ``SLOT`` = 10 a filler must lose no frame.
 
@@ -241,8 +241,34 @@ The survivors that remain need time or inputs that the short runs cannot give:
 Status
 ------
 
-At ``12d35c1`` every run of both benches passes in sign-off's bench check (16 items at the top, 13 at the
-slice), and the long bench's age run passes (``make long-bench``). The workload gives 3.0 cycles and the
-latency run 9. In the whole sign-off runs the slice caught 90% of its mutants and 100% in control, with
-99.7% of lines and 98.1% of branches covered (run 017). The top caught 70% and 80%, with 99.6% and 97.9%
-covered (run 019); its mutant score stands in ``tb/pending``.
+On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``284710f``, every run of both benches passes in sign-off, and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. The four-state check passes on both of its runs, and the long bench passes (the age run took 33 s). The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show, so ``tb/pending`` keeps only the top's mutant bar among the bench's items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - bench runs passing
+     - 10 of 10
+     - 12 of 12
+   * - bench time, all runs in the simulator
+     - 4.3 s
+     - 8.4 s
+   * - mutants, all modules (26 of 30 needed)
+     - 27 of 30
+     - 23 of 30
+   * - mutants, control logic (14 of 20 needed)
+     - 20 of 20
+     - 16 of 20
+   * - mutant run time with five threads
+     - 4 min
+     - 23 min
+   * - line coverage (90% needed)
+     - 99.7%
+     - 99.6%
+   * - branch coverage (90% needed)
+     - 99.4%
+     - 99.2%
+
+The mutant figures come from the benches of commit ``b4a653f``, before the two directed packets for coverage were added. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants, and its bar is not met.
