@@ -102,6 +102,15 @@ def read_def(path):
             design["blockages"].append(tuple(int(value) / design["units"] for value in match.groups()))
 
     design["special_layers"] = set(re.findall(r"\b(M\d|Pad)\b", section("SPECIALNETS")))
+    design["straps"] = []
+    for layer, width, x1, y1, x2, y2 in re.findall(
+            r"(?:ROUTED|NEW)\s+(M\d)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)",
+            section("SPECIALNETS")):
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        x1, y1, x2, y2, half = (int(value) / design["units"] for value in (x1, y1, x2, y2, int(width) / 2))
+        if x1 == x2:
+            design["straps"].append((layer, x1 - half, min(y1, y2), x1 + half, max(y1, y2)))
     nets = section("NETS")
     for statement in nets.split(";"):
         match = re.search(r"-\s+(\S+)", statement)
@@ -218,6 +227,8 @@ def main():
     boxes = {name: placed_box(part, masters) for name, part in macros.items()}
     channel = float(need("QUEUE_CHANNEL_MIN"))
     front_min = float(need("PIN_FRONT_MIN"))
+    strap_layer = need("STRAP_LAYER")
+    clearance = float(need("STRAP_PIN_CLEARANCE"))
     for name, part in sorted(macros.items()):
         box = boxes[name]
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
@@ -243,6 +254,13 @@ def main():
                 gap = (other_box[1] - box[3]) if normal[1] > 0 else (box[1] - other_box[3])
             if beside and 0 <= gap < channel:
                 faults.append(f"{name} has {gap:.2f} um in front of its pins before {other}, under {channel:g}")
+        # a strap over the pin edge lands its via on the SRAM's supply bar beside the pins
+        if normal[0]:
+            edge = box[2] if normal[0] > 0 else box[0]
+            zone = (edge - clearance, edge) if normal[0] > 0 else (edge, edge + clearance)
+            for layer, x1, y1, x2, y2 in design["straps"]:
+                if layer == strap_layer and min(x2, zone[1]) > max(x1, zone[0]) and min(y2, box[3]) > max(y1, box[1]):
+                    faults.append(f"{strap_layer} strap at x {x1:.3f} to {x2:.3f} within {clearance:g} um of the pin edge of {name}")
         for other, other_box in boxes.items():
             if other > name and overlaps(box, other_box):
                 faults.append(f"{name} overlaps {other}")

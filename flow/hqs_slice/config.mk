@@ -18,16 +18,18 @@ export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m
 export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-# 2374 sites by 587 rows at 53% utilization, derived from the first synthesized area in the run records.
-export DIE_AREA = 0 0 130.356 160.65
-export CORE_AREA = 1.08 1.08 129.276 159.57
+# 2421 sites by 599 rows, 53% utilization of the routed area at RTL freeze (see the plan's Outline).
+export DIE_AREA = 0 0 132.894 163.89
+export CORE_AREA = 1.08 1.08 131.814 162.81
 
 export MACRO_PLACEMENT_TCL = $(HQS_ROOT)/flow/hqs_slice/macro_place.tcl
 export QUEUE_MACROS = u_queue_store.*
 export SUBSCRIBER_MACROS = u_subscriber_store.*
 export PROFILE_MACRO = u_profile_store.*
 export CALENDAR_MACRO = u_calendar.*
-export QUEUE_CHANNEL = 5.4
+# At 5.4 um the inner column's pin edge fell under an M5 strap, whose via onto the SRAM's supply
+# bar stood 26 nm from the pin wires (M4.S.2). At 6.48 um the edge lies 1.1 um clear of the straps.
+export QUEUE_CHANNEL = 6.48
 # Gcell width of the global router on this kit, checked after every global route.
 export ROUTE_GCELL = 0.57
 # Width of the strip in front of the calendar's pin edge that global placement leaves empty, halo included.
@@ -49,7 +51,7 @@ export IO_CONSTRAINTS = $(HQS_ROOT)/flow/hqs_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export CLOCK_PIN_LAYER = M5
-export CLOCK_PIN_X = 65.196
+export CLOCK_PIN_X = 66.444
 export SIGNAL_PIN_SPAN = 12 118
 
 export PRE_IO_PLACEMENT_TCL = $(HQS_ROOT)/flow/hqs_slice/pins.tcl
@@ -97,4 +99,6 @@ export SLICE_MACRO_COUNT = 8
 export SLICE_BLOCKAGES = 2
 export QUEUE_CHANNEL_MIN = 5.0
 export PIN_FRONT_MIN = 10.0
+export STRAP_LAYER = M5
+export STRAP_PIN_CLEARANCE = 0.1
 export SUPPLY_PIN_LAYER = M6

@@ -10,6 +10,7 @@ read_db $::env(VIEW_ODB)
 set source [open $::env(VIEW_SDC)]
 set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
 close $source
+file mkdir [file dirname $::env(VIEW_LIB)]
 set copy [file rootname $::env(VIEW_LIB)].sdc
 set sink [open $copy w]
 puts $sink [join $lines "\n"]
@@ -24,7 +25,6 @@ set spef [file rootname $::env(VIEW_LIB)].spef
 write_spef $spef
 read_spef $spef
 
-file mkdir [file dirname $::env(VIEW_LIB)]
 write_timing_model -library_name hqs_slice_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
