@@ -64,6 +64,7 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
 # The router's own settings for the top come first, then the slice clock taps.
 export PRE_CTS_TCL = $(HQS_ROOT)/tools/top_pre_cts.tcl
 export CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_L
+export SLICE_TAP_DELAY_CELL = BUFx2_ASAP7_75t_L
 # The tree builder spends skew on timing unless it is bounded. 40 ps keeps the port registers well
 # inside 5% of the period from the mean arrival, which the port budgets count from. Clock nets keep
 # the normal spacing, because at double spacing they took the last M2 tracks at the spine's mouth.
