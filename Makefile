@@ -56,6 +56,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include tools/long_bench.mk
 -include flow/hqs_top/top.mk
+-include flow/hqs_top/scan.mk
 
 $(eval $(call synth_rule,hqs_slice))
 $(eval $(call synth_rule,hqs_top))
@@ -115,9 +116,9 @@ ci: tools-check kit
 	python3 scripts/check_vt_mix.py $(SLICE)/placed.v
 
 # The project's own checks beside the sign-off command: the long slice run, the four-state run, the
-# scan shift through every slice chain, the Vt mix of both final netlists and the floorplan checks.
+# scan shift through every chain of both levels, the Vt mix of both final netlists and the floorplan checks.
 own-checks: final
-	$(MAKE) long-bench xcheck scan-sim floorplan-check
+	$(MAKE) long-bench xcheck scan-sim scan-sim-faults floorplan-check $(if $(hqs_top_RTL),top-scan-sim top-scan-sim-faults)
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 

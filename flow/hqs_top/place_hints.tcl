@@ -49,8 +49,8 @@ hint register_access [list $west_left [expr {$west_top - 40}] $west_right [expr 
 # SPINE
 # Each head-update FIFO sits in the half of the spine that faces its slice, in front of the slice's
 # head-update pins. The spine stages stay free, so the placer can put them midway to the west column.
-# The FIFO's cells fill a fifth of a 40 um fence, at its west end, and the grant stages and the
-# configuration bus piled up against that end, where their wires cross the fence: 4 gcells one
+# The FIFO's cells filled the west third of a 40 um fence, and the grant stages and the
+# configuration bus piled up against it, where their wires cross the fence: 4 gcells one
 # track over. A 20 um fence leaves them the space in front of the pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
