@@ -1,13 +1,13 @@
 name,figure,value
-hqs_slice,cell_area_um2,7162.67
-hqs_slice,core_area_um2,20317.8
-hqs_slice,die_area_um2,20941.7
+hqs_slice,cell_area_um2,7205.7
+hqs_slice,core_area_um2,21143.6
+hqs_slice,die_area_um2,21780
 hqs_slice,excepted_endpoints,0
 hqs_slice,exceptions,2
-hqs_slice,hold_slack_ns,0.013125
+hqs_slice,hold_slack_ns,0.010069
 hqs_slice,period_ns,1.1198
-hqs_slice,power_mw,47.0022
-hqs_slice,setup_slack_ns,0.028131
+hqs_slice,power_mw,46.8907
+hqs_slice,setup_slack_ns,0.041226
 hqs_slice,synth_cells,44110
 hqs_slice,timed_endpoints,33472
-hqs_slice,wire_length_um,344659
+hqs_slice,wire_length_um,345554
