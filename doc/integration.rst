@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*. No layout has been run yet, so every dimension and coordinate here is an estimate until the outline is set at RTL freeze.
+Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*. The dimensions and coordinates below are those of the outline set at RTL freeze (run 021).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 569.484 um by 347.490 um (1.64:1), with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power.
+The block is a rectangle of 579.798 um by 353.970 um (1.64:1), with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power.
 
 .. list-table::
    :header-rows: 1
@@ -104,23 +104,23 @@ The chip's fabric buses cross the block from north to south on M7. The block lea
      - x to (um)
      - y (um)
    * - 0
-     - 75.145
-     - 122.602
-     - 0 to 347.490
+     - 75.985
+     - 124.301
+     - 0 to 353.970
    * - 1
-     - 209.929
-     - 257.387
-     - 0 to 347.490
+     - 213.361
+     - 261.677
+     - 0 to 353.970
    * - 2
-     - 344.714
-     - 392.171
-     - 0 to 347.490
+     - 350.737
+     - 399.053
+     - 0 to 353.970
    * - 3
-     - 479.498
-     - 526.955
-     - 0 to 347.490
+     - 488.113
+     - 536.429
+     - 0 to 353.970
 
-The coordinates are from the block's lower-left corner, for the trial outline of runs 015 and 018, with bands 47.457 um wide. They are set again with the outline at RTL freeze.
+The coordinates are from the block's lower-left corner, for the outline of run 021, with bands 48.316 um wide.
 
 Power
 -----

@@ -259,7 +259,7 @@ The chip's fabric buses cross the block from north to south on M7 and take a thi
 
 These coordinates are estimates for a die width of 470 um (bands of 39.2 um, centred at 75, 186, 297 and 408 um). Every band runs from y = 0 to the full die height. Inside a band the top routes no M7 and lands no power via stack through M7. Over each slice column the top keeps 106 - 39.2 = 66.8 um of M7, about 1,040 tracks, for its north-south routes.
 
-In slice coordinates a band covers x = 33.4 um to 72.6 um, the middle 37% of the slice, and it is the same on all eight copies. The slice places its M6 supply pins only at x < 33.4 um and x > 72.6 um (at the trial outline, x < 40.370 um and x > 89.986 um, the band plus 1.08 um a side). The bands also cross the spine, so the FIFO and spine stage of each slice are placed outside its band, beside the slice's head-update, grant and configuration pins (see Power and IR drop).
+In slice coordinates a band covers x = 33.4 um to 72.6 um, the middle 37% of the slice, and it is the same on all eight copies. The slice places its M6 supply pins only at x < 33.4 um and x > 72.6 um (at the outline of RTL freeze, x < 41.209 um and x > 91.685 um, the band plus 1.08 um a side). The bands also cross the spine. The spine cells under a band, among them the head-update FIFO in front of its slice's pins, take their supply over the M6 straps from either side of the band (see Power and IR drop).
 
 Buffers and credits
 -------------------
@@ -437,4 +437,17 @@ The trial syntheses and layouts replaced the estimates as below. The slice came 
      - 47.0 mW, 36.3 mW of it in the SRAMs' estimate
      - 017
 
-The slice's utilization is 2.4 points over the 53% that sized its outline, because the RTL grew after the first synthesis. The outline is set again from the frozen RTL.
+The slice's utilization was 2.4 points over the 53% that sized its outline, because the RTL grew after the first synthesis.
+
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL was frozen at commit ``23ce953``, and the outline is derived from its routed slice of run 017 with the rules of the sections above.
+
+- The routed slice holds 7,163 um2 of cells and taps and 4,034 um2 of macros, 11,197 um2 in all. At 53% that needs 21,127 um2 of core.
+- We keep the aspect of 1.24, so that two rows of four slices still give a die of about 1.6:1. That makes 2,421 sites of 0.054 um by 599 rows of 0.27 um, a core of 130.734 um by 161.730 um (21,144 um2), and with the 1.08 um margin on every side a slice of 132.894 um by 163.890 um.
+- The queue store's channel is widened from 5.4 um to 6.48 um. At 5.4 um the inner column's pin edge lay under an M5 supply strap, whose via onto the SRAM's M4 supply bar stood 26 nm from the pin wires, against the 40 nm that M4 needs. At 6.48 um the edge lies 1.1 um clear of every strap, which the floorplan check now tests at each macro.
+- The slice's clock pin moves to the middle of its south edge, x = 66.444 um.
+
+The die follows from the slice by the rules of *Die*: a west column of 32.616 um, plain channels of 4.482 um between the slice columns, a spine of 24.030 um and margins of 1.08 um. That gives 579.798 um by 353.970 um (1.64:1), and M7 bands of 48.316 um at x = 75.985, 213.361, 350.737 and 488.113 um. In run 020 the routed slice uses 53.5% of its core by sign-off's count, and the widest plain channel is 4.482 um, under the 12 um limit.
+
