@@ -19,6 +19,10 @@ $(KIT_STAMP): flow/kit/setup_kit.py
 	python3 flow/kit/setup_kit.py --source $(FLOW_HOME)/platforms/asap7 --dest $(KIT)
 	touch $@
 
+# Any file of the copy that a rule names is made by the copy, so a clean checkout builds from any target.
+$(KIT)/%: $(KIT_STAMP)
+	test -e $@
+
 # Slow corner, LVT and SLVT. The first library read sets the units.
 slow_lib = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
