@@ -37,6 +37,8 @@ PARAM_WRAP_RETURN = 8
 PARAM_TRAFFIC_START = 9
 PARAM_GROUPS = 10
 PARAM_SWEEP = 16             # slot exponents of the sweep, one key each from here
+PARAM_RECHECKS = 32          # re-check frames of slice k in the calendar run's window, key 32 + k
+PARAM_RECHECK_AT = 64        # now of re-check frame i of slice k in that window, key 64 + 16 k + i
 
 SLOT_OFFSET = 0x0000
 QUANTUM_OFFSET = 0x0004
@@ -49,6 +51,13 @@ PROFILE_OFFSET = 0x8000
 # A SLOT write after the clear takes effect from the service due under the reset value (now = 4,096),
 # so shaped traffic starts after it, on a frame and slot boundary.
 SHAPED_START = 4152
+
+# The calendar run counts frames without a grant from 2,000 cycles after the start of shaped traffic to
+# 400 cycles before its end. The model installs every head at once, so the RTL's re-checks come later than
+# its own, and a re-check up to MODEL_SKEW before either end could fall on the other side of it.
+WINDOW_FROM = 2000
+WINDOW_BEFORE_END = 400
+MODEL_SKEW = 600
 
 
 class Case:
@@ -196,7 +205,7 @@ def top_one_group():
 
 def top_calendar():
     case = Case("top_calendar", 18)
-    run_cycles = 16000
+    run_cycles = 20000
     case.param(PARAM_RUN_CYCLES, run_cycles)
     case.param(PARAM_SLOT, 3)
     case.param(PARAM_TRAFFIC_START, SHAPED_START)
@@ -216,22 +225,35 @@ def top_calendar():
         case.subscriber(0, subscriber, profile_index=5, priority_mask=1, flags=FLAG_SHAPED)
         lengths = [252 + 2 * (i % 3)] * 60
         case.packets(0, subscriber, 0, lengths)
-        shaped.append((subscriber, 0, lengths))
+        shaped.append((subscriber, 0, lengths, 5))
     for i in range(2):
         subscriber = 200 + i
         case.subscriber(0, subscriber, profile_index=6, priority_mask=1, flags=FLAG_SHAPED | FLAG_HORIZON)
         lengths = [500] * 4
         case.packets(0, subscriber, 0, lengths)
-        shaped.append((subscriber, 0, lengths))
-    for subscriber in range(16):
+        shaped.append((subscriber, 0, lengths, 6))
+
+    # Subscriber 240 sits in the upper half of its group and is re-checked on its own, between two bursts
+    # of releases of subscribers 128 to 151 and ahead of subscribers 200 and 201, so that the frame after
+    # its re-check must grant another subscriber.
+    case.profile(0, 7, Profile(increment=6380))
+    model.profiles[7] = case.profiles[(0, 7)]
+    case.subscriber(0, 240, profile_index=7, priority_mask=1, flags=FLAG_SHAPED | FLAG_HORIZON)
+    case.packets(0, 240, 0, [500] * 3)
+    shaped.append((240, 0, [500] * 3, 7))
+
+    # The filler holds four group mates of subscriber 240, so that its group still requests after its re-check.
+    filler = list(range(12)) + list(range(244, 248))
+    for subscriber in filler:
         case.subscriber(0, subscriber)
         for queue in range(QUEUES):
             case.packets(0, subscriber, queue, case.lengths(200, 64, 300))
-    for subscriber, queue, lengths in shaped:
-        model.configure_subscriber(subscriber, 5 if subscriber < 200 else 6, 1)
-    counts = model_shaped_counts(model, shaped, run_cycles, SHAPED_START)
+    for subscriber, _, _, profile_index in shaped:
+        model.configure_subscriber(subscriber, profile_index, 1)
+    counts, rechecks = model_shaped_counts(model, [entry[:3] for entry in shaped], run_cycles, SHAPED_START, filler)
     for subscriber, count in counts.items():
         case.expect(0, subscriber, max(count - 2, 0), count + 1)
+    window_rechecks(case, 0, rechecks, run_cycles, SHAPED_START)
 
     # Queue order of one subscriber under the deficit rule.
     quanta = [0x02, 0x40, 0x08, 0x20]
@@ -255,6 +277,26 @@ def top_calendar():
         case.subscriber(3, subscriber)
         for queue in range(QUEUES):
             case.packets(3, subscriber, queue, case.lengths(120, 100, 300))
+
+    # Slice 5 saturated beside one subscriber charged 18,048 cycles a packet, with the widest tau, so that
+    # only its peak bucket holds it. Its first re-check finds about 10,000 cycles of peak excess left, which
+    # the lap count cannot hold, so it is re-checked twice before each grant and never more.
+    case.config(5, SLOT_OFFSET, 3)
+    case.profile(5, 6, Profile(increment=9216, tau_exp=15))
+    model = Slice(groups=GROUPS)
+    model.slot_exp = 3
+    model.calendar.slot_exp = 3
+    model.profiles[6] = case.profiles[(5, 6)]
+    case.subscriber(5, 210, profile_index=6, priority_mask=1, flags=FLAG_SHAPED | FLAG_HORIZON)
+    case.packets(5, 210, 0, [500] * 2)
+    for subscriber in range(16):
+        case.subscriber(5, subscriber)
+        for queue in range(QUEUES):
+            case.packets(5, subscriber, queue, case.lengths(200, 64, 300))
+    model.configure_subscriber(210, 6, 1)
+    counts, rechecks = model_shaped_counts(model, [(210, 0, [500] * 2)], run_cycles, SHAPED_START)
+    case.expect(5, 210, max(counts[210] - 1, 0), counts[210])
+    window_rechecks(case, 5, rechecks, run_cycles, SHAPED_START)
     return case
 
 
@@ -298,6 +340,12 @@ def top_profiles():
         case.profile(k, 28, Profile(increment=0xFFFFF))
         case.subscriber(k, 3, profile_index=28, flags=FLAG_SHAPED)
         case.packets(k, 3, 0, [2047])
+
+        # 1,000 bytes at an increment of 640 give the second partial product of the charge (1,000 x 20)
+        # its bit 14, which alone is worth 2,048 of the 2,504 cycles.
+        case.profile(k, 27, Profile(increment=640))
+        case.subscriber(k, 4, profile_index=27, flags=FLAG_SHAPED)
+        case.packets(k, 4, 0, [1000] * 3)
     return case
 
 
@@ -320,8 +368,24 @@ def top_shaper():
     return case
 
 
-def model_shaped_counts(model, shaped, run_cycles, start, message_frames=10):
-    """Grants per shaped subscriber over the run from now = start, with a saturating filler of normal priority."""
+def window_rechecks(case, slice_index, rechecks, run_cycles, start):
+    """Count and times of the re-check frames inside the calendar run's window, none of them near its ends."""
+    first = start + WINDOW_FROM
+    last = start + run_cycles - WINDOW_BEFORE_END
+    for now in rechecks:
+        if first - MODEL_SKEW <= now < first or last - MODEL_SKEW <= now < last:
+            raise SystemExit(f"gen_cases: re-check at now = {now} lies within {MODEL_SKEW} cycles before an end of the window ({first} to {last})")
+    inside = [now for now in rechecks if first <= now < last]
+    if len(inside) > 16:
+        raise SystemExit(f"gen_cases: {len(inside)} re-checks of slice {slice_index} in the window, at most 16")
+    case.param(PARAM_RECHECKS + slice_index, len(inside))
+    for index, now in enumerate(inside):
+        case.param(PARAM_RECHECK_AT + 16 * slice_index + index, now)
+
+
+def model_shaped_counts(model, shaped, run_cycles, start, filler=range(16), message_frames=10):
+    """Grants per shaped subscriber over the run from now = start, with a saturating filler of normal priority,
+    and the now of every frame spent on a re-check."""
     model.now = start
     model.calendar.next_service = start >> model.calendar.slot_exp
     pending = []
@@ -329,18 +393,25 @@ def model_shaped_counts(model, shaped, run_cycles, start, message_frames=10):
     for subscriber, queue, lengths in shaped:
         model.enqueue(subscriber, queue, lengths[0])
         position[subscriber] = 1
-    for subscriber in range(16):
+    for subscriber in filler:
         for queue in range(QUEUES):
             model.enqueue(subscriber, queue, 200)
     counts = {subscriber: 0 for subscriber, _, _ in shaped}
     lengths_of = {subscriber: lengths for subscriber, _, lengths in shaped}
+    rechecks = []
     frame = 0
-    while model.now < start + run_cycles:
-        for grant in model.frame():
+    while model.now < start + run_cycles + MODEL_SKEW:
+        spent = model.spent_frames
+        frame_now = model.now
+        grants = model.frame()
+        if model.spent_frames > spent:
+            rechecks.append(frame_now)
+        for grant in grants:
             _, subscriber, queue, _, _, _ = grant
             model.grant_credits += 1
             if subscriber in counts:
-                counts[subscriber] += 1
+                if frame_now < start + run_cycles:
+                    counts[subscriber] += 1
                 if position[subscriber] < len(lengths_of[subscriber]):
                     pending.append((frame + message_frames, subscriber, queue, lengths_of[subscriber][position[subscriber]]))
                     position[subscriber] += 1
@@ -351,7 +422,7 @@ def model_shaped_counts(model, shaped, run_cycles, start, message_frames=10):
         pending = [entry for entry in pending if entry[0] > frame]
         for _, subscriber, queue, length in due:
             model.enqueue(subscriber, queue, length)
-    return counts
+    return counts, rechecks
 
 
 # SLICE CASES
@@ -502,7 +573,7 @@ def slice_horizon():
             case.packets(0, subscriber, queue, case.lengths(400, 64, 300))
     for subscriber, _, _, profile_index in shaped:
         model.configure_subscriber(subscriber, profile_index, 1)
-    counts = model_shaped_counts(model, [(s, q, l) for s, q, l, _ in shaped], run_cycles, SHAPED_START)
+    counts, _ = model_shaped_counts(model, [(s, q, l) for s, q, l, _ in shaped], run_cycles, SHAPED_START)
     for subscriber, count in counts.items():
         case.expect(0, subscriber, max(count - 2, 0), count + 1)
     return case
