@@ -26,7 +26,7 @@ Reference model
    * - expect
      - the model's range of grant counts for a shaped subscriber over a run
    * - parameter
-     - run length, slot period, shaper rates, start times, the slot periods of a sweep and the slice's ``GROUPS``, which the generator reads from the slice's package
+     - run length, slot period, shaper rates, start times, the slot periods of a sweep, the slice's ``GROUPS``, which the generator reads from the slice's package, and the model's re-check frames in the calendar run's window, with their times
 
 ``python3 -m unittest`` in ``model/`` holds the model to the specification's worked figures (for example the 1,538-byte packet at 10 Mb/s, stored as (269, 12)). It fails on a copy of the model that rounds the charge down, on one whose credits start empty, on one that charges the buckets of a merged write, and on one whose decision takes a later ``now``.
 
@@ -67,7 +67,7 @@ Top bench
    * - ``+test=reset_ahb``
      - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. The next access comes in the first AHB cycle after the pin rises, or after the reset ends. Traffic goes on without a lost grant or a sequence restart.
    * - ``+test=reset_both``
-     - Both resets at minimum length from the start state, then long, together, and in either order with overlap. After each, the same open-loop traffic must give the same grants on the same cycles as after the first.
+     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit, and every ``scan_out`` bit must rise and fall in the last 1,024 cycles. The longest chain after stitching is the top's ``core_clk`` chain of about 3,000 flops, so the first 4,096 cycles fill every chain of the netlist too.
    * - ``+test=backpressure``
      - Grant port 0 held long enough for its credits to run out, eight times, with exactly four grants waiting. Slice 0 flooded with 192 heads on all three ports while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low.
    * - ``+test=xoff``
@@ -77,9 +77,9 @@ Top bench
    * - ``+test=one_group``
      - Subscribers 0 to 7 (one group at any ``GROUPS``) on slices 2 and 6: one grant every three cycles and strict priority.
    * - ``+test=calendar``
-     - ``SLOT`` = 3 written after the clear, and shaped traffic only from ``now`` = 4,152, after the service due under the reset value. Shaped subscribers whose eligibility falls 62 to 64 slots ahead, so that insertions meet the slot under service, subscribers past the horizon mixed with a saturated port (frames without a grant at most the re-checks), counts against the model, a modelled queue order, and the port and group shapers of slice 3, the port also from the start of traffic.
+     - ``SLOT`` = 3 written after the clear, and shaped traffic only from ``now`` = 4,152, after the service due under the reset value. Shaped subscribers whose eligibility falls 62 to 64 slots ahead, so that insertions meet the slot under service, counts against the model, a modelled queue order, and the port and group shapers of slice 3, the port also from the start of traffic. Slices 0 and 5 are saturated by an unshaped filler beside subscribers past the horizon. Over the window of 17,600 cycles each port must lose exactly as many frames as the model has re-checks, each frame at most 600 cycles after its re-check in the model, whose heads arrive earlier. Subscriber 240 of slice 0 is re-checked on its own while members of its group request at normal priority, and subscriber 210 of slice 5 is held by its peak bucket alone under the widest ``tau``.
    * - ``+test=profiles``
-     - Every subscriber of all eight slices shaped from ``now`` = 4,152 at ``SLOT`` = 3. Even subscribers have ``tau`` equal to their charge and peak shift 1, so that both buckets take turns, and odd ones are strict and wait 0 to 15 laps. Every grant is held to the bucket mirror and the release bound. Two queues at 2,047 bytes charge their deficits to the floor, and one subscriber pays ATM cell tax.
+     - Every subscriber of all eight slices shaped from ``now`` = 4,152 at ``SLOT`` = 3. Even subscribers have ``tau`` equal to their charge and peak shift 1, so that both buckets take turns, and odd ones are strict and wait 0 to 15 laps. Every grant is held to the bucket mirror and the release bound. Two queues at 2,047 bytes charge their deficits to the floor, and one subscriber pays ATM cell tax. On every slice, 1,000-byte packets at an increment of 640 give bit 14 of the charge's second partial product, which alone is worth 2,048 of their 2,504 cycles.
 
 Slice bench
 -----------
@@ -122,6 +122,11 @@ Four-state check
 ----------------
 
 ``tb/run_xcheck.sh`` runs two runs of the top bench in the four-state simulator from an X start: ``latency``, uncontended, and ``backpressure``, with every grant port and all three enqueue ports busy (the command line is in ``tools/``). The bench fails on an unknown ``enqN_ready``, ``gntK_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` once each reset has acted, and the script passes only when both runs end on ``BENCH PASS`` with no such failure. It failed, as it must, on a copy of the RTL with ``enq0_ready`` left undriven.
+
+Scan shift
+----------
+
+``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that leaves its slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of runs 020 and 021 every chain shifts (2,004 and 2,005 flops through the slices, 2,975 on ``core_clk`` and 96 on ``ahb_clk`` at the top). The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone. The placeholder registers ``scan_core_q`` and ``scan_ahb_q`` of the RTL stand first on chains 32 and 33, with D and SI on the same scan input, so they do no work in functional mode.
 
 Design review coverage
 ----------------------
@@ -207,7 +212,8 @@ What is not checked
 - The turns between ports at a full slice (row 22) and the order of delivery between ports are not seen at the ports, except through the deficits.
 - Priority and round robin where the head-update FIFO stays backlogged (``config_race``, whose busy-bank accesses each take a frame of head updates). There the visibility of a head cannot be told from its acceptance, so only the drain and the register checks run. Round robin among groups is not checked where group credits run out or lap-saturated subscribers spend decisions.
 - The age run (long bench) is outside sign-off, so the age rules, the 24-bit wrap and the slowest charges are not seen by the mutants or the gate-level runs.
-- Scan shift and the netlists, which sign-off runs from these benches. The scan outputs are not compared in functional runs, because a chain holds one register in the RTL and thousands after stitching.
+- The data shifted through the scan chains of the top. The chain holds one register in the RTL and thousands after stitching, so the top bench only checks that every scan output follows its input both ways within the bound. The slice's own scan bench compares the shifted pattern on the slice's netlist.
+- Whether the top's ``calendar`` run keeps catching a group member left in its own candidates. The charge of subscriber 240 of slice 0 was chosen from the release times of the slice's other high-priority subscribers, so that its re-check falls between their bursts. An RTL change that moves those releases still passes the run, but can hide that fault again.
 - A random start state in Verilator depends on its build options. The four-state run starts from X instead.
 - The top's enqueue path under random traffic. When heads are offered in random order the ports take about 2.5 messages a cycle and slices lose about one frame in ten, because a slice installs one head per frame, exactly its grant rate, and cannot build a reserve while it is saturated. The workload and the top's shaper run therefore offer each head to the slice with the fewest heads in the block.
 
@@ -229,19 +235,29 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
      - slice ``profiles`` and ``slots``, the peak-held horizon subscriber
    * - rounding of the stored charge
      - the exact 320 x 2^7 charge in the top's ``profiles``
+   * - a scan output stuck at 1
+     - the scan shift of the top's ``reset_both``
+   * - a group member left in its own candidates, which wastes the frame after its re-check
+     - subscriber 240 of slice 0 and the re-check count in the top's ``calendar``
+   * - a peak excess bit at a re-check, which moves the next re-check
+     - subscriber 210 of slice 5 and the re-check times in the top's ``calendar``
+   * - bit 14 of the second partial product of the charge
+     - the 1,000-byte packets at an increment of 640 in the top's ``profiles``
 
-The survivors that remain need time or inputs that the short runs cannot give:
+The survivors of the top's draw over all modules need time that the short runs cannot give, or change no output:
 
-- an age rule, a start time with bit 23 set, a saturated debt and the top bits of the charge product, which need 2^22 to 2^24 cycles (the long bench, outside sign-off);
-- a peak excess bit at a non-conforming decision, which only moves an early release and so costs one frame more, inside the re-check allowance;
-- the outside candidate's priority taken at another phase, and a group member left in its own candidates, which no run showed, although the priority and round-robin checks run wherever traffic is unshaped and the top's shaper run keeps all 256 members of every group backlogged;
-- the credits not loaded at reset, because the reset rate refills them during the store clear;
-- a scan output stuck at 1.
+- the age-2 rule of the peak bucket (the constant 2 of the age case inverted in ``u_slice4``), which needs 2^23 cycles (the long bench, outside sign-off);
+- bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;
+- the reset term of the credit clock gate in ``u_slice3`` stuck at 0. The gate then stays shut through a reset only while every shaper of the slice is full and nothing is charged. A credit left at the cap of another ``BURST`` reaches the reset cap at the reset rate within three frames, long before the store clear ends and the first decision is made, so no output changes.
+
+The top's draw in control logic keeps four survivors, which were not analysed: the ``tau`` install select of one subscriber row in ``u_slice4``, the held-write term of the read data in ``u_slice6``, the start of a ``SUB`` access on a free bank edge in ``u_slice6``, and the enable of a queue store macro held high during the store clear in ``u_slice5``. The slice's draw over all modules keeps the outside candidate's priority taken at another phase, bit 12 of the peak excess at the slice ports, and bit 23 of the sustained start time, which needs 2^23 cycles. The slice bench has no counterpart yet of the re-check times that the top's ``calendar`` run checks.
 
 Status
 ------
 
-On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``284710f``, every run of both benches passes in sign-off, and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. The four-state check passes on both of its runs, and the long bench passes (the age run took 33 s). The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show, so ``tb/pending`` keeps only the top's mutant bar among the bench's items.
+On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``7de144e``, every run of both benches passes in sign-off, and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. Both mutant bars are met at both levels. The four-state check passes on both of its runs. The long bench passes with these benches as well. The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show, and the top's mutant bar, the last of the bench's items in ``tb/pending``, is met.
+
+Outside sign-off, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check itself was not run.
 
 .. list-table::
    :header-rows: 1
@@ -253,17 +269,17 @@ On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``2
      - 10 of 10
      - 12 of 12
    * - bench time, all runs in the simulator
-     - 4.3 s
-     - 8.4 s
+     - 4.2 s
+     - 7.9 s
    * - mutants, all modules (26 of 30 needed)
      - 27 of 30
-     - 23 of 30
+     - 27 of 30
    * - mutants, control logic (14 of 20 needed)
      - 20 of 20
      - 16 of 20
-   * - mutant run time with five threads
+   * - mutant run time with four threads
      - 4 min
-     - 23 min
+     - 24 min
    * - line coverage (90% needed)
      - 99.7%
      - 99.6%
@@ -271,4 +287,4 @@ On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``2
      - 99.4%
      - 99.2%
 
-The mutant figures come from the benches of commit ``b4a653f``, before the two directed packets for coverage were added. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants, and its bar is not met.
+The top's coverage comes from the benches of commit ``7de144e``, and the slice's from those of commit ``284710f``. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
