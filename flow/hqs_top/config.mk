@@ -56,9 +56,8 @@ export ROUTE_SETUP_FLOOR = -22
 export PRE_FINAL_REPORT_TCL = $(HQS_ROOT)/flow/hqs_top/final_report.tcl
 
 # CLOCK TREE
-# From the tree on both corners are loaded. Until the slice's layout writes a fast view, its slow
-# view stands in at the fast corner.
-export TOP_SLICE_FAST_LIB ?= $(or $(wildcard $(dir $(TOP_SLICE_LIB))hqs_slice_fast.lib),$(TOP_SLICE_LIB))
+# From the tree on both corners are loaded, each with the slice's view of its own corner.
+export TOP_SLICE_FAST_LIB ?= $(if $(TOP_SLICE_LIB),$(dir $(TOP_SLICE_LIB))hqs_slice_fast.lib)
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
 # The router's own settings for the top come first, then the slice clock taps.

@@ -11,8 +11,10 @@ TOP_LATE_FLOW := $(addprefix flow/hqs_top/,pre_cts.tcl post_cts.tcl fastroute.tc
   final_report.tcl routed_report.tcl)
 TOP_FLOW := $(filter-out $(TOP_LATE_FLOW),$(wildcard flow/hqs_top/*)) flow/export.tcl constraints/hqs_top.func.sdc
 
-# Until the slice's layout writes a fast view, its slow view stands in at the fast corner.
-export TOP_SLICE_FAST_LIB ?= $(or $(wildcard $(dir $(TOP_SLICE_LIB))hqs_slice_fast.lib),$(TOP_SLICE_LIB))
+# The slice's fast view lies beside its slow one. No other view stands in at the fast corner: a view
+# chosen by what exists when make starts would give a clean build the slow view there, and the tree's
+# hold repair and flat timing at the fast corner would then read the slow corner's delays.
+export TOP_SLICE_FAST_LIB ?= $(if $(TOP_SLICE_LIB),$(dir $(TOP_SLICE_LIB))hqs_slice_fast.lib)
 TOP_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 hqs_top_MACRO_LIBS := $(TOP_SLICE_LIB)
@@ -48,7 +50,7 @@ $(TOP)/placed.def: $(TOP)/synth.v $(TOP)/plan.mk $(TOP_FLOW)
 # timing-repaired placement takes its place first.
 TOP_CORNERS := CORNERS="WC BC"
 top-cts: $(TOP)/cts.def
-$(TOP)/cts.def: $(TOP)/placed.def $(TOP_SLICE_LIB) flow/hqs_top/config.mk flow/hqs_top/pre_cts.tcl \
+$(TOP)/cts.def: $(TOP)/placed.def $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) flow/hqs_top/config.mk flow/hqs_top/pre_cts.tcl \
   flow/hqs_top/post_cts.tcl tools/top_pre_cts.tcl constraints/hqs_top.func.sdc
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(ORFS_TOP) $(TOP_CORNERS) clean_cts clean_route clean_finish
