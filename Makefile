@@ -111,8 +111,8 @@ doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 # The top's early run needs its netlist only, so CI synthesizes the top with the slice as a black box
 # and no timing view, rather than route the slice for its views.
 ci: tools-check kit
-	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,mutants
-	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,mutants
+	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) long-bench xcheck
 	cd model && python3 -m unittest -q
 	$(MAKE) $(SLICE)/synth.v place
