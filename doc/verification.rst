@@ -257,7 +257,7 @@ Status
 
 On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``7de144e``, every run of both benches passes in sign-off, and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. Both mutant bars are met at both levels. The four-state check passes on both of its runs. The long bench passes with these benches as well. The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show, and the top's mutant bar, the last of the bench's items in ``tb/pending``, is met.
 
-Outside sign-off, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check itself was not run.
+Outside sign-off, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check ran the same benches on the synthesized and final netlists in run 024 and passed all 24 of its runs.
 
 .. list-table::
    :header-rows: 1
@@ -287,4 +287,4 @@ Outside sign-off, the three top runs that gained checks (``reset_both``, ``calen
      - 99.4%
      - 99.2%
 
-The top's coverage comes from the benches of commit ``7de144e``, and the slice's from those of commit ``284710f``. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
+The top's coverage comes from the benches of commit ``7de144e``, and the slice's from those of commit ``284710f``. The bench, mutant and coverage figures of the table are those of sign-off run 024 (commit ``08c3b3f``) for both levels; the run times come from earlier runs of the same benches with four threads. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.

@@ -24,7 +24,13 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 018,2026-12-23,dac2e4a,hqs_top,global route,0,0,13.9,2,,,,slices at 8 groups; 2 gcells one track into the layer reserve with free tracks after four tries; gate allows up to four
 018,2026-12-23,dac2e4a,hqs_top,detailed route,0,0,10.9,,0,,14754,slices at 8 groups; worst setup +81.0 ps SS; flat +23.6 ps setup SS and +10.9 ps hold FF; SLVT 2.0%
 017,2026-12-23,16d6f16,hqs_slice,sign-off,0,0,13.1,0,0,11196.7,50703,SIGNOFF PASS with 27 checks on the same layout and netlist once the new bench runs had landed; drop 0.562%; setup +28.1 ps at SS; hold +13.1 ps at FF
-019,2026-12-23,91183f1,hqs_top,sign-off,0,0,10.3,,20,2221.9,14754,whole sign-off: 26 passed; failed mutants 70%, 20 M4.S.2 markers, unread inputs (since allowed) and the missing record row; drop 0.775%; setup +68.9 ps
+019,2026-12-23,91183f1,hqs_top,sign-off,0,0,10.3,,20,2221.9,14754,whole sign-off: 26 passed; failed mutants 70% and 20 M4.S.2 markers and unread inputs (since allowed) and the missing record row; drop 0.775%; setup +68.9 ps
 020,2026-12-23,0ee7f3e,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,outline of RTL freeze at 53.5%; queue channel 6.48 um clear of the M5 straps; SIGNOFF PASS; setup +41.2 ps at SS; drop 0.566%
 021,2026-12-23,eb68dcc,hqs_top,global route,0,0,12.4,1,,,,die 579.798 x 353.970 um; FIFO fences of 20 um (5 gcells over with 40 um)
 021,2026-12-23,eb68dcc,hqs_top,detailed route,0,0,8.2,,0,,15367,tap delay buffers; flat +36.5 ps setup SS and +7.2 ps hold FF (-9.1 ps before); SLVT 3.1%; 34 chains shift
+022,2026-12-23,d41c066,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,whole sign-off with --record at the outline of RTL freeze: 27 passed; failed only on two pending rows left to remove; mutants 77%; drop 0.950%; setup +91.4 ps
+023,2026-12-23,7db6dc2,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,SIGNOFF PASS with 28 checks on the sharper top benches
+023,2026-12-23,7db6dc2,hqs_top,sign-off,,,,,0,,15367,no verdict: mutants 90% and 28 passed; levels and record failed as the slice's whole run emptied its folder at the same time
+024,2026-12-23,08c3b3f,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,make signoff from an empty build folder; SIGNOFF PASS with 28 checks; figures equal to the record
+024,2026-12-23,08c3b3f,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks after the slice; mutants 90% and 80% in control; drop 0.950%; setup +91.4 ps; flat +36.5 ps and +7.2 ps
+024,2026-12-23,08c3b3f,hqs_top,drc seed 2,,,,,0,,,second draw of 418 DRC windows on the same routed DEF; no judged marker
