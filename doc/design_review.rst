@@ -102,7 +102,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 18
      - A decision's candidates are computed in C1 and C2 of the frame before its C0, so an XOFF sample taken in C0 cannot mask them. A subscriber whose only backlog is in the class stopped at that edge is chosen and has no queue.
      - Medium
-     - One sample per frame, taken before the decision's candidates are computed, masks both the selection and the queue choice. The 16-cycle XOFF bounds still hold by the count in *Interface and behaviour* (10 cycles to the last grant, 13 to the first after release).
+     - One sample per frame, taken before the decision's candidates are computed, masks both the selection and the queue choice. The 16-cycle XOFF bounds still hold by our count (10 cycles to the last grant, 13 to the first after release).
      - ``tb/hqs_tb.sv +test=xoff``
    * - 19
      - Under the load of row 14, a read of ``SUB[5]`` never finds a free bank edge and the AHB transfer waits forever.

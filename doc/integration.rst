@@ -127,7 +127,7 @@ Power
 
 - The block has one supply and one ground. Its supply pins are its M9 straps, and the M8 and M9 straps cover the whole die.
 - The static IR-drop limit is 2% per rail from the feed points to the cells. It is split as 0.6% inside a slice and 1.4% at the top, with each of the 64 SRAMs counted at 2 mW (an estimate, 128 mW in all).
-- The top's 1.4% is checked with the rails fed at bumps on a 32.4 um square grid, supply and ground alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its net under it. The block has no bumps of its own, so these points stand for where the chip's bumps land on the block. The feed points are written by ``make top-power-sources`` into the top's sign-off configuration.
+- We check the top's 1.4% with the rails fed at bumps on a 32.4 um square grid, supply and ground alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its net under it. The block has no bumps of its own, so these points stand for where the chip's bumps land on the block. The feed points are written by ``make top-power-sources`` into the top's sign-off configuration.
 
 Hand-off views
 --------------

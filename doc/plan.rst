@@ -1,14 +1,14 @@
 Plan
 ====
 
-Periyar-HQS is the hierarchical QoS scheduler of the broadband gateway. Eight identical scheduler slices (``hqs_slice``, instances ``u_slice0`` to ``u_slice7``), one for each 200GbE port, sit under a shared top (``hqs_top``) that holds the enqueue dispatcher, the eight grant ports, the XOFF inputs and the AHB-Lite slave. It is closed on the ASAP7 kit at 893 MHz, a period of 1.1198 ns. What is seen at the ports and registers is specified in *Interface and behaviour*. This note derives the sizes, margins, floorplan and clocking that follow from it.
+Periyar-HQS is the hierarchical QoS scheduler of the broadband gateway. Eight identical scheduler slices (``hqs_slice``, instances ``u_slice0`` to ``u_slice7``), one for each 200GbE port, sit under a shared top (``hqs_top``) that holds the enqueue dispatcher, the eight grant ports, the XOFF inputs and the AHB-Lite slave. We close it on the ASAP7 kit at 893 MHz, a period of 1.1198 ns. What is seen at the ports and registers is specified in *Interface and behaviour*. This note derives the sizes, margins, floorplan and clocking that follow from it.
 
 The sections below derive the plan from the kit's macro LEF sizes and the planned instance counts, and their figures are estimates where they say so. The trial layouts have since replaced most of them, and the last section sets each estimate beside the trial figure and the run in ``runs/`` that gave it.
 
 Levels and names
 ----------------
 
-Two levels are hardened, and each one is signed off.
+We harden two levels and sign off each one.
 
 .. list-table::
    :header-rows: 1
@@ -106,19 +106,19 @@ The macro areas come from the kit's LEF.
      - 8
      - 4,034.0
 
-With 3,300 um2 of standard cells (26,000 instances at the kit's average cell area, an estimate), 53% utilization needs (3,300 + 4,034) / 0.53 = 13,838 um2. The plan takes 106 um by 131 um, which is 13,886 um2 at 52.8%. The aspect of 1.24 is chosen so that two rows of four slices make a die of about 1.6:1 (see Die).
+With 3,300 um2 of standard cells (26,000 instances at the kit's average cell area, an estimate), 53% utilization needs (3,300 + 4,034) / 0.53 = 13,838 um2. We take 106 um by 131 um, which is 13,886 um2 at 52.8%. The aspect of 1.24 is chosen so that two rows of four slices make a die of about 1.6:1 (see Die).
 
 Macro placement
 ^^^^^^^^^^^^^^^
 
-Every macro has its pins on one edge along its height. The pin edges add up to 5 x 42.0 + 2 x 21.6 + 46.8 = 300.0 um, while the two flanks of a 131 um slice offer 262 um. Single columns along the flanks cannot hold the macros with their pins facing the core, even before halos, so they are stacked as follows:
+Every macro has its pins on one edge along its height. The pin edges add up to 5 x 42.0 + 2 x 21.6 + 46.8 = 300.0 um, while the two flanks of a 131 um slice offer 262 um. Single columns along the flanks cannot hold the macros with their pins facing the core, even before halos, so we stack them as follows:
 
 - The queue store sits on the west flank two by two, in two columns of two macros. It is 2 x 42.0 = 84.0 um tall and 2 x 8.36 + 5.0 = 21.7 um wide, with a pin channel of at least 5 um between the columns for the outer column's pins. Both columns are placed MY so that the pins face east.
 - The profile macro and both subscriber banks sit on the east flank in one column, 42.0 + 2 x 21.6 = 85.2 um tall and 16.72 um wide, placed R0 with the pins facing west.
 - The calendar sits across the far end between the flanks, with its pin edge toward the eligibility and lap-count flops. In the trial layout it stands upright in the north-east corner with its pins facing west, because the router found no access to the pins of the turned macro (runs 008 and 012).
 - Both flank stacks start at the spine-facing edge, which carries every slice pin. The head-charge unit sits between the pins and the east flank.
 
-At the far end the macros take 21.7 + 33.25 + 16.72 = 71.7 um of the 106 um width, and the flank stacks leave 131 - 85.2 = 45.8 um of flank above them for standard cells. The slice is drawn at LEF sizes before the outline is frozen.
+At the far end the macros take 21.7 + 33.25 + 16.72 = 71.7 um of the 106 um width, and the flank stacks leave 131 - 85.2 = 45.8 um of flank above them for standard cells. We draw the slice at LEF sizes before the outline is frozen.
 
 Top
 ---
@@ -202,7 +202,7 @@ That makes 400 pins on the west edge, 115 on the north, 32 on the east and 69 on
 Spine routing
 ^^^^^^^^^^^^^
 
-Only M2, M4 and M6 run east-west in the top, and M2 is left to the cells. The count below is of the signals that cross the spine's west end, where the load is highest:
+Only M2, M4 and M6 run east-west in the top, and M2 is left to the cells. We count the signals that cross the spine's west end, where the load is highest:
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ Buffers and credits
 Head-update FIFO
 ^^^^^^^^^^^^^^^^
 
-The dispatcher keeps one credit count per slice FIFO. The loop is counted from the edge on which the dispatcher takes a credit to the first forward that can reuse it:
+The dispatcher keeps one credit count per slice FIFO. We count the loop from the edge on which the dispatcher takes a credit to the first forward that can reuse it:
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ The dispatcher keeps one credit count per slice FIFO. The loop is counted from t
    * - 6
      - Dispatcher credit count, usable for a forward on edge 7
 
-A credit comes back 7 cycles after it was taken. The slice pops once per frame, so ceil(7 / 3) = 3 credits keep it fed when the dispatcher forwards on the first cycle that a credit is free. Each FIFO has 4 entries. The fourth covers a frame of delay in the dispatcher, which arbitrates three input buffers for the same credits, and it lets all three ports write one slice on the same edge while one message still waits there. A lane without the spine stage only shortens the loop.
+A credit comes back 7 cycles after it was taken. The slice pops once per frame, so ceil(7 / 3) = 3 credits keep it fed when the dispatcher forwards on the first cycle that a credit is free. We give each FIFO 4 entries. The fourth covers a frame of delay in the dispatcher, which arbitrates three input buffers for the same credits, and it lets all three ports write one slice on the same edge while one message still waits there. A lane without the spine stage only shortens the loop.
 
 Grant buffer
 ^^^^^^^^^^^^
@@ -325,21 +325,21 @@ Calendar lap count
 
 The calendar has 64 slots of period P = 2^SLOT cycles, and each waiting subscriber has a four-bit lap count in flops. The horizon is 64 x 16 x P = 1,024 P cycles, which is 4,194,304 cycles (4.70 ms) at the reset value SLOT = 12.
 
-The lap count is sized from the slowest rate that a profile can set:
+We size the lap count from the slowest rate that a profile can set:
 
 - The increment is 20 bits in 1/256 cycles per byte, so the slowest sustained rate is 893.0 MHz x 256 / (2^20 - 1) = 218 kB/s, or 1.74 Mb/s.
 - A 2,047-byte wire length at that rate costs 2,047 x 4,096 = 8.38 M cycles, just under the 2^23 cycles (9.39 ms) by which a stored time may lead ``now``.
 - An eligibility time is therefore never more than 2^23 cycles ahead, and the horizon covers every case once 1,024 P >= 2^23, which is SLOT >= 13.
 - At SLOT = 12, only a subscriber whose eligibility lies 4.70 ms to 9.39 ms ahead saturates its lap count. It is released early once and spends one frame on a non-conforming decision. Even with all 256 subscribers of a slice that slow, that is 256 frames in 2^22 cycles, or 0.018% of the frames. Such long, slow packets lower the packet rate that the port needs far more, because each 2,047-byte packet holds the wire for as long as about 24 minimum frames.
 
-A fifth bit would remove even this at SLOT = 12, at 256 more flops per slice, so the count keeps four bits. A SLOT below 12 shortens the horizon and multiplies the re-checks (at SLOT = 3 a slow subscriber is re-checked every 8,192 cycles), so configurations should keep SLOT at 12 or above.
+A fifth bit would remove even this at SLOT = 12, at 256 more flops per slice, so we keep four bits. A SLOT below 12 shortens the horizon and multiplies the re-checks (at SLOT = 3 a slow subscriber is re-checked every 8,192 cycles), so configurations should keep SLOT at 12 or above.
 
 A release comes up to one slot period and two cycles after the eligibility time, and the bucket restarts from the later of its stored time and ``now``. A profile with ``tau`` of at least P and a peak shift of at least 1 absorbs that delay. With a smaller ``tau``, or a peak shift of 0 (the peak bucket has no tolerance), the delay is lost on every packet. For a 1 Gb/s subscriber with 1,500-byte packets (10,716 cycles each) at SLOT = 12 that can cost up to 28% of its rate.
 
 Grant latency
 -------------
 
-A released subscriber must be granted within 12 cycles of its slot read, which is the edge that ends a C2. The 12 cycles are split as follows:
+A released subscriber must be granted within 12 cycles of its slot read, which is the edge that ends a C2. We split the 12 cycles as follows:
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,7 @@ Clocks and resets
 Power and IR drop
 -----------------
 
-The static IR-drop limit is 2% per rail. The drops of the two levels add, so it is split as 0.6% inside a slice and 1.4% at the top, with each SRAM counted at 2 mW (64 macros, 128 mW). The split is checked against the first full pass.
+The static IR-drop limit is 2% per rail. The drops of the two levels add, so we split it as 0.6% inside a slice and 1.4% at the top, with each SRAM counted at 2 mW (64 macros, 128 mW). The split is checked against the first full pass.
 
 - Each slice has M2 rails and M5 and M6 straps. Its M6 supply pins stand only outside its band, so the slice's own drop check includes the lateral run of 19.6 um on each side of the band.
 - The top adds M8 and M9 straps over the whole die and joins them to the slice pins through M7 via stacks outside the bands. M8 and M9 may cross the bands, but no stack goes down through M7 inside them.
@@ -386,7 +386,7 @@ The static IR-drop limit is 2% per rail. The drops of the two levels add, so it 
 Threshold voltage mix
 ---------------------
 
-Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps may use it only on paths that need it, expected to be the C2 update, the C1 bank mux, the C0 selection and the long spine paths. Each routed run reports the SLVT share. There is no figure yet.
+Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps may use it only on paths that need it, which we expect to be the C2 update, the C1 bank mux, the C0 selection and the long spine paths. Each routed run reports the SLVT share. There is no figure yet.
 
 Trial figures
 -------------
@@ -445,7 +445,7 @@ Outline at RTL freeze
 The RTL was frozen at commit ``23ce953``, and the outline is derived from its routed slice of run 017 with the rules of the sections above.
 
 - The routed slice holds 7,163 um2 of cells and taps and 4,034 um2 of macros, 11,197 um2 in all. At 53% that needs 21,127 um2 of core.
-- The aspect stays at 1.24, so that two rows of four slices still give a die of about 1.6:1. That makes 2,421 sites of 0.054 um by 599 rows of 0.27 um, a core of 130.734 um by 161.730 um (21,144 um2), and with the 1.08 um margin on every side a slice of 132.894 um by 163.890 um.
+- We keep the aspect of 1.24, so that two rows of four slices still give a die of about 1.6:1. That makes 2,421 sites of 0.054 um by 599 rows of 0.27 um, a core of 130.734 um by 161.730 um (21,144 um2), and with the 1.08 um margin on every side a slice of 132.894 um by 163.890 um.
 - The queue store's channel is widened from 5.4 um to 6.48 um. At 5.4 um the inner column's pin edge lay under an M5 supply strap, whose via onto the SRAM's M4 supply bar stood 26 nm from the pin wires, against the 40 nm that M4 needs. At 6.48 um the edge lies 1.1 um clear of every strap, which the floorplan check now tests at each macro.
 - The slice's clock pin moves to the middle of its south edge, x = 66.444 um.
 

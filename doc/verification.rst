@@ -1,7 +1,7 @@
 Verification
 ============
 
-The function of Periyar-HQS is checked with two self-checking benches written from *Interface and behaviour*, and a reference model in Python that writes their stimulus and expected results. The top bench drives ``hqs_top`` at its ports. The slice bench drives one ``hqs_slice`` at its own ports, for the slice's function and for cases that need millions of cycles. Neither bench reads the RTL's internals, and neither calls the model: the model's output is committed in ``tests/cases/`` beside the generator.
+We check the function of Periyar-HQS with two self-checking benches written from *Interface and behaviour*, and a reference model in Python that writes their stimulus and expected results. The top bench drives ``hqs_top`` at its ports. The slice bench drives one ``hqs_slice`` at its own ports, for the slice's function and for cases that need millions of cycles. Neither bench reads the RTL's internals, and neither calls the model: the model's output is committed in ``tests/cases/`` beside the generator.
 
 Reference model
 ---------------

@@ -1,7 +1,7 @@
 First synthesis of both levels
 ==============================
 
-The slice RTL compiled for the first time, so it was synthesized at the slow corner with LVT and SLVT
+The slice RTL compiled for the first time, so we synthesized it at the slow corner with LVT and SLVT
 cells, registers kept and stored in their own polarity, and the functional constraints. The top was
 synthesized with the slices as black boxes, under a constraint file that only creates the two clocks,
 because its own constraints were not written yet.

@@ -1,7 +1,7 @@
 Placement of the grown slice RTL
 ================================
 
-The slice RTL grew between runs 002 and 005, and it was placed again on the same outline to see what
+The slice RTL grew between runs 002 and 005, and we placed it again on the same outline to see what
 the growth costs.
 
 .. list-table::

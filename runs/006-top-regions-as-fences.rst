@@ -13,7 +13,7 @@ A second slew repair after the timing repair then inserted 9,490 buffers on thes
     u_cfg_bus.slice_wdata[17] -> u_slice7/cfg_wdata[17]   -3460 ps   last buffer at (29, 339), pin at (438, 162)
     u_slice2/scan_out[3]      -> scan_out[11]             -4214 ps   62 buffers, input buffer at (30, 16)
 
-The next run removed the second slew repair, kept only small regions clear of the pin edges, and left the spine
+We removed the second slew repair, kept only small regions clear of the pin edges, and left the spine
 stages and the configuration bus to the placer.
 
 .. list-table::

@@ -12,8 +12,8 @@ where an M4 wire cannot leave them and a via would sit in the macro's own M4 obs
 router found no access point for any of the 521 pins. The power grid showed the same problem earlier:
 the turned macro's supply bars run beside the M5 straps and had to be joined from M6.
 
-The calendar now stands upright in the middle of the north edge with its pin edge facing west, over the
-north-west logic, with both flanks lowered below it (top at 110.16 um). The plan's wish for a pin edge
+We stood the calendar upright in the middle of the north edge with its pin edge facing west, over the
+north-west logic, and lowered both flanks below it (top at 110.16 um). The plan's wish for a pin edge
 along the far end cannot be met with this macro. The placement check now asks that every pin edge face
 at least 10 um of open core.
 

@@ -37,7 +37,7 @@ its west edge (``wd_in[130]`` driven from x 90.4 um), over the macro on M6 alone
 in the north-east corner, so that nothing lies beyond it, with its pin edge on the last site short of a
 gcell boundary. A soft placement blockage keeps the global placer out of a strip of 6.48 um in front of
 its pins. That routed once without overflow, but the next netlist left one gcell at the calendar's lower
-corner one track over (capacity 21, usage 22). That netlist was then placed three times at each derating
+corner one track over (capacity 21, usage 22). We then placed that netlist three times at each derating
 of the global routing layers:
 
 .. list-table::
@@ -125,7 +125,7 @@ The last layout was made after the slice went to 8 groups, so it has fewer cells
      - 43.2 um
      - 49.617 um
 
-Setup and hold come from the project's own report on the routed database, one corner a session, with the
+Setup and hold come from our own report on the routed database, one corner a session, with the
 committed constraints. Paths through an SRAM rest on its typical view and are estimates. The routed
 netlist is equivalent to the RTL (scan enable held low), the floorplan check passes at 53.4%
 utilization before the tree, and the scan shift simulation passes on the four chains of 2,004, 2,005,

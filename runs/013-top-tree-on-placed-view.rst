@@ -38,8 +38,8 @@ because the slice pins were clocked up to 370 ps after the top's own registers.
      - 2,335 fF, 0 ps
      - 2.5 fF, 215 ps (SS)
 
-A tree of the top means nothing until the slice's view holds its own tree. The top's tree,
-routing and flat timing ran first on views written from the slice's earlier routed database, and then
+A tree of the top means nothing until the slice's view holds its own tree. We built the top's tree,
+routing and flat timing first on views written from the slice's earlier routed database, and then
 again on the slice's routed views for slow, typical and fast corners once those were written. The
 figures in run 015 rest on the latter.
 

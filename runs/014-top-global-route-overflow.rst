@@ -18,7 +18,7 @@ crosstalk that no sign-off limit asks for::
     [INFO RSZ-9972] Found 1727 net(s) into or over blocks that need sharper edges.
     [INFO RSZ-0038] Inserted 2433 buffers in 2239 nets.
 
-The following were tried in turn, each from the same tree. The first five ran on the views of the
+We tried the following in turn, each from the same tree. The first five ran on the views of the
 slice's earlier routed database, the last two on the slice's final routed views with the top placed
 again on them.
 

@@ -2,7 +2,7 @@ Group count from trial synthesis
 ================================
 
 The plan sets ``GROUPS`` from trial synthesis, at the value that comes nearest the planned 26,000 cells a
-slice. The slice was synthesized at the slow corner at 8, 16 and 32 groups from the RTL of ``fb1ce9d``, the
+slice. We synthesized the slice at the slow corner at 8, 16 and 32 groups from the RTL of ``fb1ce9d``, the
 8 and 32 cases from a copy of the package with only ``GROUPS`` changed.
 
 .. list-table::
@@ -31,7 +31,7 @@ slice. The slice was synthesized at the slow corner at 8, 16 and 32 groups from 
 
 No value in the range comes near 26,000. The per-subscriber flops (backlog, priority, eligibility, age, lap
 count, ``tau`` and peak shift) and their read multiplexers take about 27,000 cells alone, whatever the group
-count. ``GROUPS`` is set to 8 (``23ce953``), which is nearest the plan, and cut no function to get closer.
+count. We set ``GROUPS`` to 8 (``23ce953``), which is nearest the plan, and cut no function to get closer.
 
 Both benches pass at 8 groups with the cases generated for 8 groups: the workload still gives one grant every
 three cycles (``grant_interval_cycles`` 3) and the latency run 9 cycles. The one-group run also passed on copies

@@ -1,7 +1,7 @@
 First whole sign-off of the slice
 =================================
 
-The whole sign-off ran on the routed slice of run 012 (8 groups, 8,018 registers), again after the
+We ran the whole sign-off on the routed slice of run 012 (8 groups, 8,018 registers), again after the
 one layout miss that it found was mended, and a third time once the bench had caught up. The third run
 gave SIGNOFF PASS. Two earlier starts were overtaken by RTL changes during the run (a netlist rebuilt
 under it, and the change to 8 groups), so they are not counted. Both showed the same physical and

@@ -1,7 +1,7 @@
 First whole sign-off of the top
 ===============================
 
-The whole sign-off ran on the top routed in run 018 (slices at eight groups, the slice's views and GDS
+We ran the whole sign-off on the top routed in run 018 (slices at eight groups, the slice's views and GDS
 of run 017), at ``91183f1`` less the allowed unread inputs, which were added while it ran. 26 checks
 passed, among them slack, clocks, electrical, crossings, equiv, rtl, gatesim, coverage, power, ir, lvs and
 levels (the slice's PASS of run 017 on the same GDS and RTL)::

@@ -1,7 +1,7 @@
 Slice at the outline of RTL freeze
 ==================================
 
-The RTL is frozen at ``23ce953``, and the slice is sized from its routed area in run 017 (7,163 um2 of cells and
+We froze the RTL at ``23ce953`` and sized the slice from its routed area in run 017 (7,163 um2 of cells and
 4,034 um2 of macros) at 53%: 2,421 sites by 599 rows, a core of 130.734 um by 161.730 um. The same run
 moved the queue store's inner column 1.08 um east, by widening its channel from 5.4 um to 6.48 um.
 

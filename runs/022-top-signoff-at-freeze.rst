@@ -1,7 +1,7 @@
 Whole sign-off of the top at the outline of RTL freeze
 ======================================================
 
-The whole sign-off ran with ``--record`` on the top of run 021 (commit ``d41c066``, the slice of run 020
+We ran the whole sign-off with ``--record`` on the top of run 021 (commit ``d41c066``, the slice of run 020
 and its SIGNOFF PASS), from a clean checkout of that commit. 27 checks passed. The two failures only ask
 for pending rows to be removed, because what those rows held no longer fails::
 
