@@ -59,6 +59,10 @@ WINDOW_FROM = 2000
 WINDOW_BEFORE_END = 400
 MODEL_SKEW = 600
 
+# The slice's horizon run counts them from 3,000 cycles after the start of shaped traffic to 500 before its end.
+SLICE_WINDOW_FROM = 3000
+SLICE_WINDOW_BEFORE_END = 500
+
 
 class Case:
     def __init__(self, name, seed):
@@ -557,10 +561,11 @@ def slice_horizon():
         lengths = [248 + i % 9] * 200
         case.packets(0, subscriber, 0, lengths)
         shaped.append((subscriber, 0, lengths, 5))
-    # Subscriber 224 has a wide tau, so only its peak bucket makes its re-checks non-conforming.
+    # Subscribers 224 and 225 have a wide tau, so only their peak buckets make their re-checks
+    # non-conforming. The re-check of 225 finds about 6,100 cycles of peak excess left, which sets bit 12.
     case.profile(0, 8, Profile(increment=20480, tau_exp=15, peak_shift=2))
     model.profiles[8] = case.profiles[(0, 8)]
-    for i, (profile_index, length) in enumerate(((6, 500), (6, 700), (7, 300), (7, 400), (8, 500))):
+    for i, (profile_index, length) in enumerate(((6, 500), (6, 700), (7, 300), (7, 400), (8, 500), (8, 700))):
         subscriber = 220 + i
         case.subscriber(0, subscriber, profile_index=profile_index, priority_mask=1,
                         flags=FLAG_SHAPED | FLAG_HORIZON)
@@ -573,10 +578,23 @@ def slice_horizon():
             case.packets(0, subscriber, queue, case.lengths(400, 64, 300))
     for subscriber, _, _, profile_index in shaped:
         model.configure_subscriber(subscriber, profile_index, 1)
-    counts, _ = model_shaped_counts(model, [(s, q, l) for s, q, l, _ in shaped], run_cycles, SHAPED_START)
+    counts, rechecks = model_shaped_counts(model, [(s, q, l) for s, q, l, _ in shaped], run_cycles, SHAPED_START)
     for subscriber, count in counts.items():
         case.expect(0, subscriber, max(count - 2, 0), count + 1)
+    slice_window_rechecks(case, rechecks, SHAPED_START + SLICE_WINDOW_FROM, SHAPED_START + run_cycles - SLICE_WINDOW_BEFORE_END)
     return case
+
+
+def slice_window_rechecks(case, rechecks, first, last):
+    """Count and times of the re-check frames inside the horizon run's window, none of them near its ends.
+    The slice bench has one slice, so the times run on from the first key without the top's limit of 16."""
+    for now in rechecks:
+        if first - MODEL_SKEW <= now < first or last - MODEL_SKEW <= now < last:
+            raise SystemExit(f"gen_cases: re-check at now = {now} lies within {MODEL_SKEW} cycles before an end of the window ({first} to {last})")
+    inside = [now for now in rechecks if first <= now < last]
+    case.param(PARAM_RECHECKS, len(inside))
+    for index, now in enumerate(inside):
+        case.param(PARAM_RECHECK_AT + index, now)
 
 
 def slice_config():
