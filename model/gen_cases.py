@@ -628,6 +628,22 @@ def slice_select():
         case.packets(0, 99, queue, lengths[queue])
     case.order(0, 99, wrr_sequence(lengths, case.profiles[(0, 6)], quanta, 0))
     case.param(PARAM_ACTIVE_FLOOR, 16)
+
+    # Second part: group 2 is high on class 1 beside normal queues, and group 5 is high on classes 0 and 2.
+    # Both groups hold enough high heads that they outlast the refill of a granted one, so the groups take
+    # turns frame by frame.
+    members = 256 // GROUPS
+    for subscriber in range(2 * members, 2 * members + min(members - 1, 12)):
+        case.subscriber(0, subscriber, priority_mask=0b0010)
+        case.packets(0, subscriber, 1, case.lengths(40, 64, 300))
+        case.packets(0, subscriber, 2, case.lengths(10, 64, 300))
+    case.subscriber(0, 3 * members - 1)
+    for queue in (0, 3):
+        case.packets(0, 3 * members - 1, queue, case.lengths(10, 64, 300))
+    for subscriber in range(5 * members, 5 * members + min(members, 16)):
+        case.subscriber(0, subscriber, priority_mask=0b0101)
+        for queue in (0, 2):
+            case.packets(0, subscriber, queue, case.lengths(40, 64, 300))
     return case
 
 
