@@ -94,7 +94,7 @@ Slice bench
    * - ``+test=age``
      - Long bench only (below). 17 M cycles. A 4 Mb/s subscriber with ``tau`` = 2^22 and peak shift 3 takes two grants just before an age step, returns after the age reaches 2, and its fifth grant must wait for the kept debt. A subscriber at the saturated debt stays idle past the 24-bit wrap and is granted within 60 cycles of its next head, then at its rate. The slowest charge (256, 15) twice, and a 1,538-byte packet at 10 Mb/s with its stored charge of 1,101,824 cycles.
    * - ``+test=horizon``
-     - ``SLOT`` = 3 from ``now`` = 4,152, 32 subscribers 62 to 64 slots ahead and five past the horizon, one of them held only by its peak bucket under a wide ``tau``, with a saturating filler: release bounds, re-check frames and counts against the model.
+     - ``SLOT`` = 3 from ``now`` = 4,152, 32 subscribers 62 to 64 slots ahead and six past the horizon, two of them held only by their peak buckets under a wide ``tau``, with a saturating filler: release bounds and counts against the model. The peak excess of subscriber 225 is about 6,100 cycles at each re-check. Over the window of 56,500 cycles every frame without a grant must come at most 600 cycles after a re-check of the model, and their number must equal the model's 31, as in the top's ``calendar`` run.
    * - ``+test=weights``
      - Five subscribers in the modelled queue order: quanta of 48 and 127 units with heads below them (byte shares follow the quanta), 32 and 16 units against 1,500-byte heads (debt kept, 2 to 1), random lengths, a priority queue, and mixed sizes.
    * - ``+test=rate``
@@ -104,7 +104,7 @@ Slice bench
    * - ``+test=config``
      - Register map at the slice, ``SUB[37]`` written in each of the three cycles of a decision, a shaped subscriber rewritten while it waits, and the busy bank: every access within 40 cycles.
    * - ``+test=select``
-     - One group at full rate, priority and queue choice, a modelled order, the high class stopped with no lost frame, and credits held back.
+     - One group at full rate, priority and queue choice, a modelled order, the high class stopped with no lost frame, and credits held back. Then group 2 is high on class 1 beside normal queues and group 5 high on classes 0 and 2, so that the two groups take turns, while class 1 is stopped and released 40 times. A decision after the stop must go to a high head of group 5, not to a normal one of group 2.
    * - ``+test=shaper``
      - Every group at its own rate under a port that does not bind, each within ``BURST`` plus one packet of its rate over 12,000 cycles, then the port rate written below their sum and the port held to it.
    * - ``+test=reset``
@@ -240,7 +240,9 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
    * - a group member left in its own candidates, which wastes the frame after its re-check
      - subscriber 240 of slice 0 and the re-check count in the top's ``calendar``
    * - a peak excess bit at a re-check, which moves the next re-check
-     - subscriber 210 of slice 5 and the re-check times in the top's ``calendar``
+     - subscriber 210 of slice 5 and the re-check times in the top's ``calendar``, subscriber 225 and the re-check times in the slice's ``horizon``
+   * - the outside candidate's priority taken at another phase, so that a stopped class still counts as high
+     - the two high groups of the slice's ``select``
    * - bit 14 of the second partial product of the charge
      - the 1,000-byte packets at an increment of 640 in the top's ``profiles``
 
@@ -250,12 +252,14 @@ The survivors of the top's draw over all modules need time that the short runs c
 - bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;
 - the reset term of the credit clock gate in ``u_slice3`` stuck at 0. The gate then stays shut through a reset only while every shaper of the slice is full and nothing is charged. A credit left at the cap of another ``BURST`` reaches the reset cap at the reset rate within three frames, long before the store clear ends and the first decision is made, so no output changes.
 
-The top's draw in control logic keeps four survivors, which were not analysed: the ``tau`` install select of one subscriber row in ``u_slice4``, the held-write term of the read data in ``u_slice6``, the start of a ``SUB`` access on a free bank edge in ``u_slice6``, and the enable of a queue store macro held high during the store clear in ``u_slice5``. The slice's draw over all modules keeps the outside candidate's priority taken at another phase, bit 12 of the peak excess at the slice ports, and bit 23 of the sustained start time, which needs 2^23 cycles. The slice bench has no counterpart yet of the re-check times that the top's ``calendar`` run checks.
+The top's draw in control logic keeps four survivors, which were not analysed: the ``tau`` install select of one subscriber row in ``u_slice4``, the held-write term of the read data in ``u_slice6``, the start of a ``SUB`` access on a free bank edge in ``u_slice6``, and the enable of a queue store macro held high during the store clear in ``u_slice5``. The slice's draw over all modules keeps bit 23 of the sustained start time stuck at 0. The start time is the stored time or ``now``, and ``now`` sets that bit only from 2^23 cycles on. A stored time of 2^23 or more reaches the bucket sum only through a conforming grant, which needs the stored time at most ``tau`` ahead of ``now``, and ``tau`` is at most 2^22. A saturated grant takes ``now`` plus 2^23 - 1 instead. No input can therefore show the fault before ``now`` reaches 2^22 (4.2 M cycles, about 8 s of the slice alone, twice the whole slice bench). The long bench's age run fails on a copy of the RTL with this fault, where subscriber 60 is granted 1,582,067 cycles before it conforms, and passes on the RTL.
 
 Status
 ------
 
 On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``7de144e``, every run of both benches passes in sign-off, and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. Both mutant bars are met at both levels. The four-state check passes on both of its runs. The long bench passes with these benches as well. The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show, and the top's mutant bar, the last of the bench's items in ``tb/pending``, is met.
+
+The slice bench of commit ``e7049ca`` adds the re-check times to ``horizon`` and the two high groups to ``select``. We ran it through sign-off's bench, coverage and mutant checks alone (``--only bench,coverage,mutants``), where all ten runs pass and the slice's draw over all modules keeps one survivor of 30. Its gate-level runs and the other checks of sign-off were not repeated. Its age run passes in the long bench, built with the options of ``tools/long_bench.mk``.
 
 Outside sign-off, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check ran the same benches on the synthesized and final netlists in run 024 and passed all 24 of its runs.
 
@@ -272,13 +276,13 @@ Outside sign-off, the three top runs that gained checks (``reset_both``, ``calen
      - 4.2 s
      - 7.9 s
    * - mutants, all modules (26 of 30 needed)
-     - 27 of 30
+     - 29 of 30
      - 27 of 30
    * - mutants, control logic (14 of 20 needed)
      - 20 of 20
      - 16 of 20
    * - mutant run time with four threads
-     - 4 min
+     - 3 min
      - 24 min
    * - line coverage (90% needed)
      - 99.7%
@@ -287,4 +291,4 @@ Outside sign-off, the three top runs that gained checks (``reset_both``, ``calen
      - 99.4%
      - 99.2%
 
-The top's coverage comes from the benches of commit ``7de144e``, and the slice's from those of commit ``284710f``. The bench, mutant and coverage figures of the table are those of sign-off run 024 (commit ``08c3b3f``) for both levels; the run times come from earlier runs of the same benches with four threads. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
+The top's figures come from sign-off run 024 (commit ``08c3b3f``) with the benches of commit ``7de144e``, and its run times from earlier runs of the same benches with four threads. The slice's figures, run time included, come from the bench, coverage and mutant checks on the benches of commit ``e7049ca``, which gave 4.19 s of simulation where run 024 gave 4.2 s. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
