@@ -307,13 +307,16 @@ def top_profiles():
 
     # Every subscriber of every slice is shaped. Profile 0, which needs no SUB write, has tau equal to the
     # charge and a peak shift of 1, so that both buckets take turns in holding a subscriber back. The odd
-    # subscribers are strict and wait 0 to 15 laps of the calendar.
+    # subscribers wait 0 to 15 laps of the calendar. Their tau of 256 cycles brings the second grant
+    # forward, and in lap 0 their peak shift of 2 holds it back, so that a row that keeps a stale tau or
+    # peak shift grants early or late.
     length = 400
     for k in range(8):
         case.config(k, SLOT_OFFSET, 3)
         case.profile(k, 0, Profile(increment=1024 * 256 // length, tau_exp=3, peak_shift=1))
         for lap in range(16):
-            case.profile(k, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length)))
+            case.profile(k, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length), tau_exp=1,
+                                              peak_shift=2))
         case.profile(k, 30, Profile(overhead=12))
         case.profile(k, 31, Profile(overhead=20, atm=True))
         for subscriber in range(8, 256):
