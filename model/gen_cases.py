@@ -189,6 +189,16 @@ def top_config_race():
         case.subscriber(1, subscriber)
         for queue in range(3):
             case.packets(1, subscriber, queue, case.lengths(20, 64, 300))
+
+    # One head on every queue of 48 subscribers of one bank in each slice, sent at once while the grant
+    # port is held, so that head updates read the bank on every C1 edge and no decision writes it.
+    for k in range(8):
+        bank = 1 - (k // 2) % 2
+        for row in range(48):
+            subscriber = 128 * bank + 16 + row
+            case.subscriber(k, subscriber, flags=FLAG_FLOOD)
+            for queue in range(QUEUES):
+                case.packets(k, subscriber, queue, case.lengths(1, 64, 300))
     return case
 
 
