@@ -73,13 +73,13 @@ Top bench
    * - ``+test=xoff``
      - The high class stopped on ports 0 to 3 while the other classes keep the port at full rate, every class stopped, and the high class released alone (first grant within 16 cycles). Random XOFF on ports 4 to 7. No grant of a stopped class later than 16 cycles.
    * - ``+test=config_race``
-     - Register map: reset values, field widths, ``SLOT`` below 3, read-only writes, ERROR for sizes, alignment and unmapped offsets. ``SUB[37]`` rewritten 48 times while subscriber 37 is decided every frame, with the write drifting across the frame, and read back. Idle subscribers of bank 0 written and read while slice 1 keeps that bank busy, each within 40 AHB cycles.
+     - Register map: reset values, field widths, ``SLOT`` below 3, read-only writes, ERROR for sizes, alignment and unmapped offsets. ``SUB[37]`` rewritten 48 times while subscriber 37 is decided every frame, with the write drifting across the frame, and read back. Idle subscribers of bank 0 written and read while slice 1 keeps that bank busy, each within 40 AHB cycles. Then each slice in turn has its grant port held while 192 head updates for one bank arrive at once (bank 1 on slices 0, 1, 4 and 5, bank 0 on the others), so that no decision writes that bank and every frame has a free edge on it. Three idle subscribers of that bank are written and read back, and each access may take at most three AHB cycles more than a register read of the same slice just before it. The run fails if the flood ends before the accesses.
    * - ``+test=one_group``
      - Subscribers 0 to 7 (one group at any ``GROUPS``) on slices 2 and 6: one grant every three cycles and strict priority.
    * - ``+test=calendar``
      - ``SLOT`` = 3 written after the clear, and shaped traffic only from ``now`` = 4,152, after the service due under the reset value. Shaped subscribers whose eligibility falls 62 to 64 slots ahead, so that insertions meet the slot under service, counts against the model, a modelled queue order, and the port and group shapers of slice 3, the port also from the start of traffic. Slices 0 and 5 are saturated by an unshaped filler beside subscribers past the horizon. Over the window of 17,600 cycles each port must lose exactly as many frames as the model has re-checks, each frame at most 600 cycles after its re-check in the model, whose heads arrive earlier. Subscriber 240 of slice 0 is re-checked on its own while members of its group request at normal priority, and subscriber 210 of slice 5 is held by its peak bucket alone under the widest ``tau``.
    * - ``+test=profiles``
-     - Every subscriber of all eight slices shaped from ``now`` = 4,152 at ``SLOT`` = 3. Even subscribers have ``tau`` equal to their charge and peak shift 1, so that both buckets take turns, and odd ones are strict and wait 0 to 15 laps. Every grant is held to the bucket mirror and the release bound. Two queues at 2,047 bytes charge their deficits to the floor, and one subscriber pays ATM cell tax. On every slice, 1,000-byte packets at an increment of 640 give bit 14 of the charge's second partial product, which alone is worth 2,048 of their 2,504 cycles.
+     - Every subscriber of all eight slices shaped from ``now`` = 4,152 at ``SLOT`` = 3. Even subscribers have ``tau`` equal to their charge and peak shift 1, so that both buckets take turns. Odd ones wait 0 to 15 laps with a ``tau`` of 256 cycles and peak shift 2, so that their second grant comes early from ``tau`` and, in lap 0, is held back by the peak bucket. Every grant is held to the bucket mirror and the release bound. Two queues at 2,047 bytes charge their deficits to the floor, and one subscriber pays ATM cell tax. On every slice, 1,000-byte packets at an increment of 640 give bit 14 of the charge's second partial product, which alone is worth 2,048 of their 2,504 cycles.
 
 Slice bench
 -----------
@@ -201,6 +201,7 @@ Where *Interface and behaviour* leaves a point open, the benches test this readi
 - After a stall long enough for the credits to run out, exactly four grants leave on the first four edges with ready high, and none on the fifth.
 - The AHB master of the fabric is reset with ``ahb_rst_n`` and drops a transfer in progress.
 - ``NOW`` lies between the ``now`` of the address phase and that of the response.
+- A ``SUB`` access takes the next free edge of its bank. Where every frame has one, the access takes at most one frame and its read cycle (4.5 ns) longer than a register access, which the top bench allows as three AHB cycles with the synchronizer's sampling, while the head-charge unit's hold after four frames would add at least five.
 - The 16-cycle XOFF bound also holds at the slice ports.
 
 What is not checked
@@ -243,6 +244,10 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
      - subscriber 210 of slice 5 and the re-check times in the top's ``calendar``
    * - bit 14 of the second partial product of the charge
      - the 1,000-byte packets at an increment of 640 in the top's ``profiles``
+   * - the ``tau`` install select of one subscriber row
+     - odd subscribers with a ``tau`` of 256 cycles and peak shift 2 in the top's ``profiles``
+   * - the free E0 edge of a ``SUB`` access ignored
+     - ``SUB`` accesses timed against a register read under a head-update flood in the top's ``config_race``
 
 The survivors of the top's draw over all modules need time that the short runs cannot give, or change no output:
 
@@ -250,7 +255,17 @@ The survivors of the top's draw over all modules need time that the short runs c
 - bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;
 - the reset term of the credit clock gate in ``u_slice3`` stuck at 0. The gate then stays shut through a reset only while every shaper of the slice is full and nothing is charged. A credit left at the cap of another ``BURST`` reaches the reset cap at the reset rate within three frames, long before the store clear ends and the first decision is made, so no output changes.
 
-The top's draw in control logic keeps four survivors, which were not analysed: the ``tau`` install select of one subscriber row in ``u_slice4``, the held-write term of the read data in ``u_slice6``, the start of a ``SUB`` access on a free bank edge in ``u_slice6``, and the enable of a queue store macro held high during the store clear in ``u_slice5``. The slice's draw over all modules keeps the outside candidate's priority taken at another phase, bit 12 of the peak excess at the slice ports, and bit 23 of the sustained start time, which needs 2^23 cycles. The slice bench has no counterpart yet of the re-check times that the top's ``calendar`` run checks.
+The top's draw in control logic kept four survivors in run 024. We placed each mutation by hand in its own slice instance of a copy of the RTL, built the top bench as sign-off builds it, and ran it from a start of zeros, of ones and of random values. Two of them now fail a run, and the unchanged RTL passes every run:
+
+- the ``tau`` install select of subscriber 175 in ``u_slice4`` stuck at 0. The row keeps the ``tau`` of its start state, and ``profiles`` fails from every start because subscriber 175 of port 4 is granted before it conforms. Before, the odd subscribers had a peak shift of 0, under which the peak bucket alone holds the sustained rate and ``tau`` has no effect;
+- the C2 term of ``sub_go`` in ``u_slice6`` stuck at 0, so that a ``SUB`` access waits for a C1 edge and, under a head update every frame, for the hold after four frames. ``config_race`` fails on all six accesses of port 6, which take 13 and 14 AHB cycles against 7 for a register read, where the RTL takes 7 to 9 on every slice.
+
+The other two change no output of the top, so no test at its ports can catch them:
+
+- the held-write term of the read data in ``u_slice6`` stuck at 0. A register write then loads the old register value into the slice's ``cfg_rdata``, which the top carries up with the write's acknowledge into the crossing's response register. The AHB slave loads ``ahb_hrdata`` only for a read, because the clock gate of that register is enabled only when the request is not a write, and every read of the slice loads ``cfg_rdata`` afresh at its own acknowledge;
+- the enable of queue macro 3 in ``u_slice5`` stuck at 1 outside the store clear. The macro then also reads at the decision's address in idle cycles, and never writes more. Its read data is used only in the cycle after a decision read at E1 or a head-update read at E2, which come as before, so only reads that no output uses are added.
+
+For these two we added a checksum of every output of the top, on both clocks from the 40th core cycle, to the copies of the RTL. All twelve runs, from all three starts, gave the same checksums with each mutation as without it, while the mutated logic acted in them (a register write of slice 6 in 6 of the 12 runs, and up to 66,000 idle reads of the macro in every run). The slice's draw over all modules keeps the outside candidate's priority taken at another phase, bit 12 of the peak excess at the slice ports, and bit 23 of the sustained start time, which needs 2^23 cycles. The slice bench has no counterpart yet of the re-check times that the top's ``calendar`` run checks.
 
 Status
 ------
