@@ -265,7 +265,9 @@ The other two change no output of the top, so no test at its ports can catch the
 - the held-write term of the read data in ``u_slice6`` stuck at 0. A register write then loads the old register value into the slice's ``cfg_rdata``, which the top carries up with the write's acknowledge into the crossing's response register. The AHB slave loads ``ahb_hrdata`` only for a read, because the clock gate of that register is enabled only when the request is not a write, and every read of the slice loads ``cfg_rdata`` afresh at its own acknowledge;
 - the enable of queue macro 3 in ``u_slice5`` stuck at 1 outside the store clear. The macro then also reads at the decision's address in idle cycles, and never writes more. Its read data is used only in the cycle after a decision read at E1 or a head-update read at E2, which come as before, so only reads that no output uses are added.
 
-For these two we added a checksum of every output of the top, on both clocks from the 40th core cycle, to the copies of the RTL. All twelve runs, from all three starts, gave the same checksums with each mutation as without it, while the mutated logic acted in them (a register write of slice 6 in 6 of the 12 runs, and up to 66,000 idle reads of the macro in every run). The slice's draw over all modules keeps the outside candidate's priority taken at another phase, bit 12 of the peak excess at the slice ports, and bit 23 of the sustained start time, which needs 2^23 cycles. The slice bench has no counterpart yet of the re-check times that the top's ``calendar`` run checks.
+For these two we added a checksum of every output of the top, on both clocks from the 40th core cycle, to the copies of the RTL. All twelve runs, from all three starts, gave the same checksums with each mutation as without it, while the mutated logic acted in them (a register write of slice 6 in 6 of the 12 runs, and up to 66,000 idle reads of the macro in every run). Sign-off's proofs of both did not finish in run 024.
+
+The slice's draw over all modules keeps the outside candidate's priority taken at another phase, bit 12 of the peak excess at the slice ports, and bit 23 of the sustained start time, which needs 2^23 cycles. The slice bench has no counterpart yet of the re-check times that the top's ``calendar`` run checks.
 
 Status
 ------
@@ -303,3 +305,5 @@ Outside sign-off, the three top runs that gained checks (``reset_both``, ``calen
      - 99.2%
 
 The top's coverage comes from the benches of commit ``7de144e``, and the slice's from those of commit ``284710f``. The bench, mutant and coverage figures of the table are those of sign-off run 024 (commit ``08c3b3f``) for both levels; the run times come from earlier runs of the same benches with four threads. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
+
+With the benches of commit ``6645e65`` (the new ``profiles`` and ``config_race`` checks), the top's bench, coverage and mutant checks of sign-off were run again on their own. All 12 runs passed and took 6.8 s in the simulator (``config_race`` grew from 13 to 17 us of simulated time), line coverage is 99.6% and branch coverage 99.2%, and 27 of 30 mutants over all modules and 18 of 20 in control logic are caught. The control-logic survivors left are the read data of ``u_slice6`` and the queue macro enable of ``u_slice5``, which change no output of the top. The mutant check took 20 minutes with four threads. The gate-level runs were not repeated with these benches.
