@@ -193,6 +193,16 @@ def top_config_race():
         case.subscriber(1, subscriber)
         for queue in range(3):
             case.packets(1, subscriber, queue, case.lengths(20, 64, 300))
+
+    # One head on every queue of 48 subscribers of one bank in each slice, sent at once while the grant
+    # port is held, so that head updates read the bank on every C1 edge and no decision writes it.
+    for k in range(8):
+        bank = 1 - (k // 2) % 2
+        for row in range(48):
+            subscriber = 128 * bank + 16 + row
+            case.subscriber(k, subscriber, flags=FLAG_FLOOD)
+            for queue in range(QUEUES):
+                case.packets(k, subscriber, queue, case.lengths(1, 64, 300))
     return case
 
 
@@ -311,13 +321,16 @@ def top_profiles():
 
     # Every subscriber of every slice is shaped. Profile 0, which needs no SUB write, has tau equal to the
     # charge and a peak shift of 1, so that both buckets take turns in holding a subscriber back. The odd
-    # subscribers are strict and wait 0 to 15 laps of the calendar.
+    # subscribers wait 0 to 15 laps of the calendar. Their tau of 256 cycles brings the second grant
+    # forward, and in lap 0 their peak shift of 2 holds it back, so that a row that keeps a stale tau or
+    # peak shift grants early or late.
     length = 400
     for k in range(8):
         case.config(k, SLOT_OFFSET, 3)
         case.profile(k, 0, Profile(increment=1024 * 256 // length, tau_exp=3, peak_shift=1))
         for lap in range(16):
-            case.profile(k, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length)))
+            case.profile(k, 10 + lap, Profile(increment=-(-(512 * lap + 300) * 256 // length), tau_exp=1,
+                                              peak_shift=2))
         case.profile(k, 30, Profile(overhead=12))
         case.profile(k, 31, Profile(overhead=20, atm=True))
         for subscriber in range(8, 256):
