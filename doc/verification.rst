@@ -274,11 +274,11 @@ The slice's draw over all modules keeps bit 23 of the sustained start time stuck
 Status
 ------
 
-On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``7de144e``, every run of both benches passes in sign-off, and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. Both mutant bars are met at both levels. The four-state check passes on both of its runs. The long bench passes with these benches as well. The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show, and the top's mutant bar, the last of the bench's items in ``tb/pending``, is met.
+On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``ce5d0cb``, every run of both benches passes in sign-off (run 026, SIGNOFF PASS at both levels), and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. Both mutant bars are met at both levels. The four-state check passes on both of its runs, and the long bench passes, both in run 026's own checks. The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show.
 
-The slice bench of commit ``e7049ca`` adds the re-check times to ``horizon`` and the two high groups to ``select``. We ran it through sign-off's bench, coverage and mutant checks alone (``--only bench,coverage,mutants``), where all ten runs pass and the slice's draw over all modules keeps one survivor of 30. Its gate-level runs and the other checks of sign-off were not repeated. Its age run passes in the long bench, built with the options of ``tools/long_bench.mk``.
+The slice bench of commit ``e7049ca`` adds the re-check times to ``horizon`` and the two high groups to ``select``, and the top bench of commit ``6645e65`` adds the peak-held ``tau`` rows to ``profiles`` and the free-edge timing to ``config_race``. Before run 026 we ran each through sign-off's bench, coverage and mutant checks alone, and the slice's also through a whole sign-off (run 025). Sign-off's gate-level check passed the new benches in run 026 (20 of 20 runs at the slice, 24 of 24 at the top).
 
-Outside sign-off, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check ran the same benches on the synthesized and final netlists in run 024 and passed all 24 of its runs.
+Outside sign-off, with the benches of commit ``7de144e``, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check ran those benches on the synthesized and final netlists in run 024 and passed all 24 of its runs.
 
 .. list-table::
    :header-rows: 1
@@ -290,17 +290,17 @@ Outside sign-off, the three top runs that gained checks (``reset_both``, ``calen
      - 10 of 10
      - 12 of 12
    * - bench time, all runs in the simulator
-     - 4.2 s
-     - 7.9 s
+     - 4.5 s
+     - 7.3 s
    * - mutants, all modules (26 of 30 needed)
      - 29 of 30
      - 27 of 30
    * - mutants, control logic (14 of 20 needed)
      - 20 of 20
-     - 16 of 20
+     - 18 of 20
    * - mutant run time with four threads
      - 3 min
-     - 24 min
+     - 20 min
    * - line coverage (90% needed)
      - 99.7%
      - 99.6%
@@ -308,6 +308,5 @@ Outside sign-off, the three top runs that gained checks (``reset_both``, ``calen
      - 99.4%
      - 99.2%
 
-The top's figures come from sign-off run 024 (commit ``08c3b3f``) with the benches of commit ``7de144e``, and its run times from earlier runs of the same benches with four threads. The slice's figures, run time included, come from the bench, coverage and mutant checks on the benches of commit ``e7049ca``, which gave 4.19 s of simulation where run 024 gave 4.2 s. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes longer than the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
+The figures of the table come from sign-off run 026 (commit ``ce5d0cb``), except the mutant run times, which come from the runs of the bench, coverage and mutant checks alone with four threads. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes about as long as the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
 
-With the benches of commit ``6645e65`` (the new ``profiles`` and ``config_race`` checks), the top's bench, coverage and mutant checks of sign-off were run again on their own. All 12 runs passed and took 6.8 s in the simulator (``config_race`` grew from 13 to 17 us of simulated time), line coverage is 99.6% and branch coverage 99.2%, and 27 of 30 mutants over all modules and 18 of 20 in control logic are caught. The control-logic survivors left are the read data of ``u_slice6`` and the queue macro enable of ``u_slice5``, which change no output of the top. The mutant check took 20 minutes with four threads. The gate-level runs were not repeated with these benches.

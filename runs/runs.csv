@@ -34,3 +34,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 024,2026-12-23,08c3b3f,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,make signoff from an empty build folder; SIGNOFF PASS with 28 checks; figures equal to the record
 024,2026-12-23,08c3b3f,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks after the slice; mutants 90% and 80% in control; drop 0.950%; setup +91.4 ps; flat +36.5 ps and +7.2 ps
 024,2026-12-23,08c3b3f,hqs_top,drc seed 2,,,,,0,,,second draw of 418 DRC windows on the same routed DEF; no judged marker
+025,2026-12-23,e17fd06,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,SIGNOFF PASS with the survivor tests of horizon and select; mutants 29 of 30 and 20 of 20
+026,2026-12-23,ce5d0cb,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,make signoff with every new bench; SIGNOFF PASS with 28 checks; mutants 96.7%
+026,2026-12-23,ce5d0cb,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks; mutants 90% and 90% in control; drop 0.950%; setup +91.4 ps
