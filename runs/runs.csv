@@ -31,6 +31,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 022,2026-12-23,d41c066,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,whole sign-off with --record at the outline of RTL freeze: 27 passed; failed only on two pending rows left to remove; mutants 77%; drop 0.950%; setup +91.4 ps
 023,2026-12-23,7db6dc2,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,SIGNOFF PASS with 28 checks on the sharper top benches
 023,2026-12-23,7db6dc2,hqs_top,sign-off,,,,,0,,15367,no verdict: mutants 90% and 28 passed; levels and record failed as the slice's whole run emptied its folder at the same time
+024,2026-12-23,7db6dc2,hqs_top,global route,0,0,11.4,1,,,,first attempt from an empty build folder: the slice's slow view stood in at the fast corner; one gcell two tracks over stopped the flow before detailed routing; fixed in 08c3b3f
 024,2026-12-23,08c3b3f,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,make signoff from an empty build folder; SIGNOFF PASS with 28 checks; figures equal to the record
 024,2026-12-23,08c3b3f,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks after the slice; mutants 90% and 80% in control; drop 0.950%; setup +91.4 ps; flat +36.5 ps and +7.2 ps
 024,2026-12-23,08c3b3f,hqs_top,drc seed 2,,,,,0,,,second draw of 418 DRC windows on the same routed DEF; no judged marker
