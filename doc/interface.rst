@@ -90,7 +90,7 @@ Every data input and output is sampled or launched on the rising edge of its clo
      - in, out
      - 34
      - 
-     - Scan chains: 0 to 31 are slice *k* chains 4k to 4k+3, 32 is the top's ``core_clk`` chain, 33 its ``ahb_clk`` chain
+     - Scan chains, listed under Scan
 
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[31:20]`` are not used. The block decodes only ``ahb_haddr[19:2]``, and the fabric's decoder drives ``ahb_hsel``.
 
@@ -405,6 +405,31 @@ Both clocks must run during either reset. Each reset passes a three-flop synchro
      - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. ``ahb_hreadyout`` is held low from the fourth ``ahb_clk`` edge after the fall to the fourth edge after the rise, so no transfer is taken while the slave is in reset. The first transfer after the reset waits until the core side has finished any earlier access.
 
 With both resets at their minimum length, together or in any order, the block reaches the same state as after a long reset, whatever its state before. An access offered from the first AHB cycle after ``ahb_rst_n`` rises is accepted as soon as ``ahb_hreadyout`` rises. An access in the first cycle after ``core_rst_n`` rises waits for the store clear. ``enqN_ready`` rises within 300 cycles of ``core_rst_n`` rising.
+
+Scan
+----
+
+In the RTL every ``scan_out`` bit is low, and ``scan_in`` and ``scan_en`` reach only the clock gates' test enables. Every flop is swapped for its scan twin after the floorplan and stitched into chains by place, from the scan ports, so the chains exist in the routed netlists alone. There is no head register, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 31 (``scan_in[4k+j]`` to ``scan_out[4k+j]``)
+     - ``core_clk``
+     - Chain *j* of slice *k*, then 30 of the top's flops near that slice's scan output
+   * - 32
+     - ``core_clk``
+     - The rest of the top's flops on ``core_clk``
+   * - 33
+     - ``ahb_clk``
+     - The top's flops on ``ahb_clk``
+
+A slice's four chains share its flops evenly in strips across the slice. The chains invert, since the kit's scan flop has only an inverted output, so the data at ``scan_out`` is the shifted pattern or its complement, as the chain's count of flops gives.
+
+To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz. ``scan_en`` must settle at every scan mux and clock gate before the next rising edge of either clock, within the half period that the shift mode's port budget allows, and it may change again no earlier than the hold time after that edge. Capture is a pulse with ``scan_en`` low. The chain lengths and the timing of ``scan_en`` at each level are in the integration notes.
 
 Latencies
 ---------

@@ -46,18 +46,19 @@ proc port_net {block name} {
   return $net
 }
 
-# The scan output ports are tied low in the RTL until now, so their tie cells go.
+# The RTL ties the scan outputs low. The port leaves its net, and a tie cell that then drives nothing goes too.
 proc free_output {block name} {
   set port [$block findBTerm $name]
   set net [$port getNet]
   if {$net ne "NULL"} {
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+    $port disconnect
+    set terms [$net getITerms]
+    if {[llength $terms] == 1} {
+      set tie [[lindex $terms 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
       }
     }
-    $port disconnect
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
     }
