@@ -134,7 +134,7 @@ def main():
     need(len(pins) == 616, f"{len(pins)} signal pins, not 616")
 
     # chains
-    # A chain may pass buffers and inverters between two flops, or between a flop and a port.
+    # A chain may pass buffers and inverters, clock inverters among them, between two flops or a flop and a port.
     output_net = {}
     for net, terms in nets.items():
         for inst, pin in terms:
@@ -152,28 +152,35 @@ def main():
                 master = components.get(inst, ("",))[0]
                 if pin == "SI" or inst == "PIN" and pin.startswith("scan_out"):
                     found.append(inst if pin == "SI" else pin)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV)|HB", master):
                     todo.append(output_net.get(inst))
         return found
 
+    # Chains 32 and 33 start at their scan inputs, and a segment of the top's flops follows each slice chain
+    # from the slice's scan output.
     flops = {name for name, place in components.items() if place[0].startswith("SDFH")}
     chained = set()
-    for chain in CHAINS:
-        start = next((net for net, terms in nets.items() if ("PIN", f"scan_in[{chain}]") in terms), None)
-        ends = [term for term in reached(start) if term != f"scan_in[{chain}]"]
+    lengths = {}
+    starts = [(chain, ("PIN", f"scan_in[{chain}]")) for chain in CHAINS]
+    starts += [(chain, (f"u_slice{chain // 4}", f"scan_out[{chain % 4}]")) for chain in range(32)]
+    for chain, term in starts:
+        start = next((net for net, terms in nets.items() if term in terms), None)
+        ends = reached(start)
         length = 0
         while len(ends) == 1 and ends[0] in flops and ends[0] not in chained:
             chained.add(ends[0])
             length += 1
             ends = reached(output_net.get(ends[0]))
-        need(length > 0 and ends == [f"scan_out[{chain}]"],
-             f"chain {chain} runs through {length} flops and ends at {ends[:3]}, not scan_out[{chain}]")
+        lengths[chain] = length
+        need((length > 0 or chain not in CHAINS) and ends == [f"scan_out[{chain}]"],
+             f"chain {chain} runs through {length} flops of the top and ends at {ends[:3]}, not scan_out[{chain}]")
     need(flops == chained, f"{len(flops - chained)} scan flops on no chain of the top")
 
     for fault in faults:
         print(f"top_check_floorplan: {fault}")
     print(f"top_check_floorplan: {len(faults)} faults; die {width:.3f} x {height:.3f} um, "
-          f"{len(pins)} pins, {len(flops)} scan flops in chains 32 and 33")
+          f"{len(pins)} pins, {len(flops)} scan flops, {lengths.get(32, 0)} and {lengths.get(33, 0)} in chains 32 and 33, "
+          f"{min(lengths.get(chain, 0) for chain in range(32))} to {max(lengths.get(chain, 0) for chain in range(32))} after each slice chain")
     sys.exit(1 if faults else 0)
 
 

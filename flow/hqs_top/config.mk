@@ -31,10 +31,13 @@ export IO_PLACER_V = M5 M7
 export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
 
 # SCAN
-# Every flop of the top becomes its scan twin after the floorplan, as in the slice, and the top's two
-# chains are stitched by place after the first global placement.
+# Every flop of the top becomes its scan twin after the floorplan, as in the slice, and the chains are
+# stitched by place after the first global placement. A slice chain holds 2,003 or 2,004 flops and the
+# top 2,974 on core_clk, so 30 of the top's flops after each slice chain give 33 core_clk chains of
+# 2,014 to 2,034 flops.
 export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/scan_stitch.tcl
+export TOP_SCAN_SEGMENT = 30
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl

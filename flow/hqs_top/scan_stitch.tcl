@@ -1,5 +1,7 @@
-# The top has two chains of its own, chain 32 for every scan flop on core_clk and chain 33 for every
-# one on ahb_clk, stitched by place once a first global placement has put the flops near their logic.
+# The top's flops on ahb_clk form chain 33. Those on core_clk are shared out so that every core_clk chain
+# has about the same length: a segment of the top's flops nearest each slice scan output is appended to
+# that slice chain, and the rest form chain 32. Chains are stitched by place once a first global placement
+# has put the flops near their logic.
 source $::env(TOP_PLAN)
 lassign [dict get $top_plan west] west_left west_bottom west_right west_top
 set centre [dict get $top_plan centre]
@@ -83,8 +85,8 @@ proc port_net {block name} {
   return $net
 }
 
-# The scan outputs of the top's chains come from a placeholder register in the RTL. The port leaves its
-# net, and logic that then drives nothing goes with it.
+# The RTL ties the top's own scan outputs low and wires the others to the slices. The port leaves its
+# net, and the tie cell or buffers that then drive nothing go with it, up to a slice or a flop.
 proc free_output {block name} {
   set port [$block findBTerm $name]
   set net [$port getNet]
@@ -92,7 +94,8 @@ proc free_output {block name} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set driver [lindex [$net getITerms] 0]
     set inst [$driver getInst]
-    if {![$driver isOutputSignal] || [string match SDFH* [[$inst getMaster] getName]]} break
+    set master [$inst getMaster]
+    if {![$driver isOutputSignal] || [$master isBlock] || [string match SDFH* [$master getName]]} break
     set input NULL
     foreach term [$inst getITerms] {
       if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
@@ -106,14 +109,7 @@ proc free_output {block name} {
   return $port
 }
 
-# STITCH
-foreach {chain clock} {32 core_clk 33 ahb_clk} {
-  set flops [dict get $domains $clock]
-  if {![llength $flops]} {
-    utl::error FLW 941 "No scan flop on $clock for chain $chain."
-  }
-  set order [ordered $flops $west_right $centre]
-  set previous [port_net $block "scan_in\[$chain\]"]
+proc stitch {block previous order} {
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -122,7 +118,74 @@ foreach {chain clock} {32 core_clk 33 ahb_clk} {
       [$inst findITerm QN] connect $previous
     }
   }
+  return $previous
+}
+
+# SLICE CHAIN SEGMENTS
+# Each segment starts at its slice's scan output pin and steps to the nearest free flop. No synchronizer
+# stage joins a segment, so none ends a chain.
+set segment $::env(TOP_SCAN_SEGMENT)
+set core [dict get $domains core_clk]
+set free {}
+set kept {}
+foreach flop $core {
+  if {[string match *sync* [[lindex $flop 0] getName]]} {
+    lappend kept $flop
+  } else {
+    lappend free $flop
+  }
+}
+for {set chain 0} {$chain < 32} {incr chain} {
+  set slice [$block findInst "u_slice[expr {$chain / 4}]"]
+  set pin [$slice findITerm "scan_out\[[expr {$chain % 4}]\]"]
+  if {$slice eq "NULL" || $pin eq "NULL"} {
+    utl::error FLW 943 "No slice scan output for chain $chain."
+  }
   set out [free_output $block "scan_out\[$chain\]"]
-  $out connect $previous
+  set box [$pin getBBox]
+  set x [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+  set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
+  set order {}
+  for {set step 0} {$step < $segment} {incr step} {
+    set best -1
+    set nearest {}
+    for {set index 0} {$index < [llength $free]} {incr index} {
+      lassign [lindex $free $index] inst fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best < 0 || $distance < $nearest} {
+        set best $index
+        set nearest $distance
+      }
+    }
+    if {$best < 0} {
+      utl::error FLW 944 "No free scan flop on core_clk left for chain $chain."
+    }
+    lassign [lindex $free $best] inst x y
+    lappend order $inst
+    set free [lreplace $free $best $best]
+  }
+  # The slice's output keeps the net that bore the port's name, so that net is renamed to keep the
+  # netlist from reading it as the port.
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$slice getName]_scan_out_$chain"]
+    $pin connect $net
+  } elseif {[string match scan_out* [$net getName]]} {
+    $net rename "[$slice getName]_scan_out_$chain"
+  }
+  $out connect [stitch $block $net $order]
+  utl::info FLW 945 "Chain $chain: [$slice getName] chain [expr {$chain % 4}] and [llength $order] scan flops of the top on core_clk to scan_out\[$chain\]."
+}
+dict set domains core_clk [concat $free $kept]
+
+# TOP CHAINS
+foreach {chain clock} {32 core_clk 33 ahb_clk} {
+  set flops [dict get $domains $clock]
+  if {![llength $flops]} {
+    utl::error FLW 941 "No scan flop on $clock for chain $chain."
+  }
+  set order [ordered $flops $west_right $centre]
+  set out [free_output $block "scan_out\[$chain\]"]
+  $out connect [stitch $block [port_net $block "scan_in\[$chain\]"] $order]
   utl::info FLW 942 "Chain $chain: [llength $order] scan flops on $clock from scan_in\[$chain\] to scan_out\[$chain\]."
 }
