@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-sim scan-sim-faults equivalence early floorplan-check image ci own-checks signoff clean
+.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-enable scan-sim scan-sim-faults equivalence early floorplan-check image ci own-checks signoff clean
 all: place
 
 # KIT
@@ -94,6 +94,18 @@ scan-sim: $(SLICE)/final.def
 scan-sim-faults: $(SLICE)/final.def
 	! $(SCAN_SIM) --cut 2 --out $(SLICE)/scan_sim_cut
 
+# The scan enable's worst setup path at SS and hold path at FF in the routed slice's shift mode.
+scan-enable: $(SLICE)/scan_enable.txt
+$(SLICE)/scan_enable.txt: $(SLICE)/final.def flow/report_scan_enable.tcl constraints/hqs_slice.shift.sdc
+	SE_LIBS="$(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)" SE_CORNER=slow SE_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  SE_SPEF=$(SLICE_RESULTS)/6_final.spef SE_SDC=constraints/hqs_slice.shift.sdc \
+	  $(PNR_SCRIPT) flow/report_scan_enable.tcl > $@.new
+	SE_LIBS="$(FAST_LIBS) $(hqs_slice_MACRO_LIBS)" SE_CORNER=fast SE_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  SE_SPEF=$(SLICE_RESULTS)/6_final.spef SE_SDC=constraints/hqs_slice.shift.sdc \
+	  $(PNR_SCRIPT) flow/report_scan_enable.tcl >> $@.new
+	grep "^SCAN_EN" $@.new
+	mv $@.new $@
+
 image: doc/images/hqs_slice_placed.png doc/images/hqs_slice_routed.png
 doc/images/hqs_slice_placed.png: $(SLICE)/placed.def
 	mkdir -p $(dir $@)
@@ -122,7 +134,7 @@ ci: tools-check kit
 # The project's own checks beside the sign-off command: the long slice run, the four-state run, the
 # scan shift through every chain of both levels, the Vt mix of both final netlists and the floorplan checks.
 own-checks: final
-	$(MAKE) long-bench xcheck scan-sim scan-sim-faults floorplan-check $(if $(hqs_top_RTL),top-scan-sim top-scan-sim-faults)
+	$(MAKE) long-bench xcheck scan-sim scan-sim-faults scan-enable floorplan-check $(if $(hqs_top_RTL),top-scan-sim top-scan-sim-faults)
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 

@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Shift mode holds the scan enable high, so every scan flop loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free here, so shift paths, capture paths and the enable's own arrival at every
+# scan mux and clock gate are all timed against the shift clock. It takes the port budget of every input.
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -9,8 +9,9 @@ set_clock_uncertainty -setup 75 [get_clocks {core_clk ahb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ahb_clk}]
 
 # MODE
-# Shift mode holds the scan enable high, so every scan flop loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free here, so shift paths, capture paths and the enable's own arrival at every
+# scan mux and clock gate, in the top and through the spine into the slices, are all timed against the
+# shift clocks.
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -51,6 +52,12 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# The tester drives the scan enable for both domains, so it gets the port budget against each clock.
+set_input_delay {*}$core_outside -max $budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ahb_outside -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb_outside -min 0 -add_delay [get_ports scan_en]
+
 # ASYNCHRONOUS RESETS
 # A reset pin gets an arrival in its own domain only so that the bound below has a start.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
@@ -62,9 +69,11 @@ set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n}]
 
 # CLOCK CROSSINGS
 # No chain mixes the domains, and the functional crossings keep their synchronizers, so only the delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+# The bound starts at the registers, because the scan enable's arrival against the other clock already
+# carries the port budget and is timed as a plain shift path.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ahb_clk -clock_pins] -to [get_clocks core_clk]
 # Acknowledges and read data going back to the AHB side are synchronized and held the same way.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core_clk -clock_pins] -to [get_clocks ahb_clk]
 # The shift clocks come from separate tester pins, so a hold check between them compares unrelated edges.
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 # The same holds in the other direction.

@@ -17,6 +17,10 @@ puts $sink [join $lines "\n"]
 close $sink
 set ::clock_tree_built 1
 read_sdc $copy
+
+# One view serves both of the top's modes, so the scan enable is freed to give it and the scan inputs
+# their arcs into the scan muxes and clock gates. The top's functional mode holds it low again.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $::env(KIT)/setRC.tcl
 define_process_corner -ext_model_index 0 X
