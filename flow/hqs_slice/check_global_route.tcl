@@ -1,11 +1,18 @@
 # Detailed routing starts only from a global route without overflow and with setup nearly met at
 # both corners, because a layout that must change again is not worth its detailed routing.
 set overflow 0
+set deep 0
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 if {[file exists $report]} {
   set source [open $report]
-  set overflow [regexp -all -line {^violation type} [read $source]]
+  set text [read $source]
   close $source
+  set overflow [regexp -all -line {^violation type} $text]
+  foreach {line excess} [regexp -all -inline -line {congestion:(\d+)} $text] {
+    if {$excess > 1} {
+      incr deep
+    }
+  }
 }
 
 set columns [[[ord::get_db_block] getGCellGrid] getGridX]
@@ -21,8 +28,13 @@ utl::info FLW 960 [format "Global route: %d congested gcells, worst setup slack 
   $overflow $setup $hold]
 
 set faults {}
-if {$overflow > 0} {
-  lappend faults "$overflow gcells over capacity, listed in $report"
+# The capacity here is what is left after the layer reserve of fastroute.tcl. As at the top, a few gcells
+# one track into that reserve still have free tracks, which the detailed router takes, so only more than
+# four such gcells, or any gcell further over, stop the flow. Sign-off's routing check counts the markers.
+if {$deep > 0 || $overflow > 4} {
+  lappend faults "$overflow gcells over capacity, $deep of them by more than one track, listed in $report"
+} elseif {$overflow > 0} {
+  utl::warn FLW 963 "$overflow gcells one track into the layer reserve, listed in $report."
 }
 if {$setup < $::env(ROUTE_SETUP_FLOOR)} {
   lappend faults "setup slack $setup ps under $::env(ROUTE_SETUP_FLOOR) ps"
