@@ -106,6 +106,7 @@ $(SLICE)/clock_tree.txt: $(SLICE)/cts.done flow/hqs_slice/clock_report.tcl
 	mv $@.new $@
 $(SLICE)/clock_routed.txt: $(SLICE)/final.def flow/hqs_slice/clock_report.tcl
 	$(call clock_report,slow,$(SLOW_LIBS),$(SLICE_RESULTS)/6_final.odb,extracted) > $@.new
+	$(call clock_report,typical,$(TYPICAL_LIBS),$(SLICE_RESULTS)/6_final.odb,extracted) >> $@.new
 	$(call clock_report,fast,$(FAST_LIBS),$(SLICE_RESULTS)/6_final.odb,extracted) >> $@.new
 	mv $@.new $@
 
