@@ -1,5 +1,11 @@
-define_corners WC BC
-foreach corner {WC BC} {
+# The make targets name the slow and fast files only. The typical corner then takes the same files
+# under their typical names, the cells' TT tables and the slice's typical view.
+if {![info exists ::env(CLOCK_TC_LIBS)]} {
+  set ::env(CLOCK_TC_LIBS) [string map {_SS_ _TT_ hqs_slice_slow. hqs_slice_typical.} $::env(CLOCK_WC_LIBS)]
+}
+set corners {WC TC BC}
+define_corners {*}$corners
+foreach corner $corners {
   foreach library $::env(CLOCK_${corner}_LIBS) {
     read_liberty -corner $corner $library
   }
@@ -69,7 +75,7 @@ set failed 0
 foreach clock {core_clk ahb_clk} {
   set period [get_property [get_clocks $clock] period]
   set bar [expr {max(0.05 * $period, 30.0)}]
-  foreach corner {WC BC} {
+  foreach corner $corners {
     set own {}
     set slices {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
