@@ -38,3 +38,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 025,2026-12-23,e17fd06,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,SIGNOFF PASS with the survivor tests of horizon and select; mutants 29 of 30 and 20 of 20
 026,2026-12-23,ce5d0cb,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,make signoff with every new bench; SIGNOFF PASS with 28 checks; mutants 96.7%
 026,2026-12-23,ce5d0cb,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks; mutants 90% and 90% in control; drop 0.950%; setup +91.4 ps
+027,2026-12-24,9e687c6,hqs_slice,sign-off timing,0,0,10.1,,,,51279,same layout as run 026 rebuilt from an empty folder; only the timing group; bank mux read +80.9 ps at SS; clock report at SS TT FF
+027,2026-12-24,9e687c6,hqs_top,detailed route,0,0,8.2,,,,15367,same layout as run 026; own reports only: clock arrivals at SS TT FF; pin band and strap tables from the DEF; flat +36.5 ps setup SS and +7.2 ps hold FF
