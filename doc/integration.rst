@@ -1,40 +1,24 @@
 Integration notes
 =================
 
-Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*. The dimensions and coordinates below are those of the outline set at RTL freeze (run 021).
+Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*.
+
+Sign-off figures come from run 026 (commit ``ce5d0cb``), which gave SIGNOFF PASS at both levels. The coordinates, clock arrivals and tables below come from run 027, which rebuilt the same layouts from the same sources and read them with the project's own scripts. The tables marked as generated are written by ``make -C doc tables`` from the routed DEFs of that build.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 579.798 um by 353.970 um (1.64:1), with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power.
+The block is a rectangle of 579.798 um by 353.970 um (1.64:1), the outline of RTL freeze, with the slices in two rows of four on either side of an east-west spine. It uses M1 to M7 for signals, less the reserved M7 bands, and M8 and M9 for power. Slices 0 to 3 form the north row and slices 4 to 7 the south row, mirrored, so that every slice has its pins on the spine.
 
-.. list-table::
-   :header-rows: 1
+The signal pins by edge, with their layers and the stretch of the edge that each group takes, are generated from the routed top:
 
-   * - Edge
-     - Pins
-     - Ports
-     - Placement
-   * - West
-     - 400
-     - ``core_clk``, ``core_rst_n``, ``enq0`` to ``enq2`` (valid, data, ready), ``gnt0`` to ``gnt7`` (valid, data, ready)
-     - About 212 um centred on the spine, on M4 and M6. Clock and reset on the spine's centre line, enqueue ports beside it, ``gnt0`` to ``gnt3`` to the north and ``gnt4`` to ``gnt7`` to the south.
-   * - North
-     - 115
-     - ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite slave
-     - Within 22 um of the north-west corner, on M5 and M7
-   * - East
-     - 32
-     - ``xoff0`` to ``xoff7``
-     - On the spine's centre line, on M4 and M6
-   * - South
-     - 69
-     - ``scan_en``, ``scan_in[33:0]``, ``scan_out[33:0]``
-     - Grouped by slice column
+.. include:: generated/top_pins.rst
+
+Every west and east pin is on M4. The clock and reset stand on the spine's centre line, the enqueue ports beside them, ``gnt0`` to ``gnt3`` to the north and ``gnt4`` to ``gnt7`` to the south. The AHB pins stay over the west column, because no horizontal layer of the top crosses a slice.
 
 The inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[31:20]`` have pins but no load inside the block.
 
-The port budgets below are the time left outside the block, measured from the clock at the block's port registers. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 10 fF.
+The port budgets below are the time left outside the block, measured from the mean clock arrival at the block's port registers (see Clocks). Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +44,15 @@ The port budgets below are the time left outside the block, measured from the cl
      - 1.0 ns
      - 1.0 ns
 
+M7 reservation
+--------------
+
+The chip's fabric buses cross the block from north to south on M7. The block leaves them four vertical bands, one over the middle of each slice column, each one twelfth of the die width and full die height, a third of M7 in all. The block's abstract obstructs M7 everywhere else. Inside the bands the block routes no M7 and places no via stack through M7, while its M8 and M9 power straps cross them. The bands are the M7 routing blockages of the routed top (generated):
+
+.. include:: generated/top_bands.rst
+
+Coordinates are from the block's lower-left corner. The floorplan check of the routed top (``make top-check-final``) found no signal wire or cut of the block on M7 inside a band in run 027, and fails on a copy with one planted there.
+
 Clocks
 ------
 
@@ -76,10 +69,60 @@ Clocks
      - Slices, dispatcher, grant ports, XOFF registers, core side of the AHB crossing
    * - ``ahb_clk``
      - 400 MHz, asynchronous to ``core_clk``
-     - North-west corner
+     - North edge, over the west column
      - AHB slave and the request side of the crossing
 
 The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz with ``scan_en`` high, and ``scan_en`` is also the test enable of every clock gate. The 34 scan chains are listed in *Interface and behaviour*, section Top ports, and no chain mixes clock domains.
+
+The arrivals below are measured on the routed layouts of run 027 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival after the block's pin (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean at the top's 2,975 registers
+     - 476.0
+     - 366.7
+     - 303.9
+   * - ``core_clk``, earliest to latest of the top's registers (skew)
+     - 451.2 to 490.5 (39.3)
+     - 349.1 to 380.7 (31.6)
+     - 286.5 to 318.4 (31.9)
+   * - ``core_clk``, farthest of the top's 808 port registers from the mean
+     - 13.6
+     - 12.2
+     - 12.6
+   * - ``core_clk`` at the eight slice clock pins
+     - 245.9 to 257.0
+     - 193.3 to 202.7
+     - 162.3 to 170.7
+   * - ``core_clk`` inside a slice, its 8,018 registers after the slice's pin (mean, skew)
+     - 233.7 to 247.9 (242.2, 14.2)
+     - 172.2 to 185.1 (179.4, 12.9)
+     - 135.5 to 151.1 (144.0, 15.6)
+   * - ``core_clk`` at every register of both levels (skew)
+     - 451.2 to 504.9 (53.7)
+     - 349.1 to 387.8 (38.7)
+     - 286.5 to 321.8 (35.3)
+   * - ``ahb_clk``, mean at the 96 registers
+     - 124.9
+     - 89.4
+     - 69.4
+   * - ``ahb_clk``, earliest to latest (skew)
+     - 123.9 to 125.8 (1.9)
+     - 88.4 to 90.7 (2.3)
+     - 68.6 to 71.2 (2.6)
+   * - ``ahb_clk``, farthest of the 89 port registers from the mean
+     - 1.1
+     - 1.2
+     - 1.7
+
+Every port register of either clock lies within the report's bar of 56.0 ps (``core_clk``) and 125.0 ps (``ahb_clk``) of its clock's mean at all three corners. Sign-off's clocks check gave a port skew of 15.4, 13.7 and 13.8 ps for ``core_clk`` at SS, TT and FF (run 024, the same layout as run 026).
+
+The chip's tree must balance against the mean arrival at the port registers, because the port budgets count from it. Each clock pin is therefore a sink whose registers switch 476.0 ps (SS), 366.7 ps (TT) and 303.9 ps (FF) after the edge at ``core_clk``, and 124.9 ps, 89.4 ps and 69.4 ps after it at ``ahb_clk``. The chip's registers that talk to the block's ports should be clocked at that time, within their share of the port budgets. The spread inside the block, the slices' registers included, is timed by the block's own flat timing (run 021, repeated in run 027 with the same result) and needs nothing from the chip.
 
 Resets
 ------
@@ -87,47 +130,43 @@ Resets
 - ``core_rst_n`` and ``ahb_rst_n`` are active low and asynchronous at the pins. Each is synchronized inside the block in three flops of its own clock.
 - Both clocks must run during either reset, because the kit's scan flops have no asynchronous reset.
 - The minimum low time is 8 ``core_clk`` cycles (8.96 ns) for ``core_rst_n`` and 8 ``ahb_clk`` cycles (20 ns) for ``ahb_rst_n``. At these lengths, together or in any order, the block reaches the same state as after a long reset.
+- The resets need no order. The chip may release them together or one before the other, and may assert either one alone.
 - After ``core_rst_n`` rises the slices clear their stores. ``enqN_ready`` rises within 300 core cycles, and AHB transfers to the core wait until the clear is done.
 - ``ahb_rst_n`` alone does not disturb traffic.
 - A core reset alone drops every head message and grant inside the block. The traffic manager must then treat every head as dropped and send the head of each non-empty queue again once ``enqN_ready`` rises, because it never resends a head that was not granted. Where the chip cannot do that, it must reset the traffic manager together with the block.
 
-M7 reservation
---------------
-
-The chip's fabric buses cross the block from north to south on M7. The block leaves them four vertical bands, one over the middle of each slice column, each one twelfth of the die width and full die height, a third of M7 in all. The block's abstract obstructs M7 everywhere else. Inside the bands the block routes no M7 and places no via stack through M7, while its M8 and M9 power straps cross them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Band
-     - x from (um)
-     - x to (um)
-     - y (um)
-   * - 0
-     - 75.985
-     - 124.301
-     - 0 to 353.970
-   * - 1
-     - 213.361
-     - 261.677
-     - 0 to 353.970
-   * - 2
-     - 350.737
-     - 399.053
-     - 0 to 353.970
-   * - 3
-     - 488.113
-     - 536.429
-     - 0 to 353.970
-
-The coordinates are from the block's lower-left corner, for the outline of run 021, with bands 48.316 um wide.
+The edges at which each reset takes effect and ends, and what each reset alone does, are specified in *Interface and behaviour*, section Resets.
 
 Power
 -----
 
-- The block has one supply and one ground. Its supply pins are its M9 straps, and the M8 and M9 straps cover the whole die.
-- The static IR-drop limit is 2% per rail from the feed points to the cells. It is split as 0.6% inside a slice and 1.4% at the top, with each of the 64 SRAMs counted at 2 mW (an estimate, 128 mW in all).
-- We check the top's 1.4% with the rails fed at bumps on a 32.4 um square grid, supply and ground alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its net under it. The block has no bumps of its own, so these points stand for where the chip's bumps land on the block. The feed points are written by ``make top-power-sources`` into the top's sign-off configuration.
+The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins are its M9 straps, which run the full die height, and the M8 straps under them cover the whole die. The top joins M8 and M9 to the slices' M6 supply pins through M7 via stacks outside the bands. The straps of the routed top (generated):
+
+.. include:: generated/top_supply.rst
+
+- The static IR-drop limit is 2% per rail from the feed points to the cells. We split it as 0.6% inside a slice and 1.4% at the top, because the drops of the two levels add. Each of the 64 SRAMs is counted at 2 mW, an estimate (128 mW in all).
+- We check the top's share with the rails fed at bumps on a 32.4 um square grid, supply and ground alternating like a chessboard, each bump a 16 um pad that feeds the M9 straps of its net under it. That makes 17 by 10 bumps, 85 for each rail, which feed the straps at 765 points a rail. Any point inside the bump field lies within 32.4 um of a bump of each rail. The block has no bumps of its own, so these points stand for where the chip's bumps land on the block. The feed points are written by ``make top-power-sources`` into the top's sign-off configuration. A coarser or shifted feed from the chip means the top's drop must be checked again with the chip's points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop inside a slice, worst rail (VDD)
+     - 0.566% of 0.6%
+     - 020
+   * - Static drop at the top, VDD (in ``u_slice3``) and VSS
+     - 0.950% and 0.715% of 1.4%
+     - 026 (VDD), 024 (VSS)
+   * - Sum of both levels on the worst rail
+     - 1.516% of 2%
+     - 020 and 026
+   * - Power at the workload, whole block
+     - 381.4 mW
+     - 026
+
+The power figure is sign-off's, from the activity of the top's workload run. Sign-off counts each slice at the power of the slice's own run (46.9 mW in run 026) and adds the top's own cells.
 
 Hand-off views
 --------------
@@ -157,22 +196,13 @@ The kit's SRAM models have a typical corner only, so any figure that depends on 
 Memories
 --------
 
-The memory release withdraws the single-port ``fakeram_256x64``. The kit set-up removes it from the platform at build time, so a netlist that still instantiates it fails the build. Both stores that were planned on it were rebanked, and their new shapes are recorded here.
+Each slice holds eight single-port SRAMs, so the block holds 64: four ``fakeram7_256x32`` for the queue store, two ``fakeram7_128x64`` for the subscriber store, one ``fakeram7_256x32`` for the profile store and one ``fakeram7_64x256`` for the calendar. The queue and subscriber stores were rebanked off the withdrawn ``fakeram_256x64``. Their shapes, word and bank mapping, placement and timing are recorded in *Rebanked stores*. No SRAM pin reaches the block's boundary.
 
-.. list-table::
-   :header-rows: 1
+What was not checked
+--------------------
 
-   * - Store
-     - Planned on
-     - Now
-     - Organisation
-   * - Queue (1,024 x 32 per slice)
-     - 2 x ``fakeram_256x64``
-     - 4 x ``fakeram7_256x32`` (8.36 um x 42.0 um each)
-     - One macro per queue index, addressed by subscriber. Placed two by two on the slice's west flank.
-   * - Subscriber (256 x 64 per slice)
-     - 1 x ``fakeram_256x64``
-     - 2 x ``fakeram7_128x64`` (16.72 um x 21.6 um each)
-     - Subscriber bit 7 picks the bank. Placed on the slice's east flank with the profile macro.
-
-The calendar (``fakeram7_64x256``) and the profile store (``fakeram7_256x32``) are unchanged. Each slice holds eight macros, so the block holds 64.
+- DRC outside the drawn windows. Sign-off's deck checks a drawn fifth of each level's windows. At the slice it ran on 48 of 238 windows in the default draw (runs 020 to 026), and no other draw was run there. At the top it ran on 418 of 2,088 windows in the default draw (runs 022, 024 and 026) and on another 418 in a second draw (run 024, seed 2), whose overlap with the first was not counted. The windows outside these draws were never checked, at either level.
+- The mutant survivors listed in the README under Open items: bit 23 of the slice's sustained start time, which needs 2^22 cycles, the top's two control-logic survivors that change no output of the top, and the top's three others over all modules.
+- SRAM timing and power at the slow and fast corners. The kit's SRAM views are typical only, so every timing figure that starts or ends at an SRAM pin is an estimate, as are the 2 mW for each SRAM in the drop check.
+- The clock figures at TT, and the slices' register spread added to their pin arrivals, come from the project's own reports (run 027) and not from sign-off.
+- The drop with the chip's own bump positions, which are not known to the block.
