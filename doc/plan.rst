@@ -3,7 +3,7 @@ Plan
 
 Periyar-HQS is the hierarchical QoS scheduler of the broadband gateway. Eight identical scheduler slices (``hqs_slice``, instances ``u_slice0`` to ``u_slice7``), one for each 200GbE port, sit under a shared top (``hqs_top``) that holds the enqueue dispatcher, the eight grant ports, the XOFF inputs and the AHB-Lite slave. We close it on the ASAP7 kit at 893 MHz, a period of 1.1198 ns. What is seen at the ports and registers is specified in *Interface and behaviour*. This note derives the sizes, margins, floorplan and clocking that follow from it.
 
-The sections below derive the plan from the kit's macro LEF sizes and the planned instance counts, and their figures are estimates where they say so. The trial layouts have since replaced most of them, and the last section sets each estimate beside the trial figure and the run in ``runs/`` that gave it.
+The sections below give the design as frozen at commit ``23ce953``, and each measured figure names the run in ``runs/`` that gave it. The estimates that sized the first trial layouts are kept only in the last section, beside the trial figures that replaced them.
 
 Levels and names
 ----------------
@@ -16,27 +16,34 @@ We harden two levels and sign off each one.
    * - Level
      - Module
      - Copies
-     - Instances (estimate)
+     - Cells after synthesis
+     - Cells placed and routed
      - SRAMs
    * - Slice
      - ``hqs_slice``
      - 8, as ``u_slice0`` to ``u_slice7``
-     - 26,000 each
+     - 44,110 each (run 020)
+     - 51,279 each (run 020)
      - 8 each
    * - Top
      - ``hqs_top``
      - 1
-     - 14,000 of its own
+     - 7,825 of its own (run 022)
+     - 15,367 of its own (run 021)
      - none of its own
+
+The block is 425,599 placed instances. The per-subscriber flops (backlog, priority, eligibility, age, lap count, and the copies of ``tau`` and the peak shift that the decision needs) and their read multiplexers take about 27,000 cells of each slice. No function was cut and nothing was added to reach a size.
 
 - The clocks are ``core_clk`` at 893 MHz and ``ahb_clk`` at 400 MHz, asynchronous to the core. These are the port names and the SDC clock names.
 - The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
-- ``GROUPS`` sets the subscriber groups of a slice (8, 16 or 32, planned 16). It lives in the slice's package and is never overridden at an instance, because a hardened level must be placed as written. Throughput does not depend on it. The group flops move the slice area more than anything else, so trial synthesis at 8 and 32 settles the value.
+- ``GROUPS`` sets the subscriber groups of a slice. It is 8, the value of the allowed range (8, 16 or 32) that gives the smallest slice, from trial synthesis at all three (44,118, 46,963 and 55,683 cells by the synthesis report, run 016). It lives in the slice's package and is never overridden at an instance, because a hardened level must be placed as written. Throughput does not depend on it.
 
 Throughput
 ----------
 
 A minimum 200GbE frame occupies 84 bytes of wire time (64 bytes of frame, 8 of preamble and 12 of inter-frame gap). That is 672 bits, or 3.360 ns, so a port needs 297.62 Mpps. A slice issues one grant per frame of three cycles, and 3 x 1.1198 ns = 3.359 ns gives 297.67 Mpps. The margin is 0.018%, which means no decision frame may be lost in steady operation. Only configuration and a subscriber past the widest lap count may spend one (see Calendar lap count).
+
+The top's workload run measures a longest mean grant interval of 3.0 cycles over the eight saturated slices (run 026).
 
 Each packet costs one head-update message. At minimum frames the eight ports need 8 x 297.62 = 2,381 M messages/s. The three enqueue ports take one message each per cycle, which is 3 x 893.0 = 2,679 M/s, so they run at 89%.
 
@@ -106,19 +113,21 @@ The macro areas come from the kit's LEF.
      - 8
      - 4,034.0
 
-With 3,300 um2 of standard cells (26,000 instances at the kit's average cell area, an estimate), 53% utilization needs (3,300 + 4,034) / 0.53 = 13,838 um2. We take 106 um by 131 um, which is 13,886 um2 at 52.8%. The aspect of 1.24 is chosen so that two rows of four slices make a die of about 1.6:1 (see Die).
+The outline was set from the routed slice of the frozen RTL (run 017), which held 7,163 um2 of cells and taps beside the 4,034 um2 of macros, 11,197 um2 in all. At 53% utilization that needs 21,127 um2 of core. We keep an aspect of 1.24, so that two rows of four slices make a die of about 1.6:1 (see Die). That gives 2,421 sites of 0.054 um by 599 rows of 0.27 um, a core of 130.734 um by 161.730 um (21,144 um2), and with a margin of 1.08 um on every side a slice of 132.894 um by 163.890 um.
+
+The routed slice at this outline holds 51,279 cells with 7,205.7 um2 of cell area and uses 53.5% of its core by sign-off's count (run 020).
 
 Macro placement
 ^^^^^^^^^^^^^^^
 
-Every macro has its pins on one edge along its height. The pin edges add up to 5 x 42.0 + 2 x 21.6 + 46.8 = 300.0 um, while the two flanks of a 131 um slice offer 262 um. Single columns along the flanks cannot hold the macros with their pins facing the core, even before halos, so we stack them as follows:
+Every macro has its pins on one edge along its height. The pin edges add up to 5 x 42.0 + 2 x 21.6 + 46.8 = 300.0 um. The queue store alone would stand 4 x 42.0 = 168.0 um tall in one column, more than the slice's 163.890 um, so the macros are stacked as follows:
 
-- The queue store sits on the west flank two by two, in two columns of two macros. It is 2 x 42.0 = 84.0 um tall and 2 x 8.36 + 5.0 = 21.7 um wide, with a pin channel of at least 5 um between the columns for the outer column's pins. Both columns are placed MY so that the pins face east.
-- The profile macro and both subscriber banks sit on the east flank in one column, 42.0 + 2 x 21.6 = 85.2 um tall and 16.72 um wide, placed R0 with the pins facing west.
-- The calendar sits across the far end between the flanks, with its pin edge toward the eligibility and lap-count flops. In the trial layout it stands upright in the north-east corner with its pins facing west, because the router found no access to the pins of the turned macro (runs 008 and 012).
-- Both flank stacks start at the spine-facing edge, which carries every slice pin. The head-charge unit sits between the pins and the east flank.
+- The queue store sits on the west flank two by two, in two columns of two macros, 2 x 42.0 = 84.0 um tall. Both columns are placed MY so that the pins face east. The channel between the outer column's pins and the inner column is set to 6.48 um and comes out at 6.49 um on the 0.054 um site grid. At 5.4 um the inner column's pin edge lay under an M5 supply strap, whose via onto the SRAM's M4 supply bar stood 26 nm from the pin wires (run 020). At 6.48 um the edge lies 1.1 um clear of every strap, which the floorplan check tests at each macro.
+- Both subscriber banks and the profile macro sit on the east flank in one column, 2 x 21.6 + 42.0 = 85.2 um tall and 16.72 um wide, placed R0 with the pins facing west. Bank 0 is nearest the slice's pin edge.
+- The calendar stands upright in the north-east corner above the east stack, with its pins facing west toward the eligibility and lap-count flops, because the router found no access to the pins of the turned macro (runs 008 and 012).
+- Both flank stacks start near the south edge, which faces the spine and carries every slice pin, and end at y = 110.16 um. The head-charge unit sits between the pins and the east flank.
 
-At the far end the macros take 21.7 + 33.25 + 16.72 = 71.7 um of the 106 um width, and the flank stacks leave 131 - 85.2 = 45.8 um of flank above them for standard cells. We draw the slice at LEF sizes before the outline is frozen.
+The origin, orientation and pin edge of each macro in the routed slice are listed in *Rebanked stores*, section Placement in the slice. The slice's clock pin sits in the middle of its south edge, at x = 66.444 um.
 
 Top
 ---
@@ -132,29 +141,29 @@ The slices stand in two rows of four, and slice *k* serves grant port *k*. Slice
    :header-rows: 1
 
    * - Part
-     - Size in um (estimate)
-   * - West column (dispatcher, grant buffers, AHB slave)
-     - 22
+     - Size in um
+   * - West and east margins
+     - 2 x 1.08
+   * - West column (dispatcher, grant buffers, AHB slave), with its channel to slices 0 and 4
+     - 32.616
    * - Slice columns
-     - 4 x 106
+     - 4 x 132.894
    * - Gaps between slice columns
-     - 3 x 5
-   * - East margin
-     - 9
+     - 3 x 4.482
    * - **Die width**
-     - **470**
+     - **579.798**
    * - North and south margins
-     - 2 x 3
+     - 2 x 1.08
    * - Slice rows
-     - 2 x 131
+     - 2 x 163.890
    * - Spine
-     - 24
+     - 24.030
    * - **Die height**
-     - **292**
+     - **353.970**
 
-The die is 470 um by 292 um, an aspect of 1.61. Gaps that hold no logic stay well under the 12 um limit. The spine runs the full width east of the west column and holds the head-update FIFOs, the pipeline registers and the repeaters. Its height is set by routing and not by cell area (see Spine routing).
+The die is 579.798 um by 353.970 um, an aspect of 1.64 (``scripts/top_floorplan.py`` from the slice's abstract, run 021). The slice columns stand on a 137.376 um pitch, a multiple of 0.432 um, so that the slice pins stay on the site and M5 grids. The gaps that hold no logic are 4.482 um, under the 12 um limit. The spine is 89 rows tall, runs the full width east of the west column and holds the head-update FIFOs, the pipeline registers and the repeaters. Its height is set by routing and not by cell area (see Spine routing).
 
-The top's own logic is about 14,000 instances, or 1,800 um2 at the slice's average. The west column (6,400 um2) and the spine (10,800 um2) hold it at low density, which leaves room for repeaters and hold buffers.
+The top's own logic is 15,367 cells with 2,280.2 um2 of cell area (runs 021 and 026). The west column and the spine hold it at low density, which leaves room for repeaters and hold buffers.
 
 Pins
 ^^^^
@@ -194,9 +203,9 @@ The pin count per edge follows from the port table of *Interface and behaviour*.
 
 That makes 400 pins on the west edge, 115 on the north, 32 on the east and 69 on the south, 616 in all.
 
-- The west pins sit on M4 and M6. ``gnt0`` to ``gnt3`` are placed north of the spine's centre line and ``gnt4`` to ``gnt7`` south of it, in slice order, with the enqueue ports next to the centre line and ``core_clk`` and ``core_rst_n`` on it. Over about 212 um that is one pin every 0.53 um.
-- The AHB pins must stand over the west column, within 22 um of the north-west corner. Over a slice the top has no east-west signal layer (the slice owns M1 to M6 and M8 carries power), and the north margin is only 3 um. On M5 and M7 that is one pin every 0.17 um, about four M5 tracks each.
-- The XOFF pins sit on the spine's centre line, inside its 24 um height.
+- The west pins sit on M4 at a step of 0.216 um. ``gnt0`` to ``gnt3`` are placed north of the spine's centre line (y = 176.985 um) and ``gnt4`` to ``gnt7`` south of it, in slice order, with the enqueue ports next to the centre line and ``core_clk`` and ``core_rst_n`` on it. In the routed top they span y = 138.444 um to 224.748 um (run 027).
+- The AHB pins must stand over the west column, because over a slice the top has no east-west signal layer (the slice owns M1 to M6 and M8 carries power) and the north margin is only 1.08 um. They sit on M5 and M7 between x = 1.164 um and 29.200 um (run 027), one pin every 0.24 um.
+- The XOFF pins sit on M4 on the spine's centre line, inside its 24.030 um height.
 - The south pins are grouped by slice column. Chains of the north-row slices reach the spine on M7 over the south-row slices, outside the reserved bands.
 
 Spine routing
@@ -226,7 +235,7 @@ Only M2, M4 and M6 run east-west in the top, and M2 is left to the cells. We cou
    * - **Total**
      - **471**
 
-A 24 um spine offers 500 M4 tracks (48 nm pitch) and 375 M6 tracks (64 nm pitch), 875 in all, so the west end is at 54% before the spine's cells take M4 for pin access. The configuration read data must be merged along the spine into one 32-bit bus, each slice's word masked by its ack at the slice's stage. Eight separate returns carried to the west column would add 224 wires and take the west end to 79%.
+A 24.030 um spine offers 500 M4 tracks (48 nm pitch) and 375 M6 tracks (64 nm pitch), 875 in all, so the west end is at 54% before the spine's cells take M4 for pin access. The configuration read data must be merged along the spine into one 32-bit bus, each slice's word masked by its ack at the slice's stage. Eight separate returns carried to the west column would add 224 wires and take the west end to 79%. In the routed top the global route leaves one gcell one track into the layer reserve, with free tracks, and detailed routing ends with no marker (run 021).
 
 M7 reservation
 ^^^^^^^^^^^^^^
@@ -242,24 +251,24 @@ The chip's fabric buses cross the block from north to south on M7 and take a thi
      - x to (um)
    * - 0
      - 0 and 4
-     - 55.4
-     - 94.6
+     - 75.985
+     - 124.301
    * - 1
      - 1 and 5
-     - 166.4
-     - 205.6
+     - 213.361
+     - 261.677
    * - 2
      - 2 and 6
-     - 277.4
-     - 316.6
+     - 350.737
+     - 399.053
    * - 3
      - 3 and 7
-     - 388.4
-     - 427.6
+     - 488.113
+     - 536.429
 
-These coordinates are estimates for a die width of 470 um (bands of 39.2 um, centred at 75, 186, 297 and 408 um). Every band runs from y = 0 to the full die height. Inside a band the top routes no M7 and lands no power via stack through M7. Over each slice column the top keeps 106 - 39.2 = 66.8 um of M7, about 1,040 tracks, for its north-south routes.
+At a die width of 579.798 um each band is 48.316 um wide, centred over its slice column (run 021). Every band runs from y = 0 to the full die height, and *Integration notes*, section M7 reservation, gives the bands as the routed top's blockages. Inside a band the top routes no M7 and lands no power via stack through M7. Over each slice column the top keeps 132.894 - 48.316 = 84.578 um of M7, about 1,320 tracks, for its north-south routes.
 
-In slice coordinates a band covers x = 33.4 um to 72.6 um, the middle 37% of the slice, and it is the same on all eight copies. The slice places its M6 supply pins only at x < 33.4 um and x > 72.6 um (at the outline of RTL freeze, x < 41.209 um and x > 91.685 um, the band plus 1.08 um a side). The bands also cross the spine. The spine cells under a band, among them the head-update FIFO in front of its slice's pins, take their supply over the M6 straps from either side of the band (see Power and IR drop).
+In slice coordinates a band covers x = 42.289 um to 90.605 um, the middle 36% of the slice, and it is the same on all eight copies. The slice places its M6 supply pins only at x < 41.209 um and x > 91.685 um, the band plus 1.08 um a side. The bands also cross the spine. The spine cells under a band, among them the head-update FIFO in front of its slice's pins, take their supply over the M6 straps from either side of the band (see Power and IR drop).
 
 Buffers and credits
 -------------------
@@ -361,13 +370,14 @@ A released subscriber must be granted within 12 cycles of its slot read, which i
    * - **Total**
      - **12**
 
-Because the slot read is tied to the end of C2, the frame alignment is fixed. If the release reaches the candidate precompute in the C1 that follows the read, the decision's C0 starts 3 cycles after the read and the grant is sampled at the port 9 cycles after it. If the release only reaches the summary flops at the next frame edge, the decision comes one frame later, the selection takes 6 cycles and the grant is sampled at exactly 12, with no spare. The slice must therefore feed a calendar release into the precompute directly, and the latency run records which case the RTL has.
+Because the slot read is tied to the end of C2, the frame alignment is fixed. If the release reaches the candidate precompute in the C1 that follows the read, the decision's C0 starts 3 cycles after the read and the grant is sampled at the port 9 cycles after it. If the release only reaches the summary flops at the next frame edge, the decision comes one frame later, the selection takes 6 cycles and the grant is sampled at exactly 12, with no spare. The slice must therefore feed a calendar release into the precompute directly. The top's latency run measures 9 cycles (run 026), so the RTL has the first case, with 3 cycles to spare.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` enters on the west edge at the spine's centre line. A trunk along the centre line reaches the eight slice clock pins, which sit at the same place on every slice. The north and south slices mirror each other across the centre line, so the trunk taps them in pairs (0 and 4, 1 and 5, 2 and 6, 3 and 7) at equal length. The last pair is about 400 um from the entry and the XOFF registers at the east edge about 460 um.
-- Each slice builds its own tree, and its SRAM clock pins hang on the register tree. The top balances its own registers to the slice insertion delay taken from the slice's timing view, so the west-edge port registers, the spine stages and the east-edge XOFF registers see the same clock arrival as the slice registers they talk to.
+- ``core_clk`` enters on the west edge at the spine's centre line. A trunk along the centre line reaches the eight slice clock pins, which sit at the same place on every slice. The north and south slices mirror each other across the centre line, so the trunk taps them in pairs (0 and 4, 1 and 5, 2 and 6, 3 and 7) at equal length. The last pair's clock pins stand at x = 512.268 um, 12.0 um either side of the centre line, and the XOFF registers at the east edge near x = 567 um (run 027).
+- Each slice builds its own tree, and its SRAM clock pins hang on the register tree. The top balances its own registers to the slice insertion delay taken from the slice's timing view, so the west-edge port registers, the spine stages and the east-edge XOFF registers see the same clock arrival as the slice registers they talk to. The tree builder balances a slice's clock pin by the longest clock path of its view, so after the tree the flow puts delay buffers ahead of each slice tap until the slices' registers, counted midway between the view's shortest and longest clock paths, meet the top's mean (run 021).
+- At SS ``core_clk`` reaches the top's registers 476.0 ps after the pin on average, with 39.3 ps of skew, and the slices' registers 242.2 ps after their own pins, with 14.2 ps of skew (run 027). *Integration notes*, section Clocks, gives these arrivals at every corner. By the slice's own report its registers lie 12 to 23 ps after the top's mean at SS, later than the view's midpoint shows. The flat timing of both levels is met with them (+36.5 ps setup at SS, +7.2 ps hold at FF, runs 021 and 027).
 - ``ahb_clk`` enters at the north-west corner and serves only the AHB slave and the request side of the crossing, which sit at the north end of the west column.
 - Configuration requests cross to the core through a request and acknowledge handshake with two-flop synchronizers and held data. Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
 - In ``shift`` both clocks run at 100 MHz with ``scan_en`` high. The top has 34 chains, four in each slice and one for each of its own two domains, and no chain mixes domains.
@@ -376,22 +386,22 @@ Clocks and resets
 Power and IR drop
 -----------------
 
-The static IR-drop limit is 2% per rail. The drops of the two levels add, so we split it as 0.6% inside a slice and 1.4% at the top, with each SRAM counted at 2 mW (64 macros, 128 mW). The split is checked against the first full pass.
+The static IR-drop limit is 2% per rail. The drops of the two levels add, so we split it as 0.6% inside a slice and 1.4% at the top, with each SRAM counted at 2 mW (64 macros, 128 mW, an estimate). The full passes measured 0.566% in the slice (VDD, run 020) and 0.950% at the top (VDD, run 026), 1.516% together, so the split stands with 0.034% and 0.450% to spare.
 
-- Each slice has M2 rails and M5 and M6 straps. Its M6 supply pins stand only outside its band, so the slice's own drop check includes the lateral run of 19.6 um on each side of the band.
+- Each slice has M2 rails and M5 and M6 straps. Its M6 supply pins stand only outside its band, so the slice's own drop check includes the lateral run of up to 25.2 um from the pins on each side to the middle of the band.
 - The top adds M8 and M9 straps over the whole die and joins them to the slice pins through M7 via stacks outside the bands. M8 and M9 may cross the bands, but no stack goes down through M7 inside them.
 - The top's own cells under a band are fed only from the sides. The spine's grid bridges each band with M5 and M6 straps, and the busy FIFOs and spine stages are kept outside the bands.
-- The top is fed at points that stand for the chip's bumps, 50 um apart for each rail on M9. *Integration notes*, section Power, gives the reason for this pitch. The top's 1.4% share is checked under it.
+- The top has M8 and M9 straps of 1.6 um on a 5.4 um pitch for each rail. It is fed at bumps that stand for the chip's, on a 32.4 um square grid with supply and ground alternating, each a 16 um pad over the M9 straps of its net. *Integration notes*, section Power, describes them. The top's 1.4% share is checked under them.
 
 Threshold voltage mix
 ---------------------
 
-Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps may use it only on paths that need it, which we expect to be the C2 update, the C1 bank mux, the C0 selection and the long spine paths. Each routed run reports the SLVT share. There is no figure yet.
+Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps use it only on paths that need it. Each routed run reports the SLVT share. The routed slice has 5.4% SLVT cells (run 020) and the routed top 3.1% (run 021). Run 027 counted 2,761 of 51,279 cells and 469 of 15,367 on the same netlists.
 
 Trial figures
 -------------
 
-The trial syntheses and layouts replaced the estimates as below. The slice came out 1.7 times the planned size, because the per-subscriber flops (backlog, priority, eligibility, age, lap count, and the copies of ``tau`` and the peak shift that the decision needs) and their read multiplexers take about 27,000 cells alone. The outline and the die were therefore derived again with the same rules: 53% utilization for the slice, channels of 4.4 um, a spine of 24.03 um and a west column of 32.6 um.
+The first plan sized the block from the kit's macro LEF sizes and estimated instance counts. The trial syntheses and layouts replaced those estimates as below, and the frozen design's figures are given in the sections above. The slice came out 1.7 times the estimate, for the per-subscriber flops named in Levels and names, so the outline and the die were derived again with the same rules.
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +446,13 @@ The trial syntheses and layouts replaced the estimates as below. The slice came 
      - none
      - 47.0 mW, 36.3 mW of it in the SRAMs' estimate
      - 017
+   * - West pins
+     - about 212 um of edge, on M4 and M6
+     - 86.3 um of edge, on M4
+     - 021
+   * - Bump feed points of the top
+     - 50 um grid for each rail, the two rails offset by 25 um
+     - 32.4 um square grid, rails alternating, 16 um pads
+     - 007
 
 The slice's utilization was 2.4 points over the 53% that sized its outline, because the RTL grew after the first synthesis.
-
-Outline at RTL freeze
-^^^^^^^^^^^^^^^^^^^^^
-
-The RTL was frozen at commit ``23ce953``, and the outline is derived from its routed slice of run 017 with the rules of the sections above.
-
-- The routed slice holds 7,163 um2 of cells and taps and 4,034 um2 of macros, 11,197 um2 in all. At 53% that needs 21,127 um2 of core.
-- We keep the aspect of 1.24, so that two rows of four slices still give a die of about 1.6:1. That makes 2,421 sites of 0.054 um by 599 rows of 0.27 um, a core of 130.734 um by 161.730 um (21,144 um2), and with the 1.08 um margin on every side a slice of 132.894 um by 163.890 um.
-- The queue store's channel is widened from 5.4 um to 6.48 um. At 5.4 um the inner column's pin edge lay under an M5 supply strap, whose via onto the SRAM's M4 supply bar stood 26 nm from the pin wires, against the 40 nm that M4 needs. At 6.48 um the edge lies 1.1 um clear of every strap, which the floorplan check now tests at each macro.
-- The slice's clock pin moves to the middle of its south edge, x = 66.444 um.
-
-The die follows from the slice by the rules of *Die*: a west column of 32.616 um, plain channels of 4.482 um between the slice columns, a spine of 24.030 um and margins of 1.08 um. That gives 579.798 um by 353.970 um (1.64:1), and M7 bands of 48.316 um at x = 75.985, 213.361, 350.737 and 488.113 um. In run 020 the routed slice uses 53.5% of its core by sign-off's count, and the widest plain channel is 4.482 um, under the 12 um limit.
-
