@@ -61,6 +61,7 @@ include tools/tools.mk
 -include tools/long_bench.mk
 -include flow/hqs_top/top.mk
 -include flow/hqs_top/scan.mk
+include flow/handoff/handoff.mk
 
 $(eval $(call synth_rule,hqs_slice))
 $(eval $(call synth_rule,hqs_top))
@@ -126,9 +127,9 @@ own-checks: final
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 
-signoff: final own-checks
+signoff: final own-checks handoff
 	signoff run -j $(THREADS) signoff/hqs_slice.toml
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml)
 
 clean:
-	rm -rf $(BUILD)/kit $(SLICE) $(BUILD)/hqs_top $(BUILD)/signoff
+	rm -rf $(BUILD)/kit $(SLICE) $(BUILD)/hqs_top $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_checks
