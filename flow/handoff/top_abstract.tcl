@@ -19,8 +19,15 @@ foreach obstruction $bands {
   odb::dbObstruction_destroy $obstruction
 }
 
+# OTHER LAYERS
+# The chip has no routing of its own over the block but for the bands, so every other metal layer
+# is obstructed whole, as in the slice's abstract. M7 is obstructed only where the block draws.
+set tech [ord::get_db_tech]
+foreach name {M1 M2 M3 M4 M5 M6 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
 # ABSTRACT
-# Every layer is obstructed only where the block draws, so M7 stays open between its own wires.
 write_abstract_lef $::env(HANDOFF_LEF)
 
 # The whole-layer abstract is kept outside the hand-off, to show that the band check fails on it.
