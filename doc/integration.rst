@@ -132,27 +132,68 @@ Power
 Hand-off views
 --------------
 
-Each view is delivered for the slice and for the top once that level signs off. The slice's LEF, its Liberty for SS, TT and FF and its SPEF are written from its routed layout into ``build/hqs_slice/views/``, and the slice has signed off (run 017). The top's views follow its own sign-off.
+We hand over both levels as the views below, written by ``make handoff`` from the final layouts into ``build/handoff/hqs_slice/`` and ``build/handoff/hqs_top/``. Each file is named after its level, shown here for the top. ``build/handoff/manifest.txt`` lists every view with its size, its sha256 checksum and the commit it was built from, and says whether the work tree was clean. ``make signoff`` builds the views as well.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Written from
+     - Corner
    * - GDS
-     - Signed-off layout. The top's GDS contains the slices and the SRAMs merged in.
+     - ``hqs_top.gds``
+     - The final GDS of the level. The top's holds the eight slices merged in.
+     - Any
    * - LEF
-     - Abstract with pins, M1 to M7 obstructions (the M7 bands left open on the top) and the supply pins
+     - ``hqs_top.lef``
+     - The routed layout, with every signal pin on its layer and the supply pins (M9 straps at the top, M6 shapes in the slice)
+     - Any
    * - Liberty
-     - Timing model for each corner (SS at 0.63 V and 100 C, TT, FF)
+     - ``hqs_top_slow.lib``, ``hqs_top_typical.lib``, ``hqs_top_fast.lib``
+     - The routed layout with its extracted parasitics in ``func`` mode, one corner a session. The top's models take each slice by the slice's model of the same corner.
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - Netlist
-     - Verilog, with the slices and SRAMs as instances
+     - ``hqs_top.v``, ``hqs_top.physical.v``
+     - The final layout, with the slices and SRAMs as instances. The first leaves out taps, fill and decap. The second keeps them and connects every cell to ``VDD`` and ``VSS``.
+     - Any
    * - SPEF
-     - Extracted parasitics for each corner
+     - ``hqs_top.spef``
+     - The routed layout
+     - SS, TT and FF. The kit has one set of extraction rules, so the three corners share this file.
    * - SDC
-     - Constraints for each mode, ``func`` and ``shift``
+     - ``hqs_top.func.sdc``, ``hqs_top.shift.sdc``
+     - The block's constraints of each mode, read on the final layout and written back by the timer with every value resolved
+     - Resolved at SS
 
-The kit's SRAM models have a typical corner only, so any figure that depends on an SRAM pin at the slow or fast corner is an estimate.
+Abstracts
+~~~~~~~~~
+
+- The slice's abstract obstructs M1 to M6 over the whole slice.
+- The top's abstract obstructs M1 to M6, M8 and M9 over the whole die, and M7 only under the block's own M7 wires. The four M7 bands are therefore open for the fabric buses.
+- ``make handoff`` checks that no M7 obstruction or M7 pin of the top's abstract overlaps a band, and that every M7 wire of the routed top lies under an obstruction. The check must also fail on an abstract that obstructs M7 over the whole die. In run 027 the top's abstract held 1,251 M7 obstructions, none in a band.
+
+Timing models
+~~~~~~~~~~~~~
+
+- The models cover ``func`` mode. ``scan_en`` is held low there and has no arc, and neither have the inputs that the block does not read (``ahb_haddr[31:20]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and bits 39 to 24 of each ``enqN_data``).
+- They are written without the input drivers of the constraints, because a driving cell on the clock port would count into every arc. The chip times its own drivers.
+- Each port's arcs relate to its own clock. The exceptions between ``core_clk`` and ``ahb_clk`` are left out of the top's models, which can only make them tighter, and no port arc crosses between the clocks.
+- Times are in ps and capacitances in fF, as in the kit.
+
+SDC
+~~~
+
+- The files stand alone. They source no file, read no environment variable and name no path, and ``make handoff`` fails on any hand-off SDC that does.
+- Port delays are given against the clock pin of the register nearest the mean clock arrival (``-reference_pin``), because the port budgets above count from that arrival. The pin was chosen at SS.
+- Times are in ps and capacitances in fF. Input drivers and output loads are those of the port budgets above.
+
+SRAM views
+~~~~~~~~~~
+
+The kit's SRAM models have a typical corner only. The slice's SS and FF models were written with each SRAM at that view and twice the cells' derate, and the top's models take the slices by those models. No port arc of either level passes an SRAM (checked on the slice's routed layout in run 027), so the port arcs do not rest on the typical view. Every SS or FF figure of a path through an SRAM inside the slice is an estimate.
+
+The kit has no layout for its SRAMs, so the GDS of both levels holds each SRAM as an empty cell of the macro's name (``fakeram7_256x32``, ``fakeram7_128x64``, ``fakeram7_64x256``). The chip's GDS merge must supply their layout.
 
 Memories
 --------

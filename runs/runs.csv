@@ -38,3 +38,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 025,2026-12-23,e17fd06,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,SIGNOFF PASS with the survivor tests of horizon and select; mutants 29 of 30 and 20 of 20
 026,2026-12-23,ce5d0cb,hqs_slice,sign-off,0,0,10.1,0,0,11239.7,51279,make signoff with every new bench; SIGNOFF PASS with 28 checks; mutants 96.7%
 026,2026-12-23,ce5d0cb,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks; mutants 90% and 90% in control; drop 0.950%; setup +91.4 ps
+027,2026-12-24,87b06a5,hqs_slice,hand-off,,,,,,,,make handoff from an empty build folder; slice views copied and netlists and SDC written from the final layout; SDC check passed and failed on its bad case
+027,2026-12-24,87b06a5,hqs_top,hand-off,,,,,,,,make handoff from an empty build folder in 3 min 39 s; 20 views; 1251 M7 obstructions none in a band; whole-layer abstract fails the band check
