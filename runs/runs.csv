@@ -40,3 +40,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 026,2026-12-23,ce5d0cb,hqs_top,sign-off,0,0,11.3,,0,2280.2,15367,SIGNOFF PASS with 30 checks; mutants 90% and 90% in control; drop 0.950%; setup +91.4 ps
 027,2026-12-24,9e687c6,hqs_slice,sign-off timing,0,0,10.1,,,,51279,same layout as run 026 rebuilt from an empty folder; only the timing group; bank mux read +80.9 ps at SS; clock report at SS TT FF
 027,2026-12-24,9e687c6,hqs_top,detailed route,0,0,8.2,,,,15367,same layout as run 026; own reports only: clock arrivals at SS TT FF; pin band and strap tables from the DEF; flat +36.5 ps setup SS and +7.2 ps hold FF
+028,2026-12-24,87b06a5,hqs_slice,hand-off,,,,,,,,make handoff from an empty build folder; slice views copied and netlists and SDC written from the final layout; SDC check passed and failed on its bad case
+028,2026-12-24,87b06a5,hqs_top,hand-off,,,,,,,,make handoff from an empty build folder in 3 min 39 s; 20 views; 1251 M7 obstructions none in a band; whole-layer abstract fails the band check
