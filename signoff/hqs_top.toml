@@ -67,14 +67,12 @@ to_ns = "saturated_to_ns"
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stages"]
-modes = ["func"]
 reason = "the core reset pin is asynchronous and loads only the first stage of its three-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ahb_rst_n"]
 to = ["u_ahb_reset_sync.stages"]
-modes = ["func"]
 reason = "the AHB reset pin is asynchronous and loads only the first stage of its three-flop synchronizer"
 
 [[crossing]]
