@@ -72,7 +72,7 @@ Clocks
      - North edge, over the west column
      - AHB slave and the request side of the crossing
 
-The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz with ``scan_en`` high, and ``scan_en`` is also the test enable of every clock gate. The 34 scan chains are listed in *Interface and behaviour*, section Top ports, and no chain mixes clock domains.
+The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz, and ``scan_en`` is also the test enable of every clock gate. The scan chains are given under Scan below.
 
 The arrivals below are measured on the routed layouts of run 027 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
 
@@ -136,6 +136,49 @@ Resets
 - A core reset alone drops every head message and grant inside the block. The traffic manager must then treat every head as dropped and send the head of each non-empty queue again once ``enqN_ready`` rises, because it never resends a head that was not granted. Where the chip cannot do that, it must reset the traffic manager together with the block.
 
 The edges at which each reset takes effect and ends, and what each reset alone does, are specified in *Interface and behaviour*, section Resets.
+
+Scan
+----
+
+The block has 34 chains, specified in *Interface and behaviour*, section Scan. Each chain shifts on one clock, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 31, chain *j* of slice *k* on ``scan_in[4k+j]`` and ``scan_out[4k+j]``, then 30 of the top's flops
+     - ``core_clk``
+     - 2,033 (even *j*) or 2,034 (odd *j*)
+   * - 32, the top
+     - ``core_clk``
+     - 2,014
+   * - 33, the top
+     - ``ahb_clk``
+     - 95
+
+The flop counts come from the scan shift simulations of run 029, in which every chain shifted a random pattern. A pattern takes 2,034 shift cycles, 20.3 us at 100 MHz.
+
+To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz. The scan pins lie on the south edge. Sign-off's shift mode times ``scan_en`` against both clocks with an input delay of 5 ns, half the shift period, from the mean clock arrival. The project's own reports read with the same constraints give its worst paths in run 029 below. At these slacks ``scan_en`` may change anywhere in the first half of a shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Worst endpoints
+   * - Slice (``make scan-enable``)
+     - +4,533.4 ps
+     - +28.8 ps
+     - a clock gate's test enable in the subscriber state (setup), a configuration flop's scan mux (hold)
+   * - Block, flat with every slice's own netlist (``make top-flat``)
+     - +4,116.7 ps
+     - +38.0 ps
+     - the same clock gate in ``u_slice7`` (setup), a dispatcher lane flop of the top (hold)
+
+Capture is one pulse with ``scan_en`` low.
 
 Power
 -----
@@ -215,7 +258,7 @@ Abstracts
 Timing models
 ~~~~~~~~~~~~~
 
-- The models cover ``func`` mode. ``scan_en`` is held low there and has no arc, and neither have the inputs that the block does not read (``ahb_haddr[31:20]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and bits 39 to 24 of each ``enqN_data``).
+- The models cover ``func`` mode. The top's models hold ``scan_en`` low, so it has no arc there. The slice's models leave it free, so that the top times the enable and the scan inputs into the slices, and they carry its setup and hold arcs. No model has an arc for the inputs that the block does not read (``ahb_haddr[31:20]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and bits 39 to 24 of each ``enqN_data``).
 - They are written without the input drivers of the constraints, because a driving cell on the clock port would count into every arc. The chip times its own drivers.
 - Each port's arcs relate to its own clock. The exceptions between ``core_clk`` and ``ahb_clk`` are left out of the top's models, which can only make them tighter, and no port arc crosses between the clocks.
 - Times are in ps and capacitances in fF, as in the kit.

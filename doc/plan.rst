@@ -35,7 +35,7 @@ We harden two levels and sign off each one.
 The block is 425,599 placed instances. The per-subscriber flops (backlog, priority, eligibility, age, lap count, and the copies of ``tau`` and the peak shift that the decision needs) and their read multiplexers take about 27,000 cells of each slice. No function was cut and nothing was added to reach a size.
 
 - The clocks are ``core_clk`` at 893 MHz and ``ahb_clk`` at 400 MHz, asynchronous to the core. These are the port names and the SDC clock names.
-- The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
+- The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is timed as an input.
 - ``GROUPS`` sets the subscriber groups of a slice. It is 8, the value of the allowed range (8, 16 or 32) that gives the smallest slice, from trial synthesis at all three (44,118, 46,963 and 55,683 cells by the synthesis report, run 016). It lives in the slice's package and is never overridden at an instance, because a hardened level must be placed as written. Throughput does not depend on it.
 
 Throughput
@@ -380,7 +380,9 @@ Clocks and resets
 - At SS ``core_clk`` reaches the top's registers 476.0 ps after the pin on average, with 39.3 ps of skew, and the slices' registers 242.2 ps after their own pins, with 14.2 ps of skew (run 027). *Integration notes*, section Clocks, gives these arrivals at every corner. By the slice's own report its registers lie 12 to 23 ps after the top's mean at SS, later than the view's midpoint shows. The flat timing of both levels is met with them (+36.5 ps setup at SS, +7.2 ps hold at FF, runs 021 and 027).
 - ``ahb_clk`` enters at the north-west corner and serves only the AHB slave and the request side of the crossing, which sit at the north end of the west column.
 - Configuration requests cross to the core through a request and acknowledge handshake with two-flop synchronizers and held data. Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
-- In ``shift`` both clocks run at 100 MHz with ``scan_en`` high. The top has 34 chains, four in each slice and one for each of its own two domains, and no chain mixes domains.
+- In ``shift`` both clocks run at 100 MHz. The shift mode's constraints leave ``scan_en`` free with the port budget of half the shift period, so shift paths, capture paths and the enable's arrival at every scan mux and clock gate of both levels are timed at SS and FF. ``func`` holds it low.
+- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,014 scan flops in four chains of 2,003 or 2,004, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``. In one chain the former would set the shift time of the whole block at 2,975 cycles, 48% above the slice chains. So 30 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,033 or 2,034 flops, and the other 2,014 form chain 32. Chain 33 holds the ``ahb_clk`` flops. The scan ports are unchanged.
+- Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.8 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029).
 - ``core_rst_n`` and ``ahb_rst_n`` are asynchronous at the pins. Each domain synchronizes its own reset in three flops and distributes it as a synchronous reset, with one more stage into each slice. The kit's scan flops have no asynchronous reset, so both clocks must run during either reset. The minimum lengths and the effect of each reset alone are specified in *Interface and behaviour*, section Resets.
 
 Power and IR drop

@@ -67,7 +67,7 @@ Top bench
    * - ``+test=reset_ahb``
      - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. The next access comes in the first AHB cycle after the pin rises, or after the reset ends. Traffic goes on without a lost grant or a sequence restart.
    * - ``+test=reset_both``
-     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit, and every ``scan_out`` bit must rise and fall in the last 1,024 cycles. The longest chain after stitching is the top's ``core_clk`` chain of about 3,000 flops, so the first 4,096 cycles fill every chain of the netlist too.
+     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. The longest chain after stitching holds 2,034 flops, so the first 4,096 cycles fill every chain of the netlist.
    * - ``+test=backpressure``
      - Grant port 0 held long enough for its credits to run out, eight times, with exactly four grants waiting. Slice 0 flooded with 192 heads on all three ports while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low.
    * - ``+test=xoff``
@@ -126,7 +126,7 @@ Four-state check
 Scan shift
 ----------
 
-``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that leaves its slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of runs 020 and 021 every chain shifts (2,004 and 2,005 flops through the slices, 2,975 on ``core_clk`` and 96 on ``ahb_clk`` at the top). The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone. The placeholder registers ``scan_core_q`` and ``scan_ahb_q`` of the RTL stand first on chains 32 and 33, with D and SI on the same scan input, so they do no work in functional mode.
+``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that passes other than its own slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of run 029 every chain shifts: 2,003 and 2,004 flops in the slice's chains, 2,033 and 2,034 in chains 0 to 31 of the top, each a slice chain with 30 of the top's flops after it, 2,014 in chain 32 and 95 in chain 33. The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone.
 
 Design review coverage
 ----------------------

@@ -84,13 +84,15 @@ report_checks -path_delay max -through $boundary -digits 1
 # Shift mode times the enable into every scan mux and clock gate of both levels.
 if {$::env(FLAT_MODE) eq "shift"} {
   set enable [get_ports scan_en]
+  # One path a group, so the worst is the least over the groups.
   set setup [sta::find_timing_paths -from $enable -path_delay max -group_path_count 1]
   set hold [sta::find_timing_paths -from $enable -path_delay min -group_path_count 1]
   if {![llength $setup] || ![llength $hold]} {
     error "flat timing: no timed path from scan_en in shift mode"
   }
   puts [format "FLAT scan_en %-4s setup worst slack %7.1f ps; hold worst slack %6.1f ps" $::env(FLAT_CORNER) \
-    [expr {[[lindex $setup 0] slack] * 1e12}] [expr {[[lindex $hold 0] slack] * 1e12}]]
+    [expr {[tcl::mathfunc::min {*}[lmap path $setup { $path slack }]] * 1e12}] \
+  [expr {[tcl::mathfunc::min {*}[lmap path $hold { $path slack }]] * 1e12}]]
   report_checks -from $enable -path_delay max -digits 1
   report_checks -from $enable -path_delay min -digits 1
 }
