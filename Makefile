@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-enable scan-sim scan-sim-faults equivalence early floorplan-check image ci own-checks signoff clean
+.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-enable tables scan-sim scan-sim-faults equivalence early floorplan-check image ci own-checks signoff clean
 all: place
 
 # KIT
@@ -139,9 +139,15 @@ own-checks: final
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 
+# SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the release bars.
+SIGNOFF_ARGS ?=
 signoff: final own-checks handoff
-	signoff run -j $(THREADS) signoff/hqs_slice.toml
-	$(if $(hqs_top_RTL),signoff run -j $(THREADS) signoff/hqs_top.toml)
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice.toml
+	$(if $(hqs_top_RTL),signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top.toml)
+
+# The tables of the integration notes, read from the routed layouts.
+tables: final top-routed
+	$(MAKE) -C doc tables BUILD=$(BUILD)
 
 clean:
 	rm -rf $(BUILD)/kit $(SLICE) $(BUILD)/hqs_top $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/handoff_checks
