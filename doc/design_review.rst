@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``).
 
 .. list-table::
    :header-rows: 1
@@ -172,5 +172,30 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 32
      - The layout first cut the slice's scan enable with a false path, which left 3,000 scan enable pins untimed, and then with a multicycle path that had no proof.
      - Low
-     - The layout times the scan enable with its port budget. Sign-off holds it in each mode by case analysis.
+     - The layout times the scan enable with its port budget. Sign-off holds it low in ``func`` and times it against the shift clock in ``shift``.
      - Runs 003 and 009 in ``runs/``
+   * - 33
+     - The integration notes let ``scan_en`` change anywhere in the first half of a shift cycle, but its least input delay counts from the mean register clock arrival (about 0.3 ns at FF and 0.5 ns at SS). Lowered on the last shift edge, it reaches a dispatcher flop before that flop's clock, which then takes functional data. With ``ahb_clk`` a quarter period behind, chain 33 loses its last shift too.
+     - High
+     - The notes state that both clocks rise together at their pins and give the windows that the shift constraints time: ``scan_en`` and ``scan_in`` change from 0.5 ns to 5.0 ns after the edge, and ``scan_out`` is valid from 5.5 ns.
+     - Sign-off's ``shift`` mode, run 029
+   * - 34
+     - A capture that pulses both clocks lets the AHB side's request registers send their new value about 0.2 ns before the crossing's 47 core flops are clocked at FF, so those flops may take it where the pattern expects the loaded one. Sign-off passes this, because the shift mode removes hold between the clocks.
+     - Medium
+     - A capture pulses one clock alone, which the plan, *Interface and behaviour* and the integration notes now state. Capture is then timed within each clock.
+     - Open: no capture simulation with delays exists
+   * - 35
+     - The integration notes cited sign-off and clock figures from the layout before the scan changes (2,975 and 96 top registers, run 027), while the chains come from the new layout.
+     - Medium
+     - The changed design is signed off again from a clean checkout and its figures replace the older ones.
+     - Run 029
+   * - 36
+     - The plan's one-chain comparison counted the removed placeholder register (2,975 cycles, 29.8 us).
+     - Low
+     - 2,974 cycles and 29.7 us. The 48% stands.
+     - Arithmetic
+   * - 37
+     - *Interface and behaviour* said that ``scan_in`` reaches the clock gates' test enables, but it has no load in the RTL.
+     - Low
+     - ``scan_in`` has no load in the RTL, and ``scan_en`` reaches only the test enables.
+     - The functional bench's scan check on the RTL

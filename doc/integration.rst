@@ -3,7 +3,7 @@ Integration notes
 
 Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*.
 
-Sign-off figures come from run 026 (commit ``ce5d0cb``), which gave SIGNOFF PASS at both levels. The coordinates, clock arrivals and tables below come from run 027, which rebuilt the same layouts from the same sources and read them with the project's own scripts. The tables marked as generated are written by ``make -C doc tables`` from the routed DEFs of that build.
+Sign-off figures come from run 026 (commit ``ce5d0cb``), which gave SIGNOFF PASS at both levels. The coordinates, clock arrivals and tables below come from run 027, which rebuilt the same layouts from the same sources and read them with the project's own scripts. The tables marked as generated are written by ``make tables`` from the routed DEFs of that build.
 
 Outline and pins
 ----------------
@@ -74,7 +74,7 @@ Clocks
 
 The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz, and ``scan_en`` is also the test enable of every clock gate. The scan chains are given under Scan below.
 
-The arrivals below are measured on the routed layouts of run 027 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
+The arrivals below are measured on the routed layouts of run 029 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
 
 .. list-table::
    :header-rows: 1
@@ -83,46 +83,46 @@ The arrivals below are measured on the routed layouts of run 027 with extracted 
      - SS
      - TT
      - FF
-   * - ``core_clk``, mean at the top's 2,975 registers
-     - 476.0
-     - 366.7
-     - 303.9
+   * - ``core_clk``, mean at the top's 2,974 registers
+     - 432.8
+     - 327.2
+     - 266.6
    * - ``core_clk``, earliest to latest of the top's registers (skew)
-     - 451.2 to 490.5 (39.3)
-     - 349.1 to 380.7 (31.6)
-     - 286.5 to 318.4 (31.9)
-   * - ``core_clk``, farthest of the top's 808 port registers from the mean
-     - 13.6
-     - 12.2
-     - 12.6
+     - 403.8 to 458.1 (54.3)
+     - 303.3 to 346.1 (42.8)
+     - 244.9 to 282.5 (37.6)
+   * - ``core_clk``, farthest of the top's 839 port registers from the mean
+     - 29.0
+     - 23.9
+     - 21.6
    * - ``core_clk`` at the eight slice clock pins
-     - 245.9 to 257.0
-     - 193.3 to 202.7
-     - 162.3 to 170.7
-   * - ``core_clk`` inside a slice, its 8,018 registers after the slice's pin (mean, skew)
-     - 233.7 to 247.9 (242.2, 14.2)
-     - 172.2 to 185.1 (179.4, 12.9)
-     - 135.5 to 151.1 (144.0, 15.6)
+     - 221.7 to 244.6
+     - 174.8 to 187.6
+     - 144.6 to 154.2
+   * - ``core_clk`` inside a slice, its 8,014 registers after the slice's pin (mean, skew)
+     - 207.2 to 223.2 (215.5, 16.0)
+     - 159.1 to 169.4 (164.4, 10.3)
+     - 131.2 to 143.6 (136.6, 12.4)
    * - ``core_clk`` at every register of both levels (skew)
-     - 451.2 to 504.9 (53.7)
-     - 349.1 to 387.8 (38.7)
-     - 286.5 to 321.8 (35.3)
-   * - ``ahb_clk``, mean at the 96 registers
-     - 124.9
-     - 89.4
-     - 69.4
+     - 403.8 to 467.8 (64.0)
+     - 303.3 to 357.0 (53.7)
+     - 244.9 to 297.8 (52.9)
+   * - ``ahb_clk``, mean at the 95 registers
+     - 111.6
+     - 78.9
+     - 60.7
    * - ``ahb_clk``, earliest to latest (skew)
-     - 123.9 to 125.8 (1.9)
-     - 88.4 to 90.7 (2.3)
-     - 68.6 to 71.2 (2.6)
-   * - ``ahb_clk``, farthest of the 89 port registers from the mean
-     - 1.1
-     - 1.2
-     - 1.7
+     - 107.2 to 113.4 (6.2)
+     - 76.5 to 80.5 (4.0)
+     - 58.9 to 62.0 (3.2)
+   * - ``ahb_clk``, farthest of the 88 port registers from the mean
+     - 2.2
+     - 1.6
+     - 1.4
 
-Every port register of either clock lies within the report's bar of 56.0 ps (``core_clk``) and 125.0 ps (``ahb_clk``) of its clock's mean at all three corners. Sign-off's clocks check gave a port skew of 15.4, 13.7 and 13.8 ps for ``core_clk`` at SS, TT and FF (run 024, the same layout as run 026).
+Every port register of either clock lies within the report's bar of 56.0 ps (``core_clk``) and 125.0 ps (``ahb_clk``) of its clock's mean at all three corners. Sign-off's clocks check of run 029 judged the same at SS and FF.
 
-The chip's tree must balance against the mean arrival at the port registers, because the port budgets count from it. Each clock pin is therefore a sink whose registers switch 476.0 ps (SS), 366.7 ps (TT) and 303.9 ps (FF) after the edge at ``core_clk``, and 124.9 ps, 89.4 ps and 69.4 ps after it at ``ahb_clk``. The chip's registers that talk to the block's ports should be clocked at that time, within their share of the port budgets. The spread inside the block, the slices' registers included, is timed by the block's own flat timing (run 021, repeated in run 027 with the same result) and needs nothing from the chip.
+The chip's tree must balance against the mean arrival at the port registers, because the port budgets count from it. Each clock pin is therefore a sink whose registers switch 432.8 ps (SS), 327.2 ps (TT) and 266.6 ps (FF) after the edge at ``core_clk``, and 111.6 ps, 78.9 ps and 60.7 ps after it at ``ahb_clk``. The chip's registers that talk to the block's ports should be clocked at that time, within their share of the port budgets. The spread inside the block, the slices' registers included, is timed by the block's own flat timing (run 029) and needs nothing from the chip.
 
 Resets
 ------
@@ -160,7 +160,21 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
 
 The flop counts come from the scan shift simulations of run 029, in which every chain shifted a random pattern. A pattern takes 2,034 shift cycles, 20.3 us at 100 MHz.
 
-To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz. The scan pins lie on the south edge. Sign-off's shift mode times ``scan_en`` against both clocks with an input delay of 5 ns, half the shift period, from the mean clock arrival. The project's own reports read with the same constraints give its worst paths in run 029 below. At these slacks ``scan_en`` may change anywhere in the first half of a shift cycle.
+To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz, rising together at their pins. A capture is one pulse of ``core_clk`` or of ``ahb_clk`` alone, with ``scan_en`` low, because the paths between the clocks are bounded to 1 ns but not timed against each other. The scan pins lie on the south edge.
+
+Sign-off's shift mode gives every scan port half the shift period from the mean clock arrival at the registers, 0 ns to 5 ns for inputs and 5 ns for outputs, against each clock. Counted from the common rising edge at the pins, with the mean arrivals under Clocks, this gives the windows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Window after the rising edge at the clock pins
+   * - ``scan_en``, ``scan_in``
+     - May change from 0.5 ns to 5.0 ns
+   * - ``scan_out``
+     - Valid from 5.5 ns to the next edge (10 ns)
+
+The project's own reports, read with the same constraints, give the enable's worst paths in run 029 below.
 
 .. list-table::
    :header-rows: 1

@@ -409,7 +409,7 @@ With both resets at their minimum length, together or in any order, the block re
 Scan
 ----
 
-In the RTL every ``scan_out`` bit is low, and ``scan_in`` and ``scan_en`` reach only the clock gates' test enables. Every flop is swapped for its scan twin after the floorplan and stitched into chains by place, from the scan ports, so the chains exist in the routed netlists alone. There is no head register, and no chain ends on a synchronizer's first stage.
+In the RTL every ``scan_out`` bit is low, ``scan_in`` has no load, and ``scan_en`` reaches only the clock gates' test enables. Every flop is swapped for its scan twin after the floorplan and stitched into chains by place, from the scan ports, so the chains exist in the routed netlists alone. There is no head register, and no chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ In the RTL every ``scan_out`` bit is low, and ``scan_in`` and ``scan_en`` reach 
 
 A slice's four chains share its flops evenly in strips across the slice. The chains invert, since the kit's scan flop has only an inverted output, so the data at ``scan_out`` is the shifted pattern or its complement, as the chain's count of flops gives.
 
-To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz. ``scan_en`` must settle at every scan mux and clock gate before the next rising edge of either clock, within the half period that the shift mode's port budget allows, and it may change again no earlier than the hold time after that edge. Capture is a pulse with ``scan_en`` low. The chain lengths and the timing of ``scan_en`` at each level are in the integration notes.
+To shift, hold ``scan_en`` high and pulse both clocks together at up to 100 MHz. A capture is one pulse of one clock alone with ``scan_en`` low, because the paths between the clocks are bounded but not timed against each other. The windows in which ``scan_en``, ``scan_in`` and ``scan_out`` may change are given in the integration notes. The chain lengths and the timing of ``scan_en`` at each level are in the integration notes.
 
 Latencies
 ---------

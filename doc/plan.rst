@@ -377,12 +377,13 @@ Clocks and resets
 
 - ``core_clk`` enters on the west edge at the spine's centre line. A trunk along the centre line reaches the eight slice clock pins, which sit at the same place on every slice. The north and south slices mirror each other across the centre line, so the trunk taps them in pairs (0 and 4, 1 and 5, 2 and 6, 3 and 7) at equal length. The last pair's clock pins stand at x = 512.268 um, 12.0 um either side of the centre line, and the XOFF registers at the east edge near x = 567 um (run 027).
 - Each slice builds its own tree, and its SRAM clock pins hang on the register tree. The top balances its own registers to the slice insertion delay taken from the slice's timing view, so the west-edge port registers, the spine stages and the east-edge XOFF registers see the same clock arrival as the slice registers they talk to. The tree builder balances a slice's clock pin by the longest clock path of its view, so after the tree the flow puts delay buffers ahead of each slice tap until the slices' registers, counted midway between the view's shortest and longest clock paths, meet the top's mean (run 021).
-- At SS ``core_clk`` reaches the top's registers 476.0 ps after the pin on average, with 39.3 ps of skew, and the slices' registers 242.2 ps after their own pins, with 14.2 ps of skew (run 027). *Integration notes*, section Clocks, gives these arrivals at every corner. By the slice's own report its registers lie 12 to 23 ps after the top's mean at SS, later than the view's midpoint shows. The flat timing of both levels is met with them (+36.5 ps setup at SS, +7.2 ps hold at FF, runs 021 and 027).
+- At SS ``core_clk`` reaches the top's registers 432.8 ps after the pin on average, with 54.3 ps of skew, and the slices' registers 215.5 ps after their own pins, with 16.0 ps of skew (run 029). *Integration notes*, section Clocks, gives these arrivals at every corner. By the slice's own report its registers lie 4 to 27 ps after the top's mean at SS, later than the view's midpoint shows. The flat timing of both levels is met with them (+27.5 ps setup at SS, +11.0 ps hold at FF, run 029).
 - ``ahb_clk`` enters at the north-west corner and serves only the AHB slave and the request side of the crossing, which sit at the north end of the west column.
 - Configuration requests cross to the core through a request and acknowledge handshake with two-flop synchronizers and held data. Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
-- In ``shift`` both clocks run at 100 MHz. The shift mode's constraints leave ``scan_en`` free with the port budget of half the shift period, so shift paths, capture paths and the enable's arrival at every scan mux and clock gate of both levels are timed at SS and FF. ``func`` holds it low.
-- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,014 scan flops in four chains of 2,003 or 2,004, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``. In one chain the former would set the shift time of the whole block at 2,975 cycles, 48% above the slice chains. So 30 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,033 or 2,034 flops, and the other 2,014 form chain 32. Chain 33 holds the ``ahb_clk`` flops. The scan ports are unchanged.
-- Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.8 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029).
+- In ``shift`` both clocks run at 100 MHz and rise together at their pins. The shift mode's constraints leave ``scan_en`` free with the port budget of half the shift period, so shift paths, capture paths within each clock and the enable's arrival at every scan mux and clock gate of both levels are timed at SS and FF. ``func`` holds it low.
+- A capture pulses one clock alone, ``core_clk`` or ``ahb_clk``. The paths between the clocks are only bounded (1 ns), and an AHB register that captured on the same edge would reach the crossing's core flops about 0.2 ns before their clock at FF.
+- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,014 scan flops in four chains of 2,003 or 2,004, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``. In one chain the former would set the shift time of the whole block at 2,974 cycles, 48% above the slice chains. So 30 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,033 or 2,034 flops, and the other 2,014 form chain 32. Chain 33 holds the ``ahb_clk`` flops. The scan ports are unchanged.
+- Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.7 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029).
 - ``core_rst_n`` and ``ahb_rst_n`` are asynchronous at the pins. Each domain synchronizes its own reset in three flops and distributes it as a synchronous reset, with one more stage into each slice. The kit's scan flops have no asynchronous reset, so both clocks must run during either reset. The minimum lengths and the effect of each reset alone are specified in *Interface and behaviour*, section Resets.
 
 Power and IR drop
@@ -398,7 +399,7 @@ The static IR-drop limit is 2% per rail. The drops of the two levels add, so we 
 Threshold voltage mix
 ---------------------
 
-Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps use it only on paths that need it. Each routed run reports the SLVT share. The routed slice has 5.4% SLVT cells (run 020) and the routed top 3.1% (run 021). Run 027 counted 2,761 of 51,279 cells and 469 of 15,367 on the same netlists.
+Synthesis maps to LVT cells. SLVT may take at most 28% of the cells, and the repair steps use it only on paths that need it. Each routed run reports the SLVT share. The routed slice has 5.4% SLVT cells (run 020) and the routed top 3.1% (run 021). Run 027 counted 2,761 of 51,279 cells and 469 of 15,367 on the same netlists. After the scan changes the routed slice has 5.1% (2,591 of 51,023) and the top 10.1% (1,485 of 14,700), run 029.
 
 Trial figures
 -------------

@@ -6,7 +6,7 @@ The memory release withdraws the single-port ``fakeram_256x64``. Two stores of t
 Shapes
 ------
 
-The sizes are those of the kit's LEF. The kit set-up removes the withdrawn macro from the build's copy of the platform, so its LEF is read from the installed platform. Every macro has all its signal pins on M4 along one of its long edges. The tables below are written by ``scripts/slice_macro_tables.py`` (``make -C doc tables``).
+The sizes are those of the kit's LEF. The kit set-up removes the withdrawn macro from the build's copy of the platform, so its LEF is read from the installed platform. Every macro has all its signal pins on M4 along one of its long edges. The tables below are written by ``scripts/slice_macro_tables.py`` (``make tables``).
 
 .. include:: generated/memory_shapes.rst
 
@@ -80,7 +80,7 @@ Decision loop
 
 Before the release the subscriber word came from one macro straight into C1. With two banks, only the bank named by ``s[7]`` is enabled at E1, and the other holds its last output. C1 therefore starts with a 2:1 mux on the 64-bit word, steered by bit 7 of the subscriber in C1 (``rtl/hqs_shaper_prepare.sv``), ahead of the bucket ageing and the read registers at E2. The head-charge unit and the configuration read have muxes of their own on their own cycles. The queue store needs no mux, because each macro feeds its own queue's charge. C0 and C2 are unchanged, and the read, update and write still take one frame.
 
-The timing below comes from sign-off's timing check on the build of run 027 (``signoff run signoff/hqs_slice.toml --only timing --out build/signoff-timing``). Run 026's own report went with its build folder, and run 027 rebuilt the same layout from the same commit, with the same worst slacks (+41.2 ps setup at SS, +10.1 ps hold at FF). SRAM timing rests on the kit's typical view at every corner, so each figure that starts at an SRAM is an estimate.
+The timing below comes from sign-off's timing check of run 029, read from its ``timing/func/*/sta.tsv``. SRAM timing rests on the kit's typical view at every corner, so each figure that starts at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -89,20 +89,20 @@ The timing below comes from sign-off's timing check on the build of run 027 (``s
      - SS
      - TT
      - FF
-   * - C1: subscriber bank read, bank mux and bucket ageing to the read register (``g_bank[1]/rd_out[24]`` to ``u_prepare.start_p[18]``)
-     - +80.9 ps
-     - +292.3 ps
-     - +402.2 ps
+   * - C1: subscriber bank read, bank mux and bucket ageing to the read register (``g_bank[1]/rd_out[24]`` to ``u_prepare.start_p[0]``)
+     - +69.0 ps
+     - +285.4 ps
+     - +399.6 ps
    * - C1: queue read to the charge registers (``g_queue[0]/rd_out[28]`` to ``u_prepare.charge[15]``)
-     - +330.3 ps
-     - +413.5 ps
-     - +511.8 ps
-   * - C2: update to the subscriber bank's write data (``u_prepare.peak_charge[72]`` to ``g_bank[1]/wd_in[47]``)
-     - +41.2 ps
-     - +314.6 ps
-     - +460.9 ps
+     - +346.1 ps
+     - +436.1 ps
+     - +517.1 ps
+   * - C2: update to the subscriber bank's write data (``u_prepare.start_p[0]`` to ``g_bank[1]/wd_in[47]``)
+     - +31.3 ps
+     - +306.6 ps
+     - +454.1 ps
 
-Each figure is the worst endpoint of its group at that corner, and the endpoint named is the one at SS. The C2 write into a bank is the slice's worst path at SS. The bank mux leaves C1 with 80.9 ps at SS, about twice the slice's worst slack. Where the mux select (bit 7 of the subscriber in C1) is the worst path of a read register, at the profile and priority-mask registers, it has +655.0 ps at SS. Into the bucket registers the SRAM data path above is worse.
+Each figure is the worst endpoint of its group at that corner, and the endpoint named is the one at SS. The C2 write into a bank is the slice's worst path at SS. The bank mux leaves C1 with 69.0 ps at SS, about twice the slice's worst slack.
 
 Throughput and latency
 ----------------------

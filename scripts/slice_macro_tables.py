@@ -169,7 +169,7 @@ def main():
     parser.add_argument("--shapes", required=True, help="shape table to write")
     parser.add_argument("--placement", required=True, help="placement table to write")
     parser.add_argument("--expect", type=int, default=8, help="macros in a slice")
-    parser.add_argument("--target", default="make -C doc tables", help="command named in the files' first line")
+    parser.add_argument("--target", default="make tables", help="command named in the files' first line")
     args = parser.parse_args()
 
     withdrawn = read_lef(args.withdrawn_lef, WITHDRAWN)

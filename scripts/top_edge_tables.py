@@ -163,7 +163,7 @@ def main():
     parser.add_argument("--pins", required=True, help="pin table to write")
     parser.add_argument("--bands", required=True, help="M7 band table to write")
     parser.add_argument("--supply", required=True, help="M8 and M9 strap table to write")
-    parser.add_argument("--target", default="make -C doc tables", help="command named in the files' first line")
+    parser.add_argument("--target", default="make tables", help="command named in the files' first line")
     args = parser.parse_args()
 
     text, scale, die = read_def(args.def_path)
