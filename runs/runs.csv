@@ -42,3 +42,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 027,2026-12-24,9e687c6,hqs_top,detailed route,0,0,8.2,,,,15367,same layout as run 026; own reports only: clock arrivals at SS TT FF; pin band and strap tables from the DEF; flat +36.5 ps setup SS and +7.2 ps hold FF
 028,2026-12-24,87b06a5,hqs_slice,hand-off,,,,,,,,make handoff from an empty build folder; slice views copied and netlists and SDC written from the final layout; SDC check passed and failed on its bad case
 028,2026-12-24,87b06a5,hqs_top,hand-off,,,,,,,,make handoff from an empty build folder in 3 min 39 s; 20 views; 1251 M7 obstructions none in a band; whole-layer abstract fails the band check
+029,2026-12-24,8ba1775,hqs_slice,sign-off,0,0,12.7,1,0,7181.9,51023,make signoff from a fresh clone after the scan changes; SIGNOFF PASS with 28 checks; goal die area 21780 of 21781; setup +31.3 ps
+029,2026-12-24,8ba1775,hqs_top,sign-off,,,,1,,,14700,gatesim failed: the scan check did not allow slices from RTL in the top's netlist; stopped before mutants and DRC; timing structure crossings equiv clocks ir lvs passed
