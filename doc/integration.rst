@@ -3,7 +3,7 @@ Integration notes
 
 Periyar-HQS is delivered as one hard block, ``hqs_top``, which contains eight placed copies of the hardened slice ``hqs_slice``. These notes give what the chip needs to place, feed, clock and reset it. Ports, message formats, registers and reset behaviour are specified in *Interface and behaviour*, and the sizes below are derived in the *Plan*.
 
-Sign-off figures come from run 026 (commit ``ce5d0cb``), which gave SIGNOFF PASS at both levels. The coordinates, clock arrivals and tables below come from run 027, which rebuilt the same layouts from the same sources and read them with the project's own scripts. The tables marked as generated are written by ``make tables`` from the routed DEFs of that build.
+Sign-off figures come from run 030 (commit ``30706eb``), which gave SIGNOFF PASS at both levels from a fresh clone. The coordinates, clock arrivals and tables below come from the project's own reports on the build of run 029, whose routed DEFs are equal to run 030's by checksum. The tables marked as generated are written by ``make tables`` from the routed DEFs.
 
 Outline and pins
 ----------------
@@ -51,7 +51,7 @@ The chip's fabric buses cross the block from north to south on M7. The block lea
 
 .. include:: generated/top_bands.rst
 
-Coordinates are from the block's lower-left corner. The floorplan check of the routed top (``make top-check-final``) found no signal wire or cut of the block on M7 inside a band in run 027, and fails on a copy with one planted there.
+Coordinates are from the block's lower-left corner. The floorplan check of the routed top (``make top-check-final``) found no signal wire or cut of the block on M7 inside a band in run 030, and fails on a copy with one planted there.
 
 Clocks
 ------
@@ -211,19 +211,19 @@ The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins are
      - Value
      - Run
    * - Static drop inside a slice, worst rail (VDD)
-     - 0.566% of 0.6%
-     - 020
+     - 0.560% of 0.6%
+     - 030
    * - Static drop at the top, VDD (in ``u_slice3``) and VSS
-     - 0.950% and 0.715% of 1.4%
-     - 026 (VDD), 024 (VSS)
+     - 0.954% and 0.718% of 1.4%
+     - 030
    * - Sum of both levels on the worst rail
-     - 1.516% of 2%
-     - 020 and 026
+     - 1.514% of 2%
+     - 030
    * - Power at the workload, whole block
-     - 381.4 mW
-     - 026
+     - 382.7 mW
+     - 030
 
-The power figure is sign-off's, from the activity of the top's workload run. Sign-off counts each slice at the power of the slice's own run (46.9 mW in run 026) and adds the top's own cells.
+The power figure is sign-off's, from the activity of the top's workload run. Sign-off counts each slice at the power of the slice's own run (47.1 mW in run 030) and adds the top's own cells.
 
 Hand-off views
 --------------
@@ -302,5 +302,5 @@ What was not checked
 - DRC outside the drawn windows. Sign-off's deck checks a drawn fifth of each level's windows. At the slice it ran on 48 of 238 windows in the default draw (runs 020 to 026), and no other draw was run there. At the top it ran on 418 of 2,088 windows in the default draw (runs 022, 024 and 026) and on another 418 in a second draw (run 024, seed 2), whose overlap with the first was not counted. The windows outside these draws were never checked, at either level.
 - The mutant survivors listed in the README under Open items: bit 23 of the slice's sustained start time, which needs 2^22 cycles, the top's two control-logic survivors that change no output of the top, and the top's three others over all modules.
 - SRAM timing and power at the slow and fast corners. The kit's SRAM views are typical only, so every timing figure that starts or ends at an SRAM pin is an estimate, as are the 2 mW for each SRAM in the drop check.
-- The clock figures at TT, and the slices' register spread added to their pin arrivals, come from the project's own reports (run 027) and not from sign-off.
+- The clock figures at TT, and the slices' register spread added to their pin arrivals, come from the project's own reports (run 029) and not from sign-off.
 - The drop with the chip's own bump positions, which are not known to the block.

@@ -389,7 +389,7 @@ Clocks and resets
 Power and IR drop
 -----------------
 
-The static IR-drop limit is 2% per rail. The drops of the two levels add, so we split it as 0.6% inside a slice and 1.4% at the top, with each SRAM counted at 2 mW (64 macros, 128 mW, an estimate). The full passes measured 0.566% in the slice (VDD, run 020) and 0.950% at the top (VDD, run 026), 1.516% together, so the split stands with 0.034% and 0.450% to spare.
+The static IR-drop limit is 2% per rail. The drops of the two levels add, so we split it as 0.6% inside a slice and 1.4% at the top, with each SRAM counted at 2 mW (64 macros, 128 mW, an estimate). The full passes measured 0.566% in the slice (VDD, run 020) and 0.950% at the top (VDD, run 026), 1.516% together, so the split stands with 0.034% and 0.450% to spare. After the scan changes they measured 0.560% and 0.954%, 1.514% together (run 030).
 
 - Each slice has M2 rails and M5 and M6 straps. Its M6 supply pins stand only outside its band, so the slice's own drop check includes the lateral run of up to 25.2 um from the pins on each side to the middle of the band.
 - The top adds M8 and M9 straps over the whole die and joins them to the slice pins through M7 via stacks outside the bands. M8 and M9 may cross the bands, but no stack goes down through M7 inside them.

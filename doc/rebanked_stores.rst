@@ -67,7 +67,7 @@ On every edge each macro has at most one requester, and a store word has one wri
 Placement in the slice
 ----------------------
 
-The origin, orientation and pin edge of every macro below are read from the routed slice (run 027, the layout judged by run 026).
+The origin, orientation and pin edge of every macro below are read from the routed slice of run 029, the layout that runs 029 to 031 judged. The macros stand where they stood in run 026.
 
 .. include:: generated/slice_macros.rst
 
@@ -107,7 +107,7 @@ Each figure is the worst endpoint of its group at that corner, and the endpoint 
 Throughput and latency
 ----------------------
 
-The benches show the architecture's figures on the rebanked RTL in sign-off run 026 (commit ``ce5d0cb``), as in run 024 before it:
+The benches show the architecture's figures on the rebanked RTL in sign-off run 030, as in runs 024 and 026 before it. Both figures are goals of the top's locked limits, which sign-off judged in run 030:
 
 - ``+test=workload`` gives a longest mean grant interval of 3.0 cycles over all eight saturated slices, one grant every frame.
 - ``+test=latency`` gives 9 cycles from the calendar slot read to the grant at the port, of the 12 allowed. A release reaches the candidate precompute in the C1 after the read, which is the 9-cycle case of the plan's *Grant latency*.
@@ -115,7 +115,7 @@ The benches show the architecture's figures on the rebanked RTL in sign-off run 
 Withdrawn macro
 ---------------
 
-``flow/kit/setup_kit.py`` copies the installed platform into ``build/kit/`` without the withdrawn macro's LEF, Liberty and Verilog views and without any line that names it, and fails if any file of the copy still does. In run 027 it printed::
+``flow/kit/setup_kit.py`` copies the installed platform into ``build/kit/`` without the withdrawn macro's LEF, Liberty and Verilog views and without any line that names it, and fails if any file of the copy still does. In run 030 it printed::
 
     setup_kit: dropped lef/fakeram_256x64.lef
     setup_kit: dropped verilog/fakeram_256x64.v
