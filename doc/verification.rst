@@ -280,6 +280,8 @@ The slice bench of commit ``e7049ca`` adds the re-check times to ``horizon`` and
 
 Outside sign-off, with the benches of commit ``7de144e``, the three top runs that gained checks (``reset_both``, ``calendar`` and ``profiles``) and the workload also pass on the top's routed netlist with its stitched chains (2,975 flops on ``core_clk`` and 96 on ``ahb_clk``), with the slices as RTL, from a random start and the first three also from all ones. Sign-off's gate-level check ran those benches on the synthesized and final netlists in run 024 and passed all 24 of its runs.
 
+After the placeholder scan registers were removed (commit ``0be952c``), the RTL ties every scan output low. Run 029 then failed the top's gate-level check once, in ``reset_both`` on the final netlist, whose slices run from their RTL, so that only chains 32 and 33 moved. The bench's scan check accepts that case since commit ``8483581``, and run 030 passed every run of both benches at RTL and gate level (20 of 20 and 24 of 24), with the figures of the table below unchanged and the same survivors.
+
 .. list-table::
    :header-rows: 1
 
@@ -308,5 +310,5 @@ Outside sign-off, with the benches of commit ``7de144e``, the three top runs tha
      - 99.4%
      - 99.2%
 
-The figures of the table come from sign-off run 026 (commit ``ce5d0cb``), except the mutant run times, which come from the runs of the bench, coverage and mutant checks alone with four threads. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes about as long as the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
+The figures of the table come from sign-off run 026 (commit ``ce5d0cb``) and are the same in run 030 (commit ``30706eb``, top bench time 8.0 s), except the mutant run times, which come from the runs of the bench, coverage and mutant checks alone with four threads. The coverage holes left are the age-2 and age-3 items of the bucket ageing, which only the long bench reaches, and at the top the unused state code of the configuration crossing, which no input reaches from reset. The top's mutant run takes about as long as the 20 minutes that CI aims at, mostly in the proofs that replace equivalent mutants.
 
