@@ -46,3 +46,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 029,2026-12-24,8ba1775,hqs_top,sign-off,,,,1,,,14700,gatesim failed: the scan check did not allow slices from RTL in the top's netlist; stopped before mutants and DRC; timing structure crossings equiv clocks ir lvs passed
 030,2026-12-24,30706eb,hqs_slice,sign-off,0,0,12.7,1,0,7181.9,51023,make signoff from a fresh clone; SIGNOFF PASS with 28 checks; goal die area 21780 of 21781; mutants 96.7% and 100%; drop 0.560%
 030,2026-12-24,30706eb,hqs_top,sign-off,0,0,9.8,1,0,2235.1,14700,SIGNOFF PASS with 29 checks; goals interval 3 latency 9 die 205231 of 205232; mutants 90% and 90%; drop 0.954%; setup +108.4 ps; scan_en timed in shift
+032,2026-12-24,8ba1775,hqs_slice,drc seeds 2 3 4,,,,,0,,,three more DRC draws on the layout of runs 029 to 031; no judged marker; 118 of 238 windows in four draws
+032,2026-12-24,8ba1775,hqs_top,drc seeds 3 4 5,,,,,0,,,three more DRC draws on the same layout; no judged marker; 1064 of 2088 windows in four draws
