@@ -48,3 +48,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 030,2026-12-24,30706eb,hqs_top,sign-off,0,0,9.8,1,0,2235.1,14700,SIGNOFF PASS with 29 checks; goals interval 3 latency 9 die 205231 of 205232; mutants 90% and 90%; drop 0.954%; setup +108.4 ps; scan_en timed in shift
 032,2026-12-24,8ba1775,hqs_slice,drc seeds 2 3 4,,,,,0,,,three more DRC draws on the layout of runs 029 to 031; no judged marker; 118 of 238 windows in four draws
 032,2026-12-24,8ba1775,hqs_top,drc seeds 3 4 5,,,,,0,,,three more DRC draws on the same layout; no judged marker; 1064 of 2088 windows in four draws
+031,2026-12-24,34423f2,hqs_slice,release,0,0,12.7,1,0,7181.9,51023,make signoff --release from a fresh clone of v1.0; SIGNOFF PASS with 29 checks; record equal to run 030
+031,2026-12-24,34423f2,hqs_top,release,0,0,9.8,1,0,2235.1,14700,SIGNOFF PASS with 30 checks under the release bars; goals met; record equal to run 030; 20 hand-off views
