@@ -14,7 +14,7 @@ The signal pins by edge, with their layers and the stretch of the edge that each
 
 .. include:: generated/top_pins.rst
 
-Every west and east pin is on M4. The clock and reset stand on the spine's centre line, the enqueue ports beside them, ``gnt0`` to ``gnt3`` to the north and ``gnt4`` to ``gnt7`` to the south. The AHB pins stay over the west column, because no horizontal layer of the top crosses a slice.
+The west and east pins are on M4, except ``core_clk``, ``core_rst_n`` and ``enq2``, which the pin placer put on M6 in the layout of runs 029 to 031. The clock and reset stand on the spine's centre line, the enqueue ports beside them, ``gnt0`` to ``gnt3`` to the north and ``gnt4`` to ``gnt7`` to the south. The AHB pins stay over the west column, because no horizontal layer of the top crosses a slice.
 
 The inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_haddr[31:20]`` have pins but no load inside the block.
 

@@ -203,7 +203,7 @@ The pin count per edge follows from the port table of *Interface and behaviour*.
 
 That makes 400 pins on the west edge, 115 on the north, 32 on the east and 69 on the south, 616 in all.
 
-- The west pins sit on M4 at a step of 0.216 um. ``gnt0`` to ``gnt3`` are placed north of the spine's centre line (y = 176.985 um) and ``gnt4`` to ``gnt7`` south of it, in slice order, with the enqueue ports next to the centre line and ``core_clk`` and ``core_rst_n`` on it. In the routed top they span y = 138.444 um to 224.748 um (run 027).
+- The west pins sit on M4 at a step of 0.216 um, and the pin placer may take M6 for some (``core_clk``, ``core_rst_n`` and ``enq2`` in run 030). ``gnt0`` to ``gnt3`` are placed north of the spine's centre line (y = 176.985 um) and ``gnt4`` to ``gnt7`` south of it, in slice order, with the enqueue ports next to the centre line and ``core_clk`` and ``core_rst_n`` on it. In the routed top they span y = 138.444 um to 224.748 um (run 027).
 - The AHB pins must stand over the west column, because over a slice the top has no east-west signal layer (the slice owns M1 to M6 and M8 carries power) and the north margin is only 1.08 um. They sit on M5 and M7 between x = 1.164 um and 29.200 um (run 027), one pin every 0.24 um.
 - The XOFF pins sit on M4 on the spine's centre line, inside its 24.030 um height.
 - The south pins are grouped by slice column. Chains of the north-row slices reach the spine on M7 over the south-row slices, outside the reserved bands.
