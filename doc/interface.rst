@@ -286,6 +286,11 @@ Slice registers (offset within the slice's 64 KiB window):
      - RO
      - 
      - [0] store clear done
+   * - 0x0018
+     - ``GRANTS`` (new in release 1.1)
+     - RO
+     - 0
+     - [31:0] grants issued by the slice, modulo 2^32 (see grant count)
    * - 0x0100 + 4g
      - ``GROUP_RATE[g]``
      - RW
@@ -317,6 +322,15 @@ Top registers (``ahb_haddr[19]`` = 1):
      - [7:0] ready of slices 0 to 7
 
 Reads of unused bits return 0. Offsets not listed inside a window give ERROR. Writes to read-only registers are ignored and get OKAY. ``STATUS`` and slice registers are answered only after the clear, so they always read as ready. ``TOP_STATUS`` is answered by the core side without waiting for the slices, so software can poll it during the clear.
+
+Grant count (new in release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GRANTS`` counts the grants that the slice issues, one for each cycle in which the slice's ``gnt_valid`` is high. That is the cycle in which the grant word enters the port's grant buffer, not the later transfer at ``gntK_valid`` and ``gntK_ready``, so a grant still waiting in the buffer is counted. A slice that holds its next decision for want of a credit issues nothing and counts nothing until the credit returns. The count is 0 in the first cycle after the slice's reset ends, and wraps from 2^32 - 1 to 0.
+
+A read returns the count of the cycle in which the read reached the slice, the same cycle whose ``now`` a ``NOW`` read returns. A grant issued in that cycle is counted, and a grant issued in any later cycle is not. A core reset alone clears the count. An AHB reset alone leaves it. A write to ``GRANTS`` is ignored and gets OKAY.
+
+In release 1.0 the register does not exist, and offset 0x0018 gives ERROR like the other offsets from 0x0018 to 0x00FC. From release 1.1 on, 0x001C to 0x00FC still give ERROR.
 
 Store words
 -----------
