@@ -134,3 +134,19 @@ equivalence: $(SLICE)/$(EQ_STAGE).def
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" \
 	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_slice.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml
+
+# ECO SYNTHESIS
+# Netlist of one level from an ECO's patched copy: $(1) is the level, $(2) its design file and $(3) the
+# output folder. The file list is read when the rule runs, since make writes the copy first.
+define eco_synth_rule
+$(3)/synth.v: $(2) $$(ECO_$(1)_SDC) $$(ECO_$(1)_MACRO_LIBS) tools/synth.tcl $(KIT_STAMP)
+	mkdir -p $(3)/synth
+	SYNTH_TOP=$(1) SYNTH_FILES="$$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(2))" \
+	SYNTH_SDC=$$(ECO_$(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$(or $$(ECO_$(1)_MACRO_LIBS),none)" \
+	SYNTH_BLACKBOXES="$$(or $$($(1)_BLACKBOXES),none)" SYNTH_DONT_USE="$(PLATFORM_DONT_USE) DFFHQx4*" \
+	SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(3)/synth.new.v SYNTH_STAGES=$(3)/stages \
+	SYNTH_REPORTS=$(3)/synth gatesyn tools/synth.tcl 2>&1 | tee $(3)/synth/synth.log
+	python3 flow/kit/check_netlist.py $(3)/synth.new.v
+	mv $(3)/synth.new.v $$@
+endef
