@@ -199,3 +199,18 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - Low
      - ``scan_in`` has no load in the RTL, and ``scan_en`` reaches only the test enables.
      - The functional bench's scan check on the RTL
+   * - 38
+     - Release 1.1, ``GRANTS``: the released top bench still expects ERROR at 0x0018 (its ``config_race`` case), so the patched RTL fails it, and no bench reads ``GRANTS``.
+     - Medium
+     - The ECO's bench patch moves the ERROR check to 0x001C and adds ``grants`` cases to both benches: reads against the bench's own grant count, a read in a grant's cycle, reads with the port's buffer full, a write, and both resets.
+     - The ECO's bench runs in sign-off of ``hqs_slice_eco`` and ``hqs_top_eco``
+   * - 39
+     - Release 1.1, ``GRANTS``: the 32 new flops lengthen the chains that release 1.0 states (2,033 and 2,034 flops at the top, 2,034 shift cycles), and an odd split would invert a chain's ``scan_out`` against release 1.0.
+     - Medium
+     - The ECO splices exactly 8 new flops into each of the four chains of every slice, so the chains keep their parity and balance. The integration notes and the plan give the new lengths.
+     - The scan shift simulations of both ECO levels
+   * - 40
+     - Release 1.1, ``GRANTS``: the specification said that the count steps in the cycle in which the grant word enters the port's grant buffer. The word enters that buffer one cycle later, after the spine stage.
+     - Low
+     - The text says that the count steps one cycle before the word enters the buffer.
+     - Reading of the RTL of the spine stage and the grant port

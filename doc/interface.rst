@@ -326,7 +326,7 @@ Reads of unused bits return 0. Offsets not listed inside a window give ERROR. Wr
 Grant count (new in release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``GRANTS`` counts the grants that the slice issues, one for each cycle in which the slice's ``gnt_valid`` is high. That is the cycle in which the grant word enters the port's grant buffer, not the later transfer at ``gntK_valid`` and ``gntK_ready``, so a grant still waiting in the buffer is counted. A slice that holds its next decision for want of a credit issues nothing and counts nothing until the credit returns. The count is 0 in the first cycle after the slice's reset ends, and wraps from 2^32 - 1 to 0.
+``GRANTS`` counts the grants that the slice issues, one for each cycle in which the slice's ``gnt_valid`` is high. The count steps when the slice issues a grant, one cycle before the grant word enters the port's grant buffer and before its transfer at ``gntK_valid`` and ``gntK_ready``, so a grant still waiting in the buffer is counted. A slice that holds its next decision for want of a credit issues nothing and counts nothing until the credit returns. The count is 0 in the first cycle after the slice's reset ends, and wraps from 2^32 - 1 to 0.
 
 A read returns the count of the cycle in which the read reached the slice, the same cycle whose ``now`` a ``NOW`` read returns. A grant issued in that cycle is counted, and a grant issued in any later cycle is not. A core reset alone clears the count. An AHB reset alone leaves it. A write to ``GRANTS`` is ignored and gets OKAY.
 
