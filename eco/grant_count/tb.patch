@@ -253,7 +253,7 @@
    end
  
 +  // GRANT COUNT
-+  // Addresses and data of these accesses draw no random numbers, so that the traffic stays as it was.
++  // Addresses and data of these accesses take nothing from the random numbers that the enqueue drivers draw.
 +  localparam int GRANTS_OFFSET = 'h0018;
 +  localparam int GRANT_BUFFER = 4;
 +  int grants_items;
