@@ -62,6 +62,7 @@ include tools/tools.mk
 -include flow/hqs_top/top.mk
 -include flow/hqs_top/scan.mk
 include flow/handoff/handoff.mk
+include eco/eco.mk
 
 $(eval $(call synth_rule,hqs_slice))
 $(eval $(call synth_rule,hqs_top))

@@ -1,4 +1,4 @@
-include = "signoff/hqs_slice.limits.toml"
+include = ["signoff/hqs_slice.limits.toml", "signoff/hqs_slice_eco.frozen.toml"]
 name = "hqs_slice_eco"
 design = "build/eco/src/designs/hqs_slice.json"
 
@@ -50,3 +50,4 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+

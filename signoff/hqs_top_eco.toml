@@ -1,4 +1,4 @@
-include = ["signoff/hqs_top.limits.toml", "signoff/hqs_top.power.toml"]
+include = ["signoff/hqs_top.limits.toml", "signoff/hqs_top.power.toml", "signoff/hqs_top_eco.frozen.toml"]
 name = "hqs_top_eco"
 design = "build/eco/src/design.json"
 

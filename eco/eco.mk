@@ -1,0 +1,128 @@
+# GRANT COUNT ECO
+# The patched copy of the RTL and benches, and the ECO's netlists from it.
+ECO := $(BUILD)/eco
+ECO_NAME := grant_count
+ECO_SRC := $(ECO)/src
+ECO_SLICE := $(ECO)/hqs_slice
+ECO_TOP := $(ECO)/hqs_top
+ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch) $(wildcard eco/$(ECO_NAME)/*.json)
+
+$(ECO_SRC)/design.json $(ECO_SRC)/designs/hqs_slice.json &: $(ECO_PATCHES) scripts/eco_sources.py $(wildcard rtl/*.sv) \
+  $(wildcard tb/*.sv tb/*/*.sv) design.json designs/hqs_slice.json
+	python3 scripts/eco_sources.py --eco eco/$(ECO_NAME) --out build/eco/src
+
+# SYNTHESIS
+# The slice's patch is synthesized for a shorter period than the slice's own, so that the 32-bit count
+# gets a carry tree rather than a ripple chain: its flops hang behind a clock gate on the released tree.
+ECO_SLICE_PERIOD := 850
+ECO_hqs_slice_SDC := $(ECO_SLICE)/synth.sdc
+ECO_hqs_top_SDC := $(hqs_top_SDC)
+$(ECO_SLICE)/synth.sdc: $(hqs_slice_SDC)
+	mkdir -p $(dir $@)
+	sed 's/^set period .*/set period $(ECO_SLICE_PERIOD)/' $< > $@
+	grep -q '^set period $(ECO_SLICE_PERIOD)$$' $@
+
+ECO_hqs_slice_MACRO_LIBS := $(hqs_slice_MACRO_LIBS)
+ECO_hqs_top_MACRO_LIBS := $(ECO_SLICE)/views/hqs_slice_slow.lib
+$(eval $(call eco_synth_rule,hqs_slice,$(ECO_SRC)/designs/hqs_slice.json,$(ECO_SLICE)))
+$(eval $(call eco_synth_rule,hqs_top,$(ECO_SRC)/design.json,$(ECO_TOP)))
+
+# PATCH
+# The cones of the changed and new registers, as edits of the released routed slice.
+ECO_LIBS_SLOW = $(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)
+ECO_LIBS_FAST = $(FAST_LIBS) $(hqs_slice_MACRO_LIBS)
+$(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/synth.v $(SLICE)/final.def scripts/eco_patch.py
+	python3 scripts/eco_patch.py --released $(SLICE)/synth.v --patched $(ECO_SLICE)/synth.v \
+	  --layout $(SLICE)/final.v --libs $(SLOW_LIBS) $(hqs_slice_MACRO_LIBS) \
+	  --tcl $@.new --report $(ECO_SLICE)/edits.json
+	mv $@.new $@
+
+# The ECO stage on the routed database of the release. The flow's own finishing step then reports,
+# extracts and writes the GDS, as for the release.
+ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/hqs_slice/base
+ECO_SLICE_REPORTS := $(ECO_SLICE)/reports
+ORFS_ECO_SLICE = $(ORFS_ROUTED) WORK_HOME=$(ECO_SLICE)/orfs
+$(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl $(SLICE)/final.def
+	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE_REPORTS)
+	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
+	ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
+	ECO_SLOW_LIBS="$(ECO_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_LIBS_FAST)" ECO_SDC=flow/hqs_slice/flow.sdc \
+	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=15 \
+	ECO_REPORTS=$(ECO_SLICE_REPORTS) KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
+	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
+	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
+	touch $@
+
+$(ECO_SLICE)/final.def: $(ECO_SLICE)/patched.done
+	$(ORFS_ECO_SLICE) do-6_report do-gds
+	EXPORT_ODB=$(ECO_SLICE_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(ECO_SLICE)/final.v \
+	EXPORT_EQUIVALENCE=$(ECO_SLICE)/final_eq.v $(PNR_SCRIPT) flow/export.tcl
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE)/final.gds
+
+.PHONY: eco-synth eco-slice
+eco-synth: $(ECO_SLICE)/synth.v
+eco-slice: $(ECO_SLICE)/final.def
+
+# VIEWS OF THE PATCHED SLICE
+# As for the release, each corner in a session of its own.
+ECO_SLICE_VIEWS := $(ECO_SLICE)/views/hqs_slice.lef $(foreach corner,slow typical fast,$(ECO_SLICE)/views/hqs_slice_$(corner).lib)
+eco_view = VIEW_LIBS="$(2) $(hqs_slice_MACRO_LIBS)" VIEW_CORNER=$(1) VIEW_LIB=$(ECO_SLICE)/views/hqs_slice_$(1).lib \
+  VIEW_ODB=$(ECO_SLICE_RESULTS)/6_final.odb VIEW_SDC=constraints/hqs_slice.func.sdc \
+  KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) $(PNR_SCRIPT) flow/hqs_slice/views.tcl
+$(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/final.def flow/hqs_slice/views.tcl constraints/hqs_slice.func.sdc
+	mkdir -p $(ECO_SLICE)/views
+	VIEW_LEF=$(ECO_SLICE)/views/hqs_slice.lef $(call eco_view,slow,$(SLOW_LIBS))
+	$(call eco_view,typical,$(TYPICAL_LIBS))
+	$(call eco_view,fast,$(FAST_LIBS))
+
+# THE TOP
+# The top takes the patched slice's views and the new offset of its address map. Its changed registers
+# sit behind a decode of one address, which random inputs seldom reach, so the ECO names them.
+ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/hqs_top/base
+ECO_TOP_REPORTS := $(ECO_TOP)/reports
+ECO_TOP_LIBS_SLOW = $(SLOW_LIBS) $(ECO_SLICE)/views/hqs_slice_slow.lib
+ECO_TOP_LIBS_FAST = $(FAST_LIBS) $(ECO_SLICE)/views/hqs_slice_fast.lib
+$(ECO_TOP)/synth.v: $(ECO_SLICE_VIEWS)
+
+$(ECO_TOP)/edits.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.def scripts/eco_patch.py eco/$(ECO_NAME)/hqs_top.registers
+	python3 scripts/eco_patch.py --released $(TOP)/synth.v --patched $(ECO_TOP)/synth.v \
+	  --layout $(TOP)/final.v --libs $(ECO_TOP_LIBS_SLOW) --changed eco/$(ECO_NAME)/hqs_top.registers \
+	  --tcl $@.new --report $(ECO_TOP)/edits.json
+	mv $@.new $@
+
+$(ECO_TOP)/patched.done: $(ECO_TOP)/edits.tcl flow/eco/patch.tcl $(TOP)/final.def $(ECO_SLICE_VIEWS)
+	rm -rf $(ECO_TOP)/orfs $(ECO_TOP_REPORTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS)
+	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_TOP_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
+	ECO_SLOW_LIBS="$(ECO_TOP_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_TOP_LIBS_FAST)" ECO_SDC=flow/hqs_top/flow.sdc \
+	ECO_HOLD_MARGIN=15 ECO_REPORTS=$(ECO_TOP_REPORTS) KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
+	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_TOP_REPORTS)/patch.log
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	touch $@
+
+ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(HQS_ROOT)/flow/hqs_top/config.mk HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
+  WORK_HOME=$(ECO_TOP)/orfs OPENROAD_EXE=$(PNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  TOP_SLICE_LEF=$(ECO_SLICE)/views/hqs_slice.lef TOP_SLICE_LIB=$(ECO_SLICE)/views/hqs_slice_slow.lib \
+  TOP_SLICE_FAST_LIB=$(ECO_SLICE)/views/hqs_slice_fast.lib TOP_SLICE_GDS=$(ECO_SLICE)/final.gds CORNERS="WC BC"
+$(ECO_TOP)/final.def: $(ECO_TOP)/patched.done $(ECO_SLICE)/final.def
+	$(ORFS_ECO_TOP) do-6_report do-gds
+	EXPORT_ODB=$(ECO_TOP_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(ECO_TOP)/final.v \
+	EXPORT_EQUIVALENCE=$(ECO_TOP)/final_eq.v $(PNR_TOP_SCRIPT) flow/export.tcl
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final.gds
+
+.PHONY: eco-top eco
+eco-top: $(ECO_TOP)/final.def
+eco: eco-slice eco-top
+
+# FROZEN TABLES
+# The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The slice's signal
+# wiring changed on every routing layer, while the top kept its M8 and M9 straps.
+eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
+	python3 scripts/eco_frozen.py --changes $(ECO_SLICE_REPORTS)/changes.txt --start build/hqs_slice/final.def \
+	  --reason "functional ECO on the slice of release 1.0: the grant count, its clock gate and the read data's cones" \
+	  --out signoff/hqs_slice_eco.frozen.toml
+	python3 scripts/eco_frozen.py --changes $(ECO_TOP_REPORTS)/changes.txt --start build/hqs_top/final.def \
+	  --layers M8 M9 --reason "functional ECO on the top of release 1.0: the AHB slave's address map takes offset 0x0018" \
+	  --out signoff/hqs_top_eco.frozen.toml
+.PHONY: eco-frozen
