@@ -42,13 +42,13 @@ $(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/synth.v $(SLICE)/final.def
 ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/hqs_slice/base
 ECO_SLICE_REPORTS := $(ECO_SLICE)/reports
 ORFS_ECO_SLICE = $(ORFS_ROUTED) WORK_HOME=$(ECO_SLICE)/orfs
-$(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl $(SLICE)/final.def
+$(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl tools/eco_timing.tcl tools/eco_repair.tcl $(SLICE)/final.def
 	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE_REPORTS)
 	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
 	ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
 	ECO_SLOW_LIBS="$(ECO_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_LIBS_FAST)" ECO_SDC=flow/hqs_slice/flow.sdc \
 	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=15 \
-	ECO_REPORTS=$(ECO_SLICE_REPORTS) KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
+	ECO_REPORTS=$(ECO_SLICE_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
 	touch $@
@@ -90,12 +90,12 @@ $(ECO_TOP)/edits.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.def scripts
 	  --tcl $@.new --report $(ECO_TOP)/edits.json
 	mv $@.new $@
 
-$(ECO_TOP)/patched.done: $(ECO_TOP)/edits.tcl flow/eco/patch.tcl $(TOP)/final.def $(ECO_SLICE_VIEWS)
+$(ECO_TOP)/patched.done: $(ECO_TOP)/edits.tcl flow/eco/patch.tcl tools/eco_timing.tcl tools/eco_repair.tcl $(TOP)/final.def $(ECO_SLICE_VIEWS)
 	rm -rf $(ECO_TOP)/orfs $(ECO_TOP_REPORTS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS)
 	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_TOP_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
 	ECO_SLOW_LIBS="$(ECO_TOP_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_TOP_LIBS_FAST)" ECO_SDC=flow/hqs_top/flow.sdc \
-	ECO_HOLD_MARGIN=15 ECO_REPORTS=$(ECO_TOP_REPORTS) KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
+	ECO_HOLD_MARGIN=15 ECO_REPORTS=$(ECO_TOP_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_TOP_REPORTS)/patch.log
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	touch $@

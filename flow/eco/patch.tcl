@@ -384,7 +384,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 0
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
+source $::env(ECO_TIMING_TCL)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -408,7 +408,7 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args "-ext_model_file $::env(KIT)/rcx_patterns.rules"
+source $::env(ECO_REPAIR_TCL)
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -452,7 +452,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
-extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
+source $::env(ECO_TIMING_TCL)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
