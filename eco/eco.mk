@@ -126,3 +126,6 @@ eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
 	  --layers M8 M9 --reason "functional ECO on the top of release 1.0: the AHB slave's address map takes offset 0x0018" \
 	  --out signoff/hqs_top_eco.frozen.toml
 .PHONY: eco-frozen
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/design.json
