@@ -68,7 +68,7 @@ proc layout_net {kind name} {
           lappend loads $iterm
         }
       }
-      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
         foreach iterm [$buffer getITerms] {
           if {[$iterm isOutputSignal]} {
@@ -171,6 +171,15 @@ while {[llength $queue]} {
   }
   set master [[$driver getMaster] getName]
   if {[regexp {^(DFF|SDF|ICG|fakeram|TAP|FILL|DECAP)} $master] || [$driver isBlock]} {
+    continue
+  }
+  set port_buffer 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      set port_buffer 1
+    }
+  }
+  if {$port_buffer} {
     continue
   }
   set busy 0
