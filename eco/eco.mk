@@ -47,7 +47,7 @@ $(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl tools/eco_t
 	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
 	ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
 	ECO_SLOW_LIBS="$(ECO_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_LIBS_FAST)" ECO_SDC=flow/hqs_slice/flow.sdc \
-	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=15 \
+	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=30 \
 	ECO_REPORTS=$(ECO_SLICE_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
