@@ -50,3 +50,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 032,2026-12-24,8ba1775,hqs_top,drc seeds 3 4 5,,,,,0,,,three more DRC draws on the same layout; no judged marker; 1064 of 2088 windows in four draws
 031,2026-12-24,34423f2,hqs_slice,release,0,0,12.7,1,0,7181.9,51023,make signoff --release from a fresh clone of v1.0; SIGNOFF PASS with 29 checks; record equal to run 030
 031,2026-12-24,34423f2,hqs_top,release,0,0,9.8,1,0,2235.1,14700,SIGNOFF PASS with 30 checks under the release bars; goals met; record equal to run 030; 20 hand-off views
+033,2026-12-24,20925b1,hqs_slice,eco patch,+21.1,0,13.1,0,0,,,grant count ECO on the routed slice of release 1.0; stage figures only; 490 cells added and 218 removed; 352 hold buffers; chains 2011 and 2012
+033,2026-12-24,9fe0832,hqs_top,eco patch,+108.4,0,9.8,0,0,2235.7,,top ECO layout checks passed (frozen slack electrical clocks placement routing); 36 cells added and 30 removed
