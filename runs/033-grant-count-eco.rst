@@ -72,9 +72,20 @@ Checks run
   mutants 90% and 90%, with the survivors of release 1.0 (slice 27, top 5, 8, 26, 98 and 109).
   The top's figures stay at an interval of 3 and a latency of 9 cycles.
 
+- A whole sign-off of the slice ECO at ``20925b1`` had passed 16 checks (frozen, equiv, bench,
+  coverage, design, structure, crossings, electrical, corners, macros, placement, grid, size, lock,
+  LVS and routing) when the session ended, and had failed two::
+
+    fail hold/func/FF: -0.001477 ns (at least 0), u_config.grant_count[1]$_SDFF_PP0_/QN to u_state.backlog[534]$_SDFF_PP0_/SI
+    fail SS: 70 of 52805 loaded nets have no or partial parasitics (unrouted or open?)
+
+  The hold miss is on the splice link out of the new flops, which the stage's own timing reads above
+  its 30 ps aim. The 70 nets include ECO nets and nets of removed gates, and routing found no open, so
+  the round of repair that was undone is the first suspect. Both stay open.
+
 Not run yet
 -----------
 
-Whole sign-off of either ECO configuration, the project's own checks on the ECO layouts (scan
+Whole sign-off of the top ECO configuration, the project's own checks on the ECO layouts (scan
 shift, four-state run, flat timing, floorplan, M7 band and Vt checks), DRC draws of the ECO layouts,
 the ECO's hand-off views and their comparison with release 1.0's, and the release run of 1.1.
