@@ -129,3 +129,11 @@ eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/design.json
+
+# PICTURE
+# The patched slice with its M5 and M6 wires, as the release's picture.
+doc/images/hqs_slice_eco_routed.png: $(ECO_SLICE)/final.def flow/image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(ECO_SLICE)/routed.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
+	IMAGE_LAYERS="M5 M6" openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	convert $(ECO_SLICE)/routed.png -resize 480x -colors 32 PNG8:$@

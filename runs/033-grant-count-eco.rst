@@ -81,7 +81,11 @@ Checks run
 
   The hold miss is on the splice link out of the new flops, which the stage's own timing reads above
   its 30 ps aim. The 70 nets include ECO nets and nets of removed gates, and routing found no open, so
-  the round of repair that was undone is the first suspect. Both stay open.
+  the round of repair that was undone is the first suspect. Both stay open and are listed in
+  ``tb/pending`` with these figures, beside the own checks and DRC draws that have not run.
+
+``doc/images/hqs_slice_eco_routed.png`` (``make doc/images/hqs_slice_eco_routed.png``) shows the patched
+slice with its M5 and M6 wires, drawn from the layout of ``20925b1``.
 
 Not run yet
 -----------

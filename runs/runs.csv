@@ -52,3 +52,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 031,2026-12-24,34423f2,hqs_top,release,0,0,9.8,1,0,2235.1,14700,SIGNOFF PASS with 30 checks under the release bars; goals met; record equal to run 030; 20 hand-off views
 033,2026-12-24,20925b1,hqs_slice,eco patch,+21.1,0,13.1,0,0,,,grant count ECO on the routed slice of release 1.0; stage figures only; 490 cells added and 218 removed; 352 hold buffers; chains 2011 and 2012
 033,2026-12-24,9fe0832,hqs_top,eco patch,+108.4,0,9.8,0,0,2235.7,,top ECO layout checks passed (frozen slack electrical clocks placement routing); 36 cells added and 30 removed
+033,2026-12-24,20925b1,hqs_slice,eco sign-off (stopped),,,-1.5,0,,7213.7,,whole sign-off of the slice ECO stopped at the session end with 16 checks passed; failed slack (hold -1.5 ps at FF on one splice link) and parasitics (70 nets partial); listed in tb/pending
