@@ -2,6 +2,7 @@
 # Poppy starts every register and memory at X. The bench fails on an unknown valid, ready,
 # hreadyout or hresp once the reset has acted, and its last line is BENCH PASS otherwise.
 XCHECK_RTL ?= rtl
+XCHECK_TB ?= tb
 XCHECK_OUT ?= build/tb/xcheck
 XCHECK_TEST ?= latency
 XCHECK_THREADS ?= 4
@@ -10,7 +11,8 @@ XCHECK_THREADS ?= 4
 xcheck:
 	mkdir -p $(XCHECK_OUT)
 	{ echo $(XCHECK_RTL)/hqs_pkg.sv; ls $(XCHECK_RTL)/*.sv | grep -v '/hqs_pkg.sv$$'; \
-	  ls tb/sram/*.sv tb/cells/*.sv; echo tb/hqs_tb_pkg.sv; echo tb/hqs_tb.sv; } > $(XCHECK_OUT)/files.f
+	  ls $(XCHECK_TB)/sram/*.sv $(XCHECK_TB)/cells/*.sv; echo $(XCHECK_TB)/hqs_tb_pkg.sv; echo $(XCHECK_TB)/hqs_tb.sv; } > $(XCHECK_OUT)/files.f
 	poppy sim -f $(XCHECK_OUT)/files.f --top hqs_tb --timescale 1ns/1ps --threads $(XCHECK_THREADS) \
 	  --build-threads $(XCHECK_THREADS) --seed 1 +test=$(XCHECK_TEST) +period_ns=1.1198 \
 	  > $(XCHECK_OUT)/xcheck.log 2>&1
+	tail -n 1 $(XCHECK_OUT)/xcheck.log | grep -qx 'BENCH PASS'
