@@ -97,7 +97,7 @@
        default: run_reset();
      endcase
    end
-@@ -1094,4 +1112,96 @@
+@@ -1094,4 +1112,101 @@
      finish_run(0);
    endtask
  
@@ -106,11 +106,13 @@
 +  // the cycle whose now a NOW read returns. Its grant is seen by the bench at edge N + 2.
 +  int grants_at_grant;
 +  int grants_next_cycle;
++  int grants_checked;
 +
 +  task automatic check_grants(string when, output logic [31:0] value);
 +    longint reach;
 +    cfg_access(1'b0, GRANTS_WORD, 32'd0, value);
 +    reach = cfg_request_edge + 1;
++    grants_checked++;
 +    sb.expect_true(cycle - reach < 250, $sformatf("cycle %0d: GRANTS read took %0d cycles", cycle, cycle - reach));
 +    sb.expect_true(value == 32'(issued_log[(reach + 1) % 256]),
 +                   $sformatf("cycle %0d: GRANTS read %0d %s, %0d grants issued up to now %0d", cycle, value, when, issued_log[(reach + 1) % 256], now_of_cycle_after(reach)));
@@ -131,6 +133,7 @@
 +    watchdog_cycles = 60000;
 +    grants_at_grant = 0;
 +    grants_next_cycle = 0;
++    grants_checked = 0;
 +
 +    // NOW of the same request cycle, and no grant yet
 +    cfg_access(1'b0, NOW_WORD, 32'd0, value);
@@ -190,6 +193,8 @@
 +    wait (ready_seen);
 +    check_grants("after an idle reset", value);
 +    sb.expect_true(value == 0, $sformatf("GRANTS read %0d after an idle reset", value));
++    // GRANTS reads compared with the count of grants that the bench saw
++    $display("FIGURE grants_checked %0d", grants_checked);
 +    finish_run(0);
 +  endtask
 +
@@ -230,17 +235,18 @@
      // watchdog
      if (cycle > watchdog_cycles) begin
        sb.fail($sformatf("watchdog at cycle %0d", cycle));
-@@ -1059,6 +1070,9 @@
+@@ -1059,6 +1070,10 @@
      latency_slices = 0;
      latency_worst = 0;
      max_stall_burst = 0;
 +    grants_items = 0;
 +    grants_reads = 0;
++    grants_exact = 0;
 +    grants_polling = 0;
      ahb_state = 0;
      ahb_issued = 0;
      ahb_done = 0;
-@@ -1080,6 +1094,7 @@
+@@ -1080,6 +1095,7 @@
        ready_percent[k] = 100;
        ready_held[k] = 0;
        grant_pending[k] = 0;
@@ -248,7 +254,7 @@
        last_stalled[k] = 0;
        last_stall[k] = -100;
        stall_watch[k] = 0;
-@@ -1150,6 +1165,110 @@
+@@ -1150,6 +1166,112 @@
      endcase
    end
  
@@ -258,6 +264,7 @@
 +  localparam int GRANT_BUFFER = 4;
 +  int grants_items;
 +  int grants_reads;
++  int grants_exact;
 +  bit grants_polling;
 +
 +  function automatic logic [31:0] grants_address(int k);
@@ -286,6 +293,7 @@
 +    ahb_access(grants_address(k), 1'b0, 0, 3'd2, value, error);
 +    sb.expect_true(!error, $sformatf("GRANTS read of slice %0d got ERROR", k));
 +    sb.expect_true(error || longint'(value) == expected, $sformatf("slice %0d: GRANTS read %0d %s, %0d expected", k, value, when, expected));
++    grants_exact++;
 +  endtask
 +
 +  task automatic grants_poll();
@@ -359,7 +367,7 @@
    // WORKLOAD: SATURATION OF ALL EIGHT SLICES WITH CONFIGURATION TRAFFIC
    bit config_traffic_on;
  
-@@ -1228,6 +1347,13 @@
+@@ -1228,6 +1350,13 @@
            check_register(slice_address(k, 'h0004), value, 32'hFFFF_FFFF);
          end
        endcase
@@ -373,15 +381,17 @@
      end
    endtask
  
-@@ -1269,6 +1395,7 @@
+@@ -1269,6 +1398,9 @@
      wait (ahb_done == ahb_issued);
      report_interval(8'hFF);
      report_window();
 +    grants_after_workload();
++    // GRANTS reads checked against bounds under traffic, and exactly once the ports were still
++    $display("FIGURE grants_checked %0d", grants_reads + grants_exact);
      finish_run(1);
    endtask
  
-@@ -1953,7 +2080,8 @@
+@@ -1953,7 +2085,8 @@
      check_error(slice_address(0, 'h0004), 1'b1, 3'd1);
      check_error(slice_address(0, 'h0006), 1'b0, 3'd2);
      check_error(slice_address(0, 'h0005), 1'b1, 3'd2);
