@@ -37,6 +37,11 @@ $(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/synth.v $(SLICE)/final.def
 	  --tcl $@.new --report $(ECO_SLICE)/edits.json
 	mv $@.new $@
 
+# An endpoint that still holds by less than the floor in full extraction gets a delay buffer on its load
+# pin. The floor is a margin for the top's flat timing, in which hold inside a block can read a few
+# picoseconds worse than in the block alone; the buffer is the cell that the flow's hold repair uses.
+ECO_HOLD := ECO_HOLD_FLOOR=6 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
+
 # The ECO stage on the routed database of the release. The flow's own finishing step then reports,
 # extracts and writes the GDS, as for the release.
 ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/hqs_slice/base
@@ -47,7 +52,7 @@ $(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl tools/eco_t
 	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
 	ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
 	ECO_SLOW_LIBS="$(ECO_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_LIBS_FAST)" ECO_SDC=flow/hqs_slice/flow.sdc \
-	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=30 \
+	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=30 $(ECO_HOLD) \
 	ECO_REPORTS=$(ECO_SLICE_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
@@ -95,7 +100,7 @@ $(ECO_TOP)/patched.done: $(ECO_TOP)/edits.tcl flow/eco/patch.tcl tools/eco_timin
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS)
 	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_TOP_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
 	ECO_SLOW_LIBS="$(ECO_TOP_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_TOP_LIBS_FAST)" ECO_SDC=flow/hqs_top/flow.sdc \
-	ECO_HOLD_MARGIN=15 ECO_REPORTS=$(ECO_TOP_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
+	ECO_HOLD_MARGIN=15 $(ECO_HOLD) ECO_REPORTS=$(ECO_TOP_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_TOP_REPORTS)/patch.log
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	touch $@
@@ -137,3 +142,46 @@ doc/images/hqs_slice_eco_routed.png: $(ECO_SLICE)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(ECO_SLICE)/routed.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
 	IMAGE_LAYERS="M5 M6" openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	convert $(ECO_SLICE)/routed.png -resize 480x -colors 32 PNG8:$@
+
+# OWN CHECKS OF THE ECO LAYOUTS
+# The release's own checks, run on the patched layouts: the four-state run of the patched RTL and bench,
+# scan shift through every chain of both levels at the new lengths and on cut copies, the scan enable in
+# shift mode, flat timing of the top with the patched slices in both modes at SS and FF, the top's
+# floorplan and M7 band check, the slice's floorplan check, and the Vt mix of both netlists. The inner
+# make takes the patched layouts as built and never runs the release's flow on them.
+ECO_OWN = $(MAKE) --no-print-directory -o $(ECO_SLICE)/final.def -o $(ECO_TOP)/final.def ECO_INNER=1 \
+  SLICE=$(ECO_SLICE) SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP=$(ECO_TOP) TOP_RESULTS=$(ECO_TOP_RESULTS) \
+  XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_TB=$(ECO_SRC)/tb XCHECK_OUT=$(ECO)/xcheck
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_SRC)/design.json $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
+	$(ECO_OWN) xcheck scan-sim scan-sim-faults scan-enable top-scan-sim top-scan-sim-faults \
+	  top-flat top-flat-fault top-check-final top-check-final-faults
+	python3 scripts/check_floorplan.py --def $(ECO_SLICE)/final.def --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef
+	python3 scripts/check_vt_mix.py $(ECO_SLICE)/final.v
+	python3 scripts/check_vt_mix.py $(ECO_TOP)/final.v
+
+# HAND-OFF VIEWS OF THE ECO
+# The release's hand-off rules on the patched layouts and the patched slice's views, into a folder of
+# their own with its manifest. The top's GDS is the one with the patched slices merged.
+ECO_HANDOFF := $(ECO)/handoff
+.PHONY: eco-handoff eco-views-compare eco-views-compare-faults
+eco-handoff: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def $(ECO_SLICE_VIEWS)
+	$(ECO_OWN) $(addprefix -o ,$(ECO_SLICE_VIEWS)) HANDOFF=$(ECO_HANDOFF) handoff
+
+# Which views chip integration takes again: release 1.0's hand-off against the ECO's.
+eco-views-compare: eco-handoff handoff
+	python3 scripts/compare_views.py --before $(HANDOFF) --after $(ECO_HANDOFF) --out $(ECO)/views_compare.txt
+
+# The comparison must fail when a view named in a manifest is missing.
+eco-views-compare-faults: eco-handoff
+	rm -rf $(ECO)/handoff_fault && cp -r $(ECO_HANDOFF) $(ECO)/handoff_fault
+	rm $(ECO)/handoff_fault/hqs_slice/hqs_slice.lef
+	! python3 scripts/compare_views.py --before $(ECO_HANDOFF) --after $(ECO)/handoff_fault | tee $(ECO)/views_compare_fault.txt
+	grep -q "hqs_slice.lef is named in the manifest but missing" $(ECO)/views_compare_fault.txt
+
+# The release's sign-off and hand-off take the ECO's along: its layouts, own checks, views and their
+# comparison with the release's.
+ifndef ECO_INNER
+handoff: eco-handoff
+signoff: eco eco-own-checks eco-views-compare eco-views-compare-faults
+endif

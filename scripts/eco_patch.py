@@ -351,6 +351,12 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+def database_name(name):
+    """An instance name as the layout database holds one read from an escaped netlist identifier: its
+    brackets are escaped, so that the parasitics written for the cell find it again by name."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="netlist synthesized from the released RTL")
@@ -456,7 +462,7 @@ def main():
             lines.append(f"eco_pin {pin} {eco_target(net, mapped, new_net)}")
     for register in new_registers:
         master, pins = patched.netlist.cells[register]
-        lines.append(f"eco_register {tcl_name(register)} {master}")
+        lines.append(f"eco_register {tcl_name(database_name(register))} {master}")
         for pin, net in sorted(pins.items()):
             if pin == "SE":
                 lines.append("eco_scan_enable")

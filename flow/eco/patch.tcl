@@ -13,9 +13,45 @@ read_sdc $::env(ECO_SDC)
 source $::env(KIT)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# VIA RESISTANCE
+# The kit gives its via resistances to the timer's estimates alone. Extraction reads them from the
+# database's cut layers, which the technology LEF leaves at zero, while sign-off's extraction uses the
+# kit's values: they are copied there, so that this stage's parasitics are sign-off's.
+set rc [open $::env(KIT)/setRC.tcl]
+foreach line [split [read $rc] "\n"] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kohms]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000}]
+  }
+}
+close $rc
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# WHAT THE RELEASE HELD
+# Each signal net's wire by its length, entries and bounds, and each cell's place, so that the change
+# report can count the nets whose wires changed and the released cells that moved.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  return "[$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+set released_wires {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set released_wires [$net getName] [wire_signature $net]
+  }
+}
+set released_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set released_places [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+}
 
 # FILLERS
 # They come back at the end with the same masters, so their names are kept aside.
@@ -27,6 +63,24 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# From here the incremental router watches every edit, removal and move, and routes again globally
+# what they change when it ends.
+global_route -start_incremental
+
+# ROUTING AND ANTENNAS
+# Rerouted long nets can break the antenna rules again, so each detailed route is followed by the
+# antenna check, and by repair and another detailed route while it finds violations.
+proc eco_detailed_route {name} {
+  detailed_route -output_drc $::env(ECO_REPORTS)/$name.rpt -verbose 0
+  for {set round 1} {[check_antennas -report_file $::env(ECO_REPORTS)/${name}_antennas_$round.rpt]} {incr round} {
+    if {$round > 3} {
+      utl::error FLW 971 "Antenna violations remain after three repairs; see $::env(ECO_REPORTS)/${name}_antennas_$round.rpt."
+    }
+    repair_antennas
+    detailed_route -output_drc $::env(ECO_REPORTS)/${name}_$round.rpt -verbose 0
+  }
+}
 
 # EDITS
 # The patch names cells, pins and nets of the synthesized cone. A new net gets its own name, an
@@ -201,7 +255,7 @@ while {[llength $queue]} {
       lappend inputs [[$iterm getNet] getName]
     }
   }
-  lappend removed "[$driver getName] $master"
+  lappend removed "[$driver getName] $master [$net getName]"
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   foreach input $inputs {
@@ -388,9 +442,8 @@ foreach name [lsort -unique $touched_nets] {
 }
 utl::info FLW 967 "[llength $rerouted] nets to route again."
 
-global_route -start_incremental
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 0
+eco_detailed_route route_drc
 
 # TIMING
 source $::env(ECO_TIMING_TCL)
@@ -423,37 +476,98 @@ foreach net $held {
 }
 
 # Repair can leave a buffer over a neighbour. Its cells are legalised with the rest still locked, and
-# the nets of any cell that moved are routed again.
-set before {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set before $inst [$inst getLocation]
+# the nets of any cell that moved are routed again. The caller has started the incremental router ahead
+# of its edits.
+proc eco_legalise {name} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before $inst [$inst getLocation]
+    }
   }
-}
-detailed_placement
-set moved {}
-dict for {inst location} $before {
-  if {[$inst getLocation] ne $location} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend moved [$net getName]
+  detailed_placement
+  set moved {}
+  dict for {inst location} $before {
+    if {[$inst getLocation] ne $location} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend moved [$net getName]
+        }
       }
     }
   }
-}
-if {[llength $moved]} {
-  utl::info FLW 970 "Legalising the repair moved cells on [llength [lsort -unique $moved]] nets."
-  global_route -start_incremental
+  utl::info FLW 970 "Legalising moved cells on [llength [lsort -unique $moved]] nets."
   foreach name [lsort -unique $moved] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend touched_nets $name
+    lappend ::touched_nets $name
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_REPORTS)/route_drc_repair.rpt -verbose 0
+  if {[llength $moved]} {
+    eco_detailed_route $name
+  }
+}
+global_route -start_incremental
+eco_legalise route_drc_repair
+source $::env(ECO_TIMING_TCL)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# SIGN-OFF HOLD
+# The repair prices most nets quickly. Extracted in full, as sign-off extracts, an endpoint that is still
+# short of the floor at either corner gets a delay buffer on its own load pin, placed beside it and
+# routed, and the layout is extracted and timed again.
+set floor $::env(ECO_HOLD_FLOOR)
+set added_holds 0
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+  set short {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $floor \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [[$path_end vertex] pin]
+      dict set short [get_full_name $pin] [expr {[$path_end slack] * 1e12}]
+    }
+  }
+  utl::info FLW 972 "Round $round: [dict size $short] endpoints hold by less than $floor ps in full extraction."
+  if {![dict size $short] || $round > 3} {
+    break
+  }
+  if {[dict size $short] > 100} {
+    utl::error FLW 973 "[dict size $short] endpoints short of hold in full extraction: not a few endpoints to mend one by one."
+  }
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  dict for {name slack} $short {
+    incr added_holds
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    utl::info FLW 974 "$name: hold slack [format %.1f $slack] ps, delay buffer eco_hold_$added_holds."
+    lappend ::touched_nets [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location \
+      [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_hold_$added_holds -net_name eco_hold_net_$added_holds
+    set buffer [$block findInst eco_hold_$added_holds]
+    foreach bterm [$buffer getITerms] {
+      if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
+        lappend ::touched_nets [[$bterm getNet] getName]
+        if {[[$bterm getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$bterm getNet] getWire]
+        }
+      }
+    }
+    lappend new_cells $buffer
+  }
+  eco_legalise route_drc_hold_$round
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -461,9 +575,25 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
-source $::env(ECO_TIMING_TCL)
+if {[dict size $short]} {
+  utl::warn FLW 975 "[dict size $short] endpoints still hold by less than $floor ps in full extraction after the delay buffers."
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# The figures of the run record: worst slack at each corner, and the worst paths out of and into the
+# ECO's new registers, in full extraction.
+set timing $::env(ECO_REPORTS)/timing_full_extraction.txt
+file delete $timing
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -corner $corner -format end -group_path_count 5 >> $timing
+    if {[llength $new_flops]} {
+      set flops [get_cells [lmap flop $new_flops {$flop getName}]]
+      report_checks -path_delay $delay -corner $corner -from $flops -format end -group_path_count 5 >> $timing
+      report_checks -path_delay $delay -corner $corner -to $flops -format end -group_path_count 5 >> $timing
+    }
+  }
+}
 
 # FILL
 filler_placement [dict keys $filler_masters]
@@ -471,9 +601,17 @@ global_connect
 check_placement
 
 # RESULTS
+# Added are all cells that the release did not hold, fill aside: the patch's, the repair's and the
+# delay buffers.
 set report [open $::env(ECO_REPORTS)/changes.txt w]
-puts $report "added [llength $new_cells]"
-foreach cell $new_cells {
+set added {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $released_places [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts $report "added [llength $added]"
+foreach cell $added {
   puts $report "  [$cell getName] [[$cell getMaster] getName]"
 }
 puts $report "removed [llength $removed]"
@@ -481,5 +619,37 @@ foreach line $removed {
   puts $report "  $line"
 }
 puts $report "rerouted [llength $rerouted]"
+# Against the release: nets whose wire changed or is new, and released cells moved or resized.
+set changed_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set signature [wire_signature $net]
+    if {![dict exists $released_wires [$net getName]] || [dict get $released_wires [$net getName]] ne $signature} {
+      incr changed_wires
+    }
+  }
+}
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released_places [$inst getName]]} {
+    lassign [dict get $released_places [$inst getName]] x y orient master
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved [$inst getName]
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      lappend resized "[$inst getName] $master [[$inst getMaster] getName]"
+    }
+  }
+}
+puts $report "wires_changed $changed_wires"
+puts $report "moved [llength $moved]"
+foreach name $moved {
+  puts $report "  $name"
+}
+puts $report "resized [llength $resized]"
+foreach line $resized {
+  puts $report "  $line"
+}
 close $report
 write_db $::env(ECO_OUT)
