@@ -24,6 +24,9 @@ $(ECO_SLICE)/synth.sdc: $(hqs_slice_SDC)
 
 ECO_hqs_slice_MACRO_LIBS := $(hqs_slice_MACRO_LIBS)
 ECO_hqs_top_MACRO_LIBS := $(ECO_SLICE)/views/hqs_slice_slow.lib
+# The copy keeps the date of each file whose content is unchanged, so synthesis follows the patched
+# RTL's content.
+$(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: $(wildcard $(ECO_SRC)/rtl/*.sv)
 $(eval $(call eco_synth_rule,hqs_slice,$(ECO_SRC)/designs/hqs_slice.json,$(ECO_SLICE)))
 $(eval $(call eco_synth_rule,hqs_top,$(ECO_SRC)/design.json,$(ECO_TOP)))
 

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Patched copy of the RTL and benches for an ECO, with design files that point at the copy."""
+"""Patched copy of the RTL and benches for an ECO, with design files that point at the copy.
+
+The copy is built afresh in a scratch folder, and only files whose content changed are written into
+the folder that make reads, so that an unchanged file keeps its date and its products stay built."""
 import argparse
 import json
 import pathlib
@@ -18,7 +21,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project root")
     args = parser.parse_args()
 
-    out = pathlib.Path(args.out)
+    final = pathlib.Path(args.out)
+    out = final.with_name(final.name + ".new")
     if out.exists():
         shutil.rmtree(out)
     (out / "designs").mkdir(parents=True)
@@ -39,7 +43,7 @@ def main():
     plusargs_file = pathlib.Path(args.eco) / "plusargs.json"
     plusargs = json.load(open(plusargs_file)) if plusargs_file.exists() else {}
 
-    prefix = str(out).rstrip("/") + "/"
+    prefix = str(final).rstrip("/") + "/"
     for source, target in (("designs/hqs_slice.json", out / "designs/hqs_slice.json"),
                            ("design.json", out / "design.json")):
         design = json.load(open(source))
@@ -49,6 +53,23 @@ def main():
         with open(target, "w") as handle:
             json.dump(design, handle, indent=1)
             handle.write("\n")
+
+    # Into the folder that make reads: changed and new files, and no file that the copy no longer has.
+    built = {path.relative_to(out) for path in out.rglob("*") if path.is_file()}
+    if final.exists():
+        for path in final.rglob("*"):
+            if path.is_file() and path.relative_to(final) not in built:
+                path.unlink()
+    written = 0
+    for relative in sorted(built):
+        source, target = out / relative, final / relative
+        if target.is_file() and target.read_bytes() == source.read_bytes():
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, target)
+        written += 1
+    shutil.rmtree(out)
+    print(f"eco_sources: {written} of {len(built)} files written to {final}")
 
 
 if __name__ == "__main__":

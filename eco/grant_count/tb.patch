@@ -201,17 +201,22 @@
  endmodule
 --- a/tb/hqs_tb.sv
 +++ b/tb/hqs_tb.sv
-@@ -241,6 +241,9 @@
+@@ -241,6 +241,14 @@
    int           max_stall_burst;
    bit           verbose;
    int           workload_gap;
 +  longint       port_transfers [8];
 +  longint       transfer_log [8][1024];
 +  longint       shown_log [8][1024];
++  // GRANTS reads of the workload run: items written, reads checked within bounds and exactly
++  int           grants_items;
++  int           grants_reads;
++  int           grants_exact;
++  bit           grants_polling;
  
    // SCAN SHIFT
    // The longest chain after stitching is the top's core_clk chain of about 3,000 flops, so 4,096 cycles
-@@ -440,6 +443,7 @@
+@@ -440,6 +448,7 @@
        if (gnt_valid[k] && gnt_ready[k] && !core_resetting) begin
          take_grant(k);
          grant_pending[k] = 0;
@@ -219,7 +224,7 @@
        end
        last_stalled[k] = gnt_valid[k] && !gnt_ready[k] && !core_resetting;
        if (last_stalled[k] || !gnt_ready[k]) begin
-@@ -468,8 +472,15 @@
+@@ -468,8 +477,15 @@
        for (int k = 0; k < 8; k++) begin
          grant_pending[k] = 0;
          last_stalled[k] = 0;
@@ -235,7 +240,7 @@
      // watchdog
      if (cycle > watchdog_cycles) begin
        sb.fail($sformatf("watchdog at cycle %0d", cycle));
-@@ -1059,6 +1070,10 @@
+@@ -1059,6 +1075,10 @@
      latency_slices = 0;
      latency_worst = 0;
      max_stall_burst = 0;
@@ -246,7 +251,7 @@
      ahb_state = 0;
      ahb_issued = 0;
      ahb_done = 0;
-@@ -1080,6 +1095,7 @@
+@@ -1080,6 +1100,7 @@
        ready_percent[k] = 100;
        ready_held[k] = 0;
        grant_pending[k] = 0;
@@ -254,7 +259,7 @@
        last_stalled[k] = 0;
        last_stall[k] = -100;
        stall_watch[k] = 0;
-@@ -1150,6 +1166,112 @@
+@@ -1150,6 +1171,108 @@
      endcase
    end
  
@@ -262,10 +267,6 @@
 +  // Addresses and data of these accesses take nothing from the random numbers that the enqueue drivers draw.
 +  localparam int GRANTS_OFFSET = 'h0018;
 +  localparam int GRANT_BUFFER = 4;
-+  int grants_items;
-+  int grants_reads;
-+  int grants_exact;
-+  bit grants_polling;
 +
 +  function automatic logic [31:0] grants_address(int k);
 +    return {12'h0, 1'b0, 3'(k), 16'(GRANTS_OFFSET)};
@@ -367,7 +368,7 @@
    // WORKLOAD: SATURATION OF ALL EIGHT SLICES WITH CONFIGURATION TRAFFIC
    bit config_traffic_on;
  
-@@ -1228,6 +1350,13 @@
+@@ -1228,6 +1351,13 @@
            check_register(slice_address(k, 'h0004), value, 32'hFFFF_FFFF);
          end
        endcase
@@ -381,7 +382,7 @@
      end
    endtask
  
-@@ -1269,6 +1398,9 @@
+@@ -1269,6 +1399,9 @@
      wait (ahb_done == ahb_issued);
      report_interval(8'hFF);
      report_window();
@@ -391,7 +392,7 @@
      finish_run(1);
    endtask
  
-@@ -1953,7 +2085,8 @@
+@@ -1953,7 +2086,8 @@
      check_error(slice_address(0, 'h0004), 1'b1, 3'd1);
      check_error(slice_address(0, 'h0006), 1'b0, 3'd2);
      check_error(slice_address(0, 'h0005), 1'b1, 3'd2);
