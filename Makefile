@@ -90,7 +90,7 @@ early: $(SLICE)/placed.def $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
 # A random pattern through every chain of the routed netlist, and the same run on a copy with chain 2
 # cut in the middle, which must fail.
 SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(SLICE)/final.v --libs $(SLOW_LIBS) \
-  --models tb/cells/ICGx1_ASAP7_75t_L.sv $(wildcard tb/sram/*.sv) --bench tb/scan/hqs_slice_scan_tb.sv --threads $(THREADS)
+  --models $(wildcard tb/cells/*.sv) $(wildcard tb/sram/*.sv) --bench tb/scan/hqs_slice_scan_tb.sv --threads $(THREADS)
 scan-sim: $(SLICE)/final.def
 	$(SCAN_SIM) --out $(SLICE)/scan_sim
 scan-sim-faults: $(SLICE)/final.def

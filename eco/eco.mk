@@ -188,3 +188,17 @@ ifndef ECO_INNER
 handoff: eco-handoff
 signoff: eco eco-own-checks eco-views-compare eco-views-compare-faults
 endif
+
+# TIMING OF THE NEW FLOPS' PATHS
+# Paths out of and into the count's flops in the patched slice at SS and FF: the patched layout, read
+# with the parasitics that the latest sign-off run of the slice ECO extracted from it.
+ECO_SIGNOFF_SLICE := $(BUILD)/signoff/hqs_slice_eco
+eco_links = LINK_LIBS="$(1) $(hqs_slice_MACRO_LIBS)" LINK_ODB=$(ECO_SLICE_RESULTS)/6_final.odb \
+  LINK_SPEF=$(ECO_SIGNOFF_SLICE)/parasitics/$(2).spef LINK_SDC=constraints/hqs_slice.func.sdc LINK_CORNER=$(2) \
+  LINK_FLOPS="u_config.grant_count*" $(PNR_SCRIPT) flow/eco/report_links.tcl
+.PHONY: eco-links
+eco-links:
+	$(call eco_links,$(SLOW_LIBS),SS) > $(ECO_SLICE)/links.txt.new
+	$(call eco_links,$(FAST_LIBS),FF) >> $(ECO_SLICE)/links.txt.new
+	grep "^LINKS" $(ECO_SLICE)/links.txt.new
+	mv $(ECO_SLICE)/links.txt.new $(ECO_SLICE)/links.txt

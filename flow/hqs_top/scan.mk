@@ -4,7 +4,7 @@
 TOP ?= $(BUILD)/hqs_top
 TOP_SCAN_DIR ?= $(TOP)/scan_sim
 TOP_SCAN_SIM = python3 scripts/top_scan_shift_sim.py --netlist $(TOP)/final.v --slice-netlist $(SLICE)/final.v \
-  --libs $(SLOW_LIBS) --models tb/cells/ICGx1_ASAP7_75t_L.sv $(wildcard tb/sram/*.sv) \
+  --libs $(SLOW_LIBS) --models $(wildcard tb/cells/*.sv) $(wildcard tb/sram/*.sv) \
   --bench tb/scan/hqs_top_scan_tb.sv --threads $(THREADS)
 
 .PHONY: top-scan-sim top-scan-sim-faults
