@@ -159,7 +159,7 @@ ECO_OWN = $(MAKE) --no-print-directory -o $(ECO_SLICE)/final.def -o $(ECO_TOP)/f
 eco-own-checks: $(ECO_SRC)/design.json $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
 	$(ECO_OWN) xcheck scan-sim scan-sim-faults scan-enable top-scan-sim top-scan-sim-faults \
 	  top-flat top-flat-fault top-check-final top-check-final-faults
-	python3 scripts/check_floorplan.py --def $(ECO_SLICE)/final.def --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef
+	python3 scripts/check_floorplan.py --def $(ECO_SLICE)/final.def --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef --routed
 	python3 scripts/check_vt_mix.py $(ECO_SLICE)/final.v
 	python3 scripts/check_vt_mix.py $(ECO_TOP)/final.v
 

@@ -37,9 +37,11 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "pins": {}, "block": False}
+                    masters[name] = {"size": (0.0, 0.0), "pins": {}, "block": False, "spacer": False}
                 elif name and words[0] == "CLASS" and words[1] == "BLOCK":
                     masters[name]["block"] = True
+                elif name and words[:3] == ["CLASS", "CORE", "SPACER"]:
+                    masters[name]["spacer"] = True
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
@@ -179,6 +181,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout: fill and decap cells (LEF class CORE SPACER) are left out of utilization")
     args = parser.parse_args()
 
     for path in (args.def_path, args.config, args.lef_dir):
@@ -208,6 +212,13 @@ def main():
     core = [float(value) for value in need("CORE_AREA").split()]
     macros = {name: part for name, part in design["components"].items() if masters[part["master"]]["block"]}
     cells = {name: part for name, part in design["components"].items() if not masters[part["master"]]["block"]}
+    spacers = {name for name, part in cells.items() if masters[part["master"]]["spacer"]}
+    if args.routed:
+        if not spacers:
+            faults.append("a routed layout with no fill or decap cell")
+        cells = {name: part for name, part in cells.items() if name not in spacers}
+    elif spacers:
+        faults.append(f"{len(spacers)} fill or decap cells in a placed layout; a routed one needs --routed")
 
     # Utilization
     macro_area = sum(math.prod(masters[part["master"]]["size"]) for part in macros.values())
