@@ -147,18 +147,22 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
 
    * - Chains
      - Clock
-     - Flops in each
+     - Flops in each, release 1.0
+     - Flops in each, release 1.1
    * - 0 to 31, chain *j* of slice *k* on ``scan_in[4k+j]`` and ``scan_out[4k+j]``, then 30 of the top's flops
      - ``core_clk``
      - 2,033 (even *j*) or 2,034 (odd *j*)
+     - 2,041 (even *j*) or 2,042 (odd *j*)
    * - 32, the top
      - ``core_clk``
+     - 2,014
      - 2,014
    * - 33, the top
      - ``ahb_clk``
      - 95
+     - 95
 
-The flop counts come from the scan shift simulations of run 029, in which every chain shifted a random pattern. A pattern takes 2,034 shift cycles, 20.3 us at 100 MHz.
+The flop counts come from the scan shift simulations of run 029 (release 1.0) and run 034 (release 1.1), in which every chain shifted a random pattern. Release 1.1 splices the 32 flops of each slice's grant count into its four chains, 8 in each, so every slice chain is 8 flops longer and keeps its parity: ``scan_out`` is the shifted pattern or its complement as in release 1.0. A pattern takes 2,034 shift cycles in release 1.0 and 2,042 in release 1.1, 20.3 us and 20.4 us at 100 MHz.
 
 To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz, rising together at their pins. A capture is one pulse of ``core_clk`` or of ``ahb_clk`` alone, with ``scan_en`` low, because the paths between the clocks are bounded to 1 ns but not timed against each other. The scan pins lie on the south edge.
 

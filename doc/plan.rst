@@ -382,8 +382,8 @@ Clocks and resets
 - Configuration requests cross to the core through a request and acknowledge handshake with two-flop synchronizers and held data. Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
 - In ``shift`` both clocks run at 100 MHz and rise together at their pins. The shift mode's constraints leave ``scan_en`` free with the port budget of half the shift period, so shift paths, capture paths within each clock and the enable's arrival at every scan mux and clock gate of both levels are timed at SS and FF. ``func`` holds it low.
 - A capture pulses one clock alone, ``core_clk`` or ``ahb_clk``. The paths between the clocks are only bounded (1 ns), and an AHB register that captured on the same edge would reach the crossing's core flops about 0.2 ns before their clock at FF.
-- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,014 scan flops in four chains of 2,003 or 2,004, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``. In one chain the former would set the shift time of the whole block at 2,974 cycles, 48% above the slice chains. So 30 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,033 or 2,034 flops, and the other 2,014 form chain 32. Chain 33 holds the ``ahb_clk`` flops. The scan ports are unchanged.
-- Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.7 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029).
+- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,014 scan flops in four chains of 2,003 or 2,004, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``. In one chain the former would set the shift time of the whole block at 2,974 cycles, 48% above the slice chains. So 30 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,033 or 2,034 flops, and the other 2,014 form chain 32. Chain 33 holds the ``ahb_clk`` flops. The scan ports are unchanged. Release 1.1 splices each slice's 32 grant count flops into its chains, 8 in each, so a slice holds 8,046 scan flops in chains of 2,011 or 2,012, and chains 0 to 31 hold 2,041 or 2,042 (run 034).
+- Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.7 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029). In release 1.1 the longest chain holds 2,042 flops, 20.4 us a pattern (run 034).
 - ``core_rst_n`` and ``ahb_rst_n`` are asynchronous at the pins. Each domain synchronizes its own reset in three flops and distributes it as a synchronous reset, with one more stage into each slice. The kit's scan flops have no asynchronous reset, so both clocks must run during either reset. The minimum lengths and the effect of each reset alone are specified in *Interface and behaviour*, section Resets.
 
 Power and IR drop

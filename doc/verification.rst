@@ -126,7 +126,7 @@ Four-state check
 Scan shift
 ----------
 
-``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that passes other than its own slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of run 029 every chain shifts: 2,003 and 2,004 flops in the slice's chains, 2,033 and 2,034 in chains 0 to 31 of the top, each a slice chain with 30 of the top's flops after it, 2,014 in chain 32 and 95 in chain 33. The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone.
+``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that passes other than its own slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of run 029 every chain shifts: 2,003 and 2,004 flops in the slice's chains, 2,033 and 2,034 in chains 0 to 31 of the top, each a slice chain with 30 of the top's flops after it, 2,014 in chain 32 and 95 in chain 33. The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone. On the layouts of release 1.1, ``make eco-own-checks`` runs the same simulations and fault targets on the patched netlists (run 034): 2,011 and 2,012 flops in the slice's chains, 2,041 and 2,042 in chains 0 to 31, 2,014 in chain 32 and 95 in chain 33, every chain shifting, and each cut copy failing on its own chain alone.
 
 Design review coverage
 ----------------------

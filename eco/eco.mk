@@ -127,10 +127,10 @@ eco: eco-slice eco-top
 # The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The slice's signal
 # wiring changed on every routing layer, while the top kept its M8 and M9 straps.
 eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
-	python3 scripts/eco_frozen.py --changes $(ECO_SLICE_REPORTS)/changes.txt --start build/hqs_slice/final.def \
+	python3 scripts/eco_frozen.py --changes $(ECO_SLICE_REPORTS)/changes.txt --start build/hqs_slice/final.def --final build/eco/hqs_slice/final.def \
 	  --reason "functional ECO on the slice of release 1.0: the grant count, its clock gate and the read data's cones" \
 	  --out signoff/hqs_slice_eco.frozen.toml
-	python3 scripts/eco_frozen.py --changes $(ECO_TOP_REPORTS)/changes.txt --start build/hqs_top/final.def \
+	python3 scripts/eco_frozen.py --changes $(ECO_TOP_REPORTS)/changes.txt --start build/hqs_top/final.def --final build/eco/hqs_top/final.def \
 	  --layers M8 M9 --reason "functional ECO on the top of release 1.0: the AHB slave's address map takes offset 0x0018" \
 	  --out signoff/hqs_top_eco.frozen.toml
 .PHONY: eco-frozen

@@ -11,6 +11,19 @@ hqs_slice,setup_slack_ns,0.031296
 hqs_slice,synth_cells,43969
 hqs_slice,timed_endpoints,41478
 hqs_slice,wire_length_um,352050
+hqs_slice_eco,bench_grants_checked,103
+hqs_slice_eco,cell_area_um2,7213.5
+hqs_slice_eco,core_area_um2,21143.6
+hqs_slice_eco,die_area_um2,21780
+hqs_slice_eco,excepted_endpoints,0
+hqs_slice_eco,exceptions,1
+hqs_slice_eco,hold_slack_ns,0.012915
+hqs_slice_eco,period_ns,1.1198
+hqs_slice_eco,power_mw,47.1153
+hqs_slice_eco,setup_slack_ns,0.025283
+hqs_slice_eco,synth_cells,45052
+hqs_slice_eco,timed_endpoints,41641
+hqs_slice_eco,wire_length_um,360240
 hqs_top,bench_grant_interval_cycles,3
 hqs_top,bench_grant_latency_cycles,9
 hqs_top,bench_saturated_from_ns,5016.1

@@ -29,16 +29,49 @@ def read_changes(path):
     return counts, lists
 
 
+def routed_nets(path):
+    """Each net of a DEF with the text of its routing, from + ROUTED on (empty for a net with no wire)."""
+    nets = {}
+    inside = False
+    name, parts = None, []
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        text = line.strip()
+        if text.startswith("- "):
+            name, parts = text.split()[1], [text]
+        elif name is not None:
+            parts.append(text)
+        if text.endswith(";") and name is not None:
+            statement = " ".join(parts)
+            nets[name] = statement[statement.find("+ ROUTED"):] if "+ ROUTED" in statement else ""
+            name = None
+    if not nets:
+        sys.exit(f"{path} has no net")
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--changes", required=True, help="changes report of the patch stage")
-    parser.add_argument("--start", required=True)
+    parser.add_argument("--start", required=True, help="routed DEF of the release")
+    parser.add_argument("--final", required=True, help="routed DEF of the ECO")
     parser.add_argument("--layers", nargs="*", default=[])
     parser.add_argument("--reason", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     counts, lists = read_changes(args.changes)
+    # Nets routed again: new nets, nets whose routing differs from the release's, and the release's nets
+    # that the patch removed.
+    start, final = routed_nets(args.start), routed_nets(args.final)
+    changed = sum(1 for name, route in final.items() if start.get(name) != route)
+    removed_nets = sum(1 for name in start if name not in final)
     if not counts["removed"]:
         sys.exit(f"{args.changes} lists no removed cell")
     # Each cell under except with the reason that its own line of the change report gives.
@@ -60,12 +93,13 @@ def main():
         handle.write(f'reason = "{args.reason}"\n')
         handle.write("except = [\n  " + "\n  ".join(entries) + "\n]\n")
         # The stage's own counts bound sign-off's figures, so that a later change of the stage shows.
-        handle.write(f"\n# The ECO stage's counts from {source}.\n")
+        handle.write(f"\n# The ECO stage's counts from {source}; nets routed again are counted from\n"
+                     f"# {args.start} and {args.final}: {changed} new or changed and {removed_nets} removed.\n")
         for figure, low, high in (("cells_added", counts["added"], counts["added"]),
                                   ("cells_removed", counts["removed"], counts["removed"]),
                                   ("cells_moved", None, counts["moved"]),
                                   ("cells_resized", None, counts["resized"]),
-                                  ("nets_rerouted", None, counts["wires_changed"])):
+                                  ("nets_rerouted", changed + removed_nets, changed + removed_nets)):
             handle.write(f'[[goal]]\nfigure = "{figure}"\n')
             if low is not None:
                 handle.write(f"min = {low}\n")
