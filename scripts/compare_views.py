@@ -11,6 +11,7 @@ import hashlib
 import os
 import re
 import sys
+from collections import Counter
 
 
 class Fault(Exception):
@@ -107,8 +108,14 @@ def difference(name, before, after):
                 f"{changed} of {max(len(tables_a), len(tables_b))} tables changed")
     if name.endswith(".sdc"):
         a, b = sdc_commands(before), sdc_commands(after)
-        changed = sum(1 for x, y in zip(a, b) if x != y) + abs(len(a) - len(b))
-        return "commands same, comments changed" if a == b else f"{changed} of {max(len(a), len(b))} commands changed"
+        if a == b:
+            return "commands same, comments changed"
+        changed = sum((Counter(b) - Counter(a)).values())
+        # A port budget that counts from another reference register, with the same values.
+        strip = lambda lines: [re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin REF", line) for line in lines]
+        values = sum((Counter(strip(b)) - Counter(strip(a))).values())
+        return (f"{changed} of {len(b)} commands new or changed, {changed - values} of them only in the "
+                f"reference register that a port budget counts from")
     if name.endswith(".v"):
         module = os.path.basename(name).split(".")[0]
         same = verilog_ports(before, module) == verilog_ports(after, module)
