@@ -143,15 +143,16 @@ own-checks: final
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 
-# Release 1.0's two configurations are signed off first, then those of the grant count ECO, whose builds,
-# own checks and views eco/eco.mk adds to this target.
-# SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the release bars.
+# Release 1.0's two configurations are signed off by signoff-release, and those of the grant count ECO by
+# signoff-eco (eco/eco.mk), each slice before its top. The two share no output, so make -j2 runs them side
+# by side. SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the
+# release bars.
 SIGNOFF_ARGS ?=
-signoff: final own-checks handoff
+.PHONY: signoff-release
+signoff: signoff-release
+signoff-release: final own-checks handoff
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice.toml
 	$(if $(hqs_top_RTL),signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top.toml)
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_eco.toml
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_eco.toml
 
 # The tables of the integration notes, read from the routed layouts.
 tables: final top-routed

@@ -288,6 +288,38 @@ SDC
 - Port delays are given against the clock pin of the register nearest the mean clock arrival (``-reference_pin``), because the port budgets above count from that arrival. The pin was chosen at SS.
 - Times are in ps and capacitances in fF. Input drivers and output loads are those of the port budgets above.
 
+Release 1.1: views to take again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (the grant count ECO) changes the routed layouts of both levels but not their ports, pins or outlines. ``make eco-views-compare`` builds the ECO's views into ``build/eco/handoff/`` with their own manifest and compares each file with release 1.0's (``scripts/compare_views.py``). On the layouts of run 034 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Release 1.1
+     - What changed
+   * - LEF of both levels
+     - As delivered (same checksum)
+     - Nothing: the ECO keeps every pin, the outline and the obstructions
+   * - GDS of both levels
+     - Take again
+     - The patched cells and wires; the top's GDS holds the patched slices
+   * - Liberty of both levels at SS, TT and FF
+     - Take again
+     - Same pins (154 in the slice, 616 at the top); 831 to 852 of the slice's 908 tables and 629 to 636 of the top's 3,532 changed in value
+   * - Netlists, with and without physical cells
+     - Take again
+     - Same ports; cells and nets changed
+   * - SPEF of both levels
+     - Take again
+     - The patched nets
+   * - SDC of both levels and modes
+     - Take again
+     - Port delays unchanged; 306 commands in each slice file and 231 and 233 in the top's count from another reference register, since the mean clock arrival moved to another register
+
+So chip integration keeps the abstracts and takes every other view again, with the chain lengths under Scan above. The comparison fails when a view named in a manifest is missing or differs from its checksum (``make eco-views-compare-faults``, seen to fail on a copy without the slice's LEF).
+
 SRAM views
 ~~~~~~~~~~
 

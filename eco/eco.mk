@@ -183,10 +183,14 @@ eco-views-compare-faults: eco-handoff
 	grep -q "hqs_slice.lef is named in the manifest but missing" $(ECO)/views_compare_fault.txt
 
 # The release's sign-off and hand-off take the ECO's along: its layouts, own checks, views and their
-# comparison with the release's.
+# comparison with the release's, then the sign-off of both ECO configurations.
 ifndef ECO_INNER
+.PHONY: signoff-eco
 handoff: eco-handoff
-signoff: eco eco-own-checks eco-views-compare eco-views-compare-faults
+signoff: signoff-eco
+signoff-eco: eco eco-own-checks eco-views-compare eco-views-compare-faults
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_eco.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_eco.toml
 endif
 
 # TIMING OF THE NEW FLOPS' PATHS
