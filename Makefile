@@ -143,16 +143,27 @@ own-checks: final
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 
-# Release 1.0's two configurations are signed off by signoff-release, and those of the grant count ECO by
-# signoff-eco (eco/eco.mk), each slice before its top. The two share no output, so make -j2 runs them side
-# by side. SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the
-# release bars.
+# Everything that sign-off reads is built first, one step at a time whatever -j says, since the flow's
+# own steps must not run side by side. Then release 1.0's two configurations and those of the grant count
+# ECO (eco/eco.mk) are signed off in two chains side by side, each slice before its top, each chain with a
+# log of its own that is printed when both have ended. signoff-release and signoff-eco run one chain alone.
+# SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the release bars.
 SIGNOFF_ARGS ?=
-.PHONY: signoff-release
-signoff: signoff-release
-signoff-release: final own-checks handoff
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice.toml
-	$(if $(hqs_top_RTL),signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top.toml)
+SIGNOFF_BUILDS += final own-checks handoff
+signoff_release = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice.toml \
+  $(if $(hqs_top_RTL),&& signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top.toml)
+.PHONY: signoff-release signoff-builds
+signoff-builds:
+	$(MAKE) -j1 $(SIGNOFF_BUILDS)
+signoff-release: signoff-builds
+	$(signoff_release)
+signoff: signoff-builds
+	mkdir -p $(BUILD)/signoff-logs
+	( $(signoff_release) ) > $(BUILD)/signoff-logs/release.log 2>&1 & release=$$!; \
+	( $(signoff_eco) ) > $(BUILD)/signoff-logs/eco.log 2>&1 & eco=$$!; \
+	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
+	cat $(BUILD)/signoff-logs/release.log $(BUILD)/signoff-logs/eco.log; \
+	test $$release_status -eq 0 -a $$eco_status -eq 0
 
 # The tables of the integration notes, read from the routed layouts.
 tables: final top-routed

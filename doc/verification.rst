@@ -118,6 +118,17 @@ The age run is left out of sign-off, because it needs 2^24 cycles of the slice a
 
 Both benches read ``tests/cases/`` only. ``+seed=N`` changes the gaps and random choices, and ``+verbose`` prints every message, grant and access.
 
+Grant count (release 1.1)
+-------------------------
+
+Release 1.1's bench changes are a patch (``eco/grant_count/tb.patch``) that make applies with the RTL patch to a copy in ``build/eco/src``; both ECO sign-off configurations run the patched benches.
+
+- The slice bench's ``+test=grants`` compares every ``GRANTS`` read with the count of grants that the bench saw the slice issue up to the cycle in which the read reached the slice, the cycle whose ``now`` a ``NOW`` read returns: 0 before traffic, 60 reads under traffic at random gaps (at least 5 of them in a grant's own cycle and 5 one cycle before one), reads with credits withheld (the count stands) and after they return, a write (ignored), a core reset in mid-traffic and counting after it, the drained total, and 0 after an idle reset.
+- The top bench's workload run reads each slice's ``GRANTS`` among its configuration traffic, every eighth time after a write to it, and holds each read between the grants that the port had shown and those that could still sit in the port's buffer. After the workload it reads every slice's exact count, then after a write, after an AHB reset (kept) and after a core reset (0, with a read offered in the first cycle after the reset pin rises answered once the store clear ends), and again with every port held (4, the grant buffer's depth) and once traffic after the reset drained. ``config_race`` now expects ERROR at 0x001C and 0x00FC, the first and last free offsets.
+- Each bench prints ``FIGURE grants_checked``, the number of ``GRANTS`` reads that it compared (103 in the slice, 240 at the top, fixed by seed), and each ECO configuration holds that number as a goal.
+- On release 1.0's RTL the patched benches fail: the top with ``BENCH FAIL 441 errors``, starting with ``FAIL GRANTS read of slice 4 got ERROR``, and the slice with ``BENCH FAIL 102 errors`` (run 033).
+- The count's bits above bit 10 never change in these runs. They are covered only by sign-off's equivalence proof of each patched layout against the patched netlist.
+
 Four-state check
 ----------------
 

@@ -187,10 +187,11 @@ eco-views-compare-faults: eco-handoff
 ifndef ECO_INNER
 .PHONY: signoff-eco
 handoff: eco-handoff
-signoff: signoff-eco
-signoff-eco: eco eco-own-checks eco-views-compare eco-views-compare-faults
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_eco.toml
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_eco.toml
+SIGNOFF_BUILDS += eco eco-own-checks eco-views-compare eco-views-compare-faults
+signoff_eco = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_eco.toml \
+  && signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_eco.toml
+signoff-eco: signoff-builds
+	$(signoff_eco)
 endif
 
 # TIMING OF THE NEW FLOPS' PATHS

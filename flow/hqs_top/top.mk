@@ -225,7 +225,7 @@ doc/images/hqs_top_routed.png: $(TOP)/final.def flow/hqs_top/image.tcl
 # EVERYTHING AFTER THE SLICE
 # Sign-off of the top reads the routed layout and GDS, and the own checks run beside it.
 top-routed: top-final top-check-final top-check-final-faults top-clock-routed top-routed-report top-flat top-flat-fault
-signoff: top-routed
+SIGNOFF_BUILDS += top-routed
 
 # The bumps' feed points for sign-off, committed so that the configuration reads without a build.
 top-power-sources: $(TOP)/bumps/sources.toml
