@@ -25,7 +25,7 @@ flow's finishing step. The release's routed DEFs are rebuilt unchanged (``2264fe
    * - Cells added by the patch, gates removed
      - 490, 218
      - 36, 30
-   * - Hold buffers of the repair on the ECO's nets
+   * - Hold buffers that the repair inserted on the ECO's nets (it undid both rounds, so none was kept; corrected in run 034)
      - 352 (aim 30 ps)
      - 1 (aim 15 ps)
    * - Nets routed again

@@ -53,3 +53,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 033,2026-12-24,20925b1,hqs_slice,eco patch,+21.1,0,13.1,0,0,,,grant count ECO on the routed slice of release 1.0; stage figures only; 490 cells added and 218 removed; 352 hold buffers; chains 2011 and 2012
 033,2026-12-24,9fe0832,hqs_top,eco patch,+108.4,0,9.8,0,0,2235.7,,top ECO layout checks passed (frozen slack electrical clocks placement routing); 36 cells added and 30 removed
 033,2026-12-24,20925b1,hqs_slice,eco sign-off (stopped),,,-1.5,0,,7213.7,,whole sign-off of the slice ECO stopped at the session end with 16 checks passed; failed slack (hold -1.5 ps at FF on one splice link) and parasitics (70 nets partial); listed in tb/pending
+034,2026-12-24,8e9a496,hqs_slice,eco patch,+21.1,0,12.7,0,0,,51295,ECO stage with the new flops named as the release's registers and the router started ahead of the edits; full extraction found no endpoint under 6 ps; 490 cells added and 218 removed; no hold buffer kept
+034,2026-12-24,8e9a496,hqs_slice,eco sign-off,0,0,12.9,,0,7213.5,51295,whole run with --record: 28 passed; goals failed on nets_rerouted 1320 against the stage's 1084; 0 nets partial; splice link +38.9 ps at FF
+034,2026-12-24,4e5ae9b,hqs_slice,eco sign-off,0,0,12.9,,0,7213.5,51295,SIGNOFF PASS with 30 checks; setup +25.3 ps; frozen goals from the two DEFs; drop 0.564%; mutants 96.7% and 100%
+034,2026-12-24,080303c,hqs_top,eco sign-off,0,0,9.8,,,2235.7,14706,every check but drc passed (29) with --record; setup +108.4 ps; levels passed on the slice ECO's run; 36 cells added and 30 removed
+034,2026-12-24,f41851e,hqs_top,eco own checks,,,11.0,,,,,make eco-own-checks: 34 of 34 chains shift (2041 2042 2014 95); flat +21.0 ps setup SS and +11.0 ps hold FF; four-state run passed; floorplan and Vt by hand at 7200f3d

@@ -41,3 +41,21 @@ hqs_top,setup_slack_ns,0.108443
 hqs_top,synth_cells,7814
 hqs_top,timed_endpoints,17522
 hqs_top,wire_length_um,327256
+hqs_top_eco,bench_grant_interval_cycles,3
+hqs_top_eco,bench_grant_latency_cycles,9
+hqs_top_eco,bench_grants_checked,240
+hqs_top_eco,bench_saturated_from_ns,5016.1
+hqs_top_eco,bench_saturated_to_ns,10209.8
+hqs_top_eco,cell_area_um2,2235.65
+hqs_top_eco,core_area_um2,203219
+hqs_top_eco,die_area_um2,205231
+hqs_top_eco,excepted_endpoints,3534
+hqs_top_eco,exceptions,13
+hqs_top_eco,hold_slack_ns,0.009842
+hqs_top_eco,max_delays_ns,1
+hqs_top_eco,period_ns,1.1198
+hqs_top_eco,power_mw,383.028
+hqs_top_eco,setup_slack_ns,0.108443
+hqs_top_eco,synth_cells,7794
+hqs_top_eco,timed_endpoints,17522
+hqs_top_eco,wire_length_um,327513
