@@ -12,11 +12,19 @@ The cause
 ---------
 
 The 70 nets were read from sign-off's SPEF with OpenSTA's annotation report, on sign-off's layout
-(``report_parasitic_annotation -report_unannotated``, run by hand in a scratch folder). Sorted, every one
-had a pin on one of the 32 new count flops: the nets into their data and scan inputs (the ECO's cone
-nets, and the release's nets that now lead into a new flop's scan input, such as ``_03596_`` from
-``u_state.age_high[43]`` QN to ``grant_count[4]`` SI), their output nets, and the new clock gate's output.
-No net of a removed gate, none of the repair's and no other net of the release was among them.
+(``report_parasitic_annotation -report_unannotated``, run by hand in a scratch folder). It lists the same
+70 nets as partially annotated, and every one has a pin on one of the 32 new count flops:
+
+- 32 ECO nets into the flops' data inputs, from the count's cone;
+- the flops' 32 output nets;
+- the new clock gate's output net;
+- 5 nets of the release that now also reach a new flop: the three chain links from
+  ``u_state.age_high[43]``, ``u_state.backlog[407]`` and ``u_candidates.pointer[38]`` (``_03596_`` is the
+  first), a buffer of the release's repair into a scan input, and a buffer of the scan enable into the
+  flops' SE pins.
+
+No net of a removed gate, none of the repair's, and no other net of the release is among them. (The
+report's 55 unannotated drivers are tie cells, which carry no wire.)
 
 The release's database holds a flop read from an escaped netlist identifier with its brackets escaped
 (``u_state.age_high\[43\]$_SDFF_PP0_``); the stage had created the new flops as
