@@ -214,15 +214,43 @@ do not pass the patched cells.
 DRC draws
 ---------
 
-Each draw is ``signoff run --only drc --seed N --out build/drc-LEVEL-seedN`` on the layouts above, at two
-threads, beside the other runs. At the slice the default draw of the whole run and seeds 2 to 7 had
-ended when release 1.1 was committed, each with ``PASS  drc  3 of 3 items passed`` and no judged marker::
+Each extra draw is ``signoff run --only drc --seed N --out build/drc-LEVEL-seedN`` on the layouts above, at
+one or two threads, beside the other runs. Every draw gave ``PASS  drc  3 of 3 items passed`` with no
+judged marker. The default draws are those of the whole runs (the slice's of run 034, and the top's of the
+release run 035, whose GDS is the same apart from header dates). ``scripts/drc_window_cover.py`` counts the
+windows that the draws covered together::
 
-    drc_window_cover: 136 of 238 windows (57.1%) in at least one draw
+    drc_window_cover: 157 of 238 windows (66.0%) in at least one draw
+    drc_window_cover: of the 81 windows that no draw covered, 35 lie at least half over macros and 28 over none
+    drc_window_cover: 1063 of 2088 windows (50.9%) in at least one draw
 
-Their new windows fell from 48, 34, 24 and 12 to 8, 7 and 3, so the draw is not uniform over the windows
-and 90% may not be reachable by seeds. Seeds 8 to 13 at the slice and seeds 3, 4 and 5 at the top were
-still running.
+The slice had the default draw and seeds 2 to 16, the top the default draw and seeds 3, 4 and 5. The
+slice's draws found 48, 34, 24, 12, 8, 7, 3, 5, 5, 2, 5, 1, 0, 3, 0 and 0 new windows, so the draw is not
+uniform over the die, and more seeds are unlikely to reach the aim of 90%. The map of the slice's windows
+(north at the top; ``#`` drawn, ``m`` never drawn and at least half over an SRAM, ``.`` never drawn)::
+
+    ........##.mmm
+    .....######mmm
+    .##########mmm
+    ###########mmm
+    ##########mmmm
+    .###########..
+    m.##########m.
+    #.##########m#
+    m.##########m.
+    m.m########.m.
+    m.m########.##
+    m.##########mm
+    m.##########mm
+    m.##########mm
+    ..###########.
+    ...########...
+    ...#.######.#.
+
+Every draw falls on the logic between the SRAM columns; the columns of SRAMs, the channels beside them
+and the corners of the north and south edges were never drawn. Those 81 windows of the slice and 1,025 of
+the top's stay unchecked. The window count of the top could not be placed on the die by the script (its
+straps cross every window), so only its share is given.
 
 What failed on the way
 ----------------------

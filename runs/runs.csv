@@ -58,3 +58,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 034,2026-12-24,4e5ae9b,hqs_slice,eco sign-off,0,0,12.9,,0,7213.5,51295,SIGNOFF PASS with 30 checks; setup +25.3 ps; frozen goals from the two DEFs; drop 0.564%; mutants 96.7% and 100%
 034,2026-12-24,080303c,hqs_top,eco sign-off,0,0,9.8,,,2235.7,14706,every check but drc passed (29) with --record; setup +108.4 ps; levels passed on the slice ECO's run; 36 cells added and 30 removed
 034,2026-12-24,f41851e,hqs_top,eco own checks,,,11.0,,,,,make eco-own-checks: 34 of 34 chains shift (2041 2042 2014 95); flat +21.0 ps setup SS and +11.0 ps hold FF; four-state run passed; floorplan and Vt by hand at 7200f3d
+034,2026-12-24,f41851e,hqs_slice,drc seeds 2 to 16,,,,,0,,,fifteen more DRC draws of the slice ECO; no judged marker; 157 of 238 windows with the default draw; the last draws found 0 to 3 new windows
+034,2026-12-24,bb8c815,hqs_top,drc seeds 3 4 5,,,,,0,,,three more DRC draws of the top ECO; no judged marker; 1063 of 2088 windows with run 035's default draw
+035,2026-12-24,47b2e49,hqs_slice,release,0,0,12.7,,0,7181.9,51023,make signoff --release from a fresh clone of v1.1 in 131 min; SIGNOFF PASS with 29 checks; record equal to run 030
+035,2026-12-24,47b2e49,hqs_top,release,0,0,9.8,,0,2235.1,14700,SIGNOFF PASS with 30 checks; record equal to run 030; same routed DEFs
+035,2026-12-24,47b2e49,hqs_slice,eco release,0,0,12.9,,0,7213.5,51295,SIGNOFF PASS hqs_slice_eco with 30 checks under the release bars; record equal to run 034
+035,2026-12-24,47b2e49,hqs_top,eco release,0,0,9.8,,0,2235.7,14706,SIGNOFF PASS hqs_top_eco with 31 checks including drc (default draw 0 markers) and levels; record equal to run 034
