@@ -335,7 +335,7 @@ Each slice holds eight single-port SRAMs, so the block holds 64: four ``fakeram7
 What was not checked
 --------------------
 
-- DRC outside the drawn windows. Sign-off's deck checks a drawn fifth of each level's windows. On the signed-off layouts four draws at each level found no judged marker and covered 118 of the slice's 238 windows and 1,064 of the top's 2,088 (runs 030 and 032). The other windows were never checked.
+- DRC outside the drawn windows. Sign-off's deck checks a drawn fifth of each level's windows. On the signed-off layouts four draws at each level found no judged marker and covered 118 of the slice's 238 windows and 1,064 of the top's 2,088 (runs 030 and 032). On the layouts of release 1.1 sixteen draws covered 157 of the slice's windows and four draws 1,063 of the top's, with no judged marker (runs 034 and 035); the slice's draws never fell on the SRAM columns, the channels beside them or the corners of its north and south edges. The other windows were never checked.
 - The mutant survivors listed in the README under Open items: bit 23 of the slice's sustained start time, which needs 2^22 cycles, the top's two control-logic survivors that change no output of the top, and the top's three others over all modules.
 - SRAM timing and power at the slow and fast corners. The kit's SRAM views are typical only, so every timing figure that starts or ends at an SRAM pin is an estimate, as are the 2 mW for each SRAM in the drop check.
 - The clock figures at TT, and the slices' register spread added to their pin arrivals, come from the project's own reports (run 029) and not from sign-off.
