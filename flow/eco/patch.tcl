@@ -478,7 +478,7 @@ foreach net $held {
 # Repair can leave a buffer over a neighbour. Its cells are legalised with the rest still locked, and
 # the nets of any cell that moved are routed again. The caller has started the incremental router ahead
 # of its edits.
-proc eco_legalise {name} {
+proc eco_legalise {report} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -508,7 +508,7 @@ proc eco_legalise {name} {
   }
   global_route -end_incremental
   if {[llength $moved]} {
-    eco_detailed_route $name
+    eco_detailed_route $report
   }
 }
 global_route -start_incremental
@@ -553,10 +553,14 @@ for {set round 1} {1} {incr round} {
     set box [[$iterm getInst] getBBox]
     utl::info FLW 974 "$name: hold slack [format %.1f $slack] ps, delay buffer eco_hold_$added_holds."
     lappend ::touched_nets [[$iterm getNet] getName]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location \
+    # The command appends a number to the names that it is given, so the buffer is taken from what it
+    # returns.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location \
       [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name eco_hold_$added_holds -net_name eco_hold_net_$added_holds
-    set buffer [$block findInst eco_hold_$added_holds]
+      -buffer_name eco_hold_$added_holds -net_name eco_hold_net_$added_holds]]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 976 "No delay buffer was inserted at $name."
+    }
     foreach bterm [$buffer getITerms] {
       if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
         lappend ::touched_nets [[$bterm getNet] getName]
