@@ -64,3 +64,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 035,2026-12-24,47b2e49,hqs_top,release,0,0,9.8,,0,2235.1,14700,SIGNOFF PASS with 30 checks; record equal to run 030; same routed DEFs
 035,2026-12-24,47b2e49,hqs_slice,eco release,0,0,12.9,,0,7213.5,51295,SIGNOFF PASS hqs_slice_eco with 30 checks under the release bars; record equal to run 034
 035,2026-12-24,47b2e49,hqs_top,eco release,0,0,9.8,,0,2235.7,14706,SIGNOFF PASS hqs_top_eco with 31 checks including drc (default draw 0 markers) and levels; record equal to run 034
+034,2026-12-24,8e9a496,hqs_slice,eco patch (failed),,,,,,,,first stage run after the name fix stopped at its own report (report_worst_slack has no -corner); report_checks now
+034,2026-12-24,f41851e,hqs_top,eco own checks (failed),,,,,,,,first runs of make eco-own-checks stopped: four-state rule read the simulator's warning as the last line; no model for ICGx4; floorplan check counted fill (92.4%)
+036,2026-12-24,4631f32,hqs_slice,eco hold step,,,14.1,,,,,stage by hand at a floor of 14 ps into a scratch folder: failed at v1.1 (buffer not found by name); after the fix 3 delay buffers and worst hold 12.7 to 14.1 ps in the stage; not signed off
