@@ -127,9 +127,6 @@ doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources
-	signoff run -j $(THREADS) signoff/hqs_slice_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_slice_eco
-	signoff run -j $(THREADS) signoff/hqs_top_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_top_eco
 	$(MAKE) long-bench xcheck
 	cd model && python3 -m unittest -q
 	$(MAKE) $(SLICE)/synth.v place
@@ -144,9 +141,9 @@ own-checks: final
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 
 # Everything that sign-off reads is built first, one step at a time whatever -j says, since the flow's
-# own steps must not run side by side. Then release 1.0's two configurations and those of the grant count
-# ECO (eco/eco.mk) are signed off in two chains side by side, each slice before its top, each chain with a
-# log of its own that is printed when both have ended. signoff-release and signoff-eco run one chain alone.
+# own steps must not run side by side. Then the slice and the top are signed off, the slice first, since
+# the top's run checks the slice's. With an ECO open (eco/eco.mk), its two configurations are signed off
+# in a second chain beside the first, each chain with a log of its own that is printed when both end.
 # SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_BUILDS += final own-checks handoff
@@ -157,6 +154,9 @@ signoff-builds:
 	$(MAKE) -j1 $(SIGNOFF_BUILDS)
 signoff-release: signoff-builds
 	$(signoff_release)
+ifeq ($(ECO_NAME),)
+signoff: signoff-release
+else
 signoff: signoff-builds
 	mkdir -p $(BUILD)/signoff-logs
 	( $(signoff_release) ) > $(BUILD)/signoff-logs/release.log 2>&1 & release=$$!; \
@@ -164,6 +164,7 @@ signoff: signoff-builds
 	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
 	cat $(BUILD)/signoff-logs/release.log $(BUILD)/signoff-logs/eco.log; \
 	test $$release_status -eq 0 -a $$eco_status -eq 0
+endif
 
 # The tables of the integration notes, read from the routed layouts.
 tables: final top-routed

@@ -1,7 +1,13 @@
-# GRANT COUNT ECO
-# The patched copy of the RTL and benches, and the ECO's netlists from it.
+# FUNCTIONAL ECO
+# A functional ECO on the routed layouts: its RTL and bench changes are patches in eco/NAME/, applied to
+# a copy, and eco/NAME/settings.mk sets what belongs to that change alone (the reference clock gate of
+# new flops, a clock gate master, the top's changed registers, the reasons of the frozen tables, the
+# flops whose links are reported). No ECO is open on this revision, so nothing here is built unless
+# ECO_NAME names one: make eco ECO_NAME=NAME.
+ECO_NAME ?=
+ifneq ($(ECO_NAME),)
+include eco/$(ECO_NAME)/settings.mk
 ECO := $(BUILD)/eco
-ECO_NAME := grant_count
 ECO_SRC := $(ECO)/src
 ECO_SLICE := $(ECO)/hqs_slice
 ECO_TOP := $(ECO)/hqs_top
@@ -12,9 +18,9 @@ $(ECO_SRC)/design.json $(ECO_SRC)/designs/hqs_slice.json &: $(ECO_PATCHES) scrip
 	python3 scripts/eco_sources.py --eco eco/$(ECO_NAME) --out build/eco/src
 
 # SYNTHESIS
-# The slice's patch is synthesized for a shorter period than the slice's own, so that the 32-bit count
-# gets a carry tree rather than a ripple chain: its flops hang behind a clock gate on the released tree.
-ECO_SLICE_PERIOD := 850
+# The slice's patch can be synthesized for a shorter period than the slice's own (ECO_SLICE_PERIOD in ps),
+# where new logic must close on a tree that was balanced without it.
+ECO_SLICE_PERIOD ?= $(shell sed -n 's/^set period //p' $(hqs_slice_SDC))
 ECO_hqs_slice_SDC := $(ECO_SLICE)/synth.sdc
 ECO_hqs_top_SDC := $(hqs_top_SDC)
 $(ECO_SLICE)/synth.sdc: $(hqs_slice_SDC)
@@ -37,7 +43,7 @@ ECO_LIBS_FAST = $(FAST_LIBS) $(hqs_slice_MACRO_LIBS)
 $(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/synth.v $(SLICE)/final.def scripts/eco_patch.py
 	python3 scripts/eco_patch.py --released $(SLICE)/synth.v --patched $(ECO_SLICE)/synth.v \
 	  --layout $(SLICE)/final.v --libs $(SLOW_LIBS) $(hqs_slice_MACRO_LIBS) \
-	  --tcl $@.new --report $(ECO_SLICE)/edits.json
+	  --prefix eco_$(ECO_NAME) --tcl $@.new --report $(ECO_SLICE)/edits.json
 	mv $@.new $@
 
 # An endpoint that still holds by less than the floor in full extraction gets a delay buffer on its load
@@ -55,7 +61,7 @@ $(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl tools/eco_t
 	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
 	ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
 	ECO_SLOW_LIBS="$(ECO_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_LIBS_FAST)" ECO_SDC=flow/hqs_slice/flow.sdc \
-	ECO_REFERENCE_GATE=u_config.u_register_gate.u_icg ECO_CLOCK_GATE=ICGx4_ASAP7_75t_L ECO_HOLD_MARGIN=30 $(ECO_HOLD) \
+	$(ECO_SLICE_SETTINGS) ECO_HOLD_MARGIN=30 $(ECO_HOLD) \
 	ECO_REPORTS=$(ECO_SLICE_REPORTS) ECO_TIMING_TCL=tools/eco_timing.tcl ECO_REPAIR_TCL=tools/eco_repair.tcl KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
@@ -84,18 +90,18 @@ $(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/final.def flow/hqs_slice/views.tcl constraint
 	$(call eco_view,fast,$(FAST_LIBS))
 
 # THE TOP
-# The top takes the patched slice's views and the new offset of its address map. Its changed registers
-# sit behind a decode of one address, which random inputs seldom reach, so the ECO names them.
+# The top takes the patched slice's views. Changed registers that random inputs seldom reach (behind a
+# decode of one address, say) are named by the ECO in ECO_TOP_REGISTERS.
 ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/hqs_top/base
 ECO_TOP_REPORTS := $(ECO_TOP)/reports
 ECO_TOP_LIBS_SLOW = $(SLOW_LIBS) $(ECO_SLICE)/views/hqs_slice_slow.lib
 ECO_TOP_LIBS_FAST = $(FAST_LIBS) $(ECO_SLICE)/views/hqs_slice_fast.lib
 $(ECO_TOP)/synth.v: $(ECO_SLICE_VIEWS)
 
-$(ECO_TOP)/edits.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.def scripts/eco_patch.py eco/$(ECO_NAME)/hqs_top.registers
+$(ECO_TOP)/edits.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.def scripts/eco_patch.py $(ECO_TOP_REGISTERS)
 	python3 scripts/eco_patch.py --released $(TOP)/synth.v --patched $(ECO_TOP)/synth.v \
-	  --layout $(TOP)/final.v --libs $(ECO_TOP_LIBS_SLOW) --changed eco/$(ECO_NAME)/hqs_top.registers \
-	  --tcl $@.new --report $(ECO_TOP)/edits.json
+	  --layout $(TOP)/final.v --libs $(ECO_TOP_LIBS_SLOW) $(addprefix --changed ,$(ECO_TOP_REGISTERS)) \
+	  --prefix eco_$(ECO_NAME) --tcl $@.new --report $(ECO_TOP)/edits.json
 	mv $@.new $@
 
 $(ECO_TOP)/patched.done: $(ECO_TOP)/edits.tcl flow/eco/patch.tcl tools/eco_timing.tcl tools/eco_repair.tcl $(TOP)/final.def $(ECO_SLICE_VIEWS)
@@ -124,15 +130,15 @@ eco-top: $(ECO_TOP)/final.def
 eco: eco-slice eco-top
 
 # FROZEN TABLES
-# The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The slice's signal
-# wiring changed on every routing layer, while the top kept its M8 and M9 straps.
+# The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The top keeps its
+# M8 and M9 straps.
 eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
 	python3 scripts/eco_frozen.py --changes $(ECO_SLICE_REPORTS)/changes.txt --start build/hqs_slice/final.def --final build/eco/hqs_slice/final.def \
-	  --reason "functional ECO on the slice of release 1.0: the grant count, its clock gate and the read data's cones" \
-	  --out signoff/hqs_slice_eco.frozen.toml
+	  --reason "$(ECO_SLICE_REASON)" \
+	  --out signoff/hqs_slice_$(ECO_NAME).frozen.toml
 	python3 scripts/eco_frozen.py --changes $(ECO_TOP_REPORTS)/changes.txt --start build/hqs_top/final.def --final build/eco/hqs_top/final.def \
-	  --layers M8 M9 --reason "functional ECO on the top of release 1.0: the AHB slave's address map takes offset 0x0018" \
-	  --out signoff/hqs_top_eco.frozen.toml
+	  --layers M8 M9 --reason "$(ECO_TOP_REASON)" \
+	  --out signoff/hqs_top_$(ECO_NAME).frozen.toml
 .PHONY: eco-frozen
 
 .PHONY: eco-sources
@@ -140,7 +146,7 @@ eco-sources: $(ECO_SRC)/design.json
 
 # PICTURE
 # The patched slice with its M5 and M6 wires, as the release's picture.
-doc/images/hqs_slice_eco_routed.png: $(ECO_SLICE)/final.def flow/image.tcl
+$(ECO)/hqs_slice_routed.png: $(ECO_SLICE)/final.def flow/image.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(ECO_SLICE)/routed.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
 	IMAGE_LAYERS="M5 M6" openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
@@ -182,28 +188,36 @@ eco-views-compare-faults: eco-handoff
 	! python3 scripts/compare_views.py --before $(ECO_HANDOFF) --after $(ECO)/handoff_fault | tee $(ECO)/views_compare_fault.txt
 	grep -q "hqs_slice.lef is named in the manifest but missing" $(ECO)/views_compare_fault.txt
 
-# The release's sign-off and hand-off take the ECO's along: its layouts, own checks, views and their
-# comparison with the release's, then the sign-off of both ECO configurations.
+# The sign-off and hand-off take the ECO's along: its layouts, own checks, views and their comparison
+# with the release's, then the sign-off of both ECO configurations (signoff/hqs_slice_$(ECO_NAME).toml and
+# signoff/hqs_top_$(ECO_NAME).toml, which the ECO adds).
 ifndef ECO_INNER
 .PHONY: signoff-eco
 handoff: eco-handoff
 SIGNOFF_BUILDS += eco eco-own-checks eco-views-compare eco-views-compare-faults
-signoff_eco = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_eco.toml \
-  && signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_eco.toml
+signoff_eco = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_$(ECO_NAME).toml \
+  && signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_$(ECO_NAME).toml
 signoff-eco: signoff-builds
 	$(signoff_eco)
 endif
 
 # TIMING OF THE NEW FLOPS' PATHS
-# Paths out of and into the count's flops in the patched slice at SS and FF: the patched layout, read
-# with the parasitics that the latest sign-off run of the slice ECO extracted from it.
-ECO_SIGNOFF_SLICE := $(BUILD)/signoff/hqs_slice_eco
+# Paths out of and into the ECO's flops (ECO_LINK_FLOPS) in the patched slice at SS and FF: the patched
+# layout, read with the parasitics that the latest sign-off run of the slice ECO extracted from it.
+ECO_SIGNOFF_SLICE := $(BUILD)/signoff/hqs_slice_$(ECO_NAME)
 eco_links = LINK_LIBS="$(1) $(hqs_slice_MACRO_LIBS)" LINK_ODB=$(ECO_SLICE_RESULTS)/6_final.odb \
   LINK_SPEF=$(ECO_SIGNOFF_SLICE)/parasitics/$(2).spef LINK_SDC=constraints/hqs_slice.func.sdc LINK_CORNER=$(2) \
-  LINK_FLOPS="u_config.grant_count*" $(PNR_SCRIPT) flow/eco/report_links.tcl
+  LINK_FLOPS="$(ECO_LINK_FLOPS)" $(PNR_SCRIPT) flow/eco/report_links.tcl
 .PHONY: eco-links
 eco-links:
 	$(call eco_links,$(SLOW_LIBS),SS) > $(ECO_SLICE)/links.txt.new
 	$(call eco_links,$(FAST_LIBS),FF) >> $(ECO_SLICE)/links.txt.new
 	grep "^LINKS" $(ECO_SLICE)/links.txt.new
 	mv $(ECO_SLICE)/links.txt.new $(ECO_SLICE)/links.txt
+
+else
+eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen:
+	@echo "No ECO is open: give ECO_NAME=NAME with its patches and settings in eco/NAME/." >&2
+	@exit 1
+.PHONY: eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen
+endif

@@ -49,3 +49,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# GRANT COUNT
+# The bench compares each GRANTS read with the grants that it saw the slice issue, and prints how many
+# reads it compared. Its runs are fixed by seed, so the count is exact.
+[[goal]]
+figure = "bench_grants_checked"
+min = 103
+max = 103

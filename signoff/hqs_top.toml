@@ -109,3 +109,12 @@ names = [
   "enq2_data[38]", "enq2_data[39]"
 ]
 reason = "the block decodes only ahb_haddr[19:0], answers single and burst beats alike without HBURST or HPROT, tells only idle from active transfers by HTRANS[1], and ignores the reserved bits 39:24 of the enqueue message, as the interface specification defines"
+
+# GRANT COUNT
+# The bench checks each slice's GRANTS reads against its port's grants, within bounds under traffic and
+# exactly once the ports are still, and prints how many reads it checked. Its runs are fixed by seed, so
+# the count is exact.
+[[goal]]
+figure = "bench_grants_checked"
+min = 240
+max = 240

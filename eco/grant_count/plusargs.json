@@ -1,1 +1,0 @@
-{"hqs_slice": ["+test=grants"]}
