@@ -5,7 +5,7 @@ THREADS ?= 6
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-enable tables scan-sim scan-sim-faults equivalence early floorplan-check image ci own-checks signoff clean
+.PHONY: tools-check all kit synth place timing views final routed-timing clock-report scan-enable tables scan-sim scan-sim-faults equivalence early floorplan-check floorplan-check-faults image ci own-checks signoff clean
 all: place
 
 # KIT
@@ -53,7 +53,7 @@ SLICE := $(BUILD)/hqs_slice
 SLICE_RESULTS := $(SLICE)/orfs/results/asap7/hqs_slice/base
 # Scripts of the clock tree and later stages rerun the flow from their own stage, not from placement.
 SLICE_LATE_FLOW := $(addprefix flow/hqs_slice/,pre_cts.tcl post_cts.tcl check_global_route.tcl clock_report.tcl views.tcl)
-SLICE_FLOW := $(filter-out $(SLICE_LATE_FLOW),$(wildcard flow/hqs_slice/*)) flow/export.tcl constraints/hqs_slice.func.sdc
+SLICE_FLOW := $(filter-out $(SLICE_LATE_FLOW),$(wildcard flow/hqs_slice/*)) flow/export.tcl flow/spares.tcl constraints/hqs_slice.func.sdc
 
 include tools/tools.mk
 -include tools/top.mk
@@ -81,6 +81,13 @@ clock-report: $(SLICE)/clock_tree.txt $(SLICE)/clock_routed.txt
 # CHECKS
 floorplan-check: $(SLICE)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef
+
+# The check must fail on a copy of the placed slice with one spare island taken out.
+floorplan-check-faults: $(SLICE)/placed.def
+	sed -f tests/cases/spare_island_removed.sed $< > $(SLICE)/faulty_spares.def
+	! python3 scripts/check_floorplan.py --def $(SLICE)/faulty_spares.def --config flow/hqs_slice/config.mk \
+	  --lef-dir $(KIT)/lef | tee $(SLICE)/faulty_spares.txt
+	grep -q "spare islands, not the" $(SLICE)/faulty_spares.txt
 
 early: $(SLICE)/placed.def $(if $(hqs_top_RTL),$(BUILD)/hqs_top/synth.v)
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --early build/hqs_slice/placed.def
@@ -130,7 +137,7 @@ ci: tools-check kit
 	$(MAKE) long-bench xcheck
 	cd model && python3 -m unittest -q
 	$(MAKE) $(SLICE)/synth.v place
-	$(MAKE) TOP_SLICE_LIB= equivalence early floorplan-check
+	$(MAKE) TOP_SLICE_LIB= equivalence early floorplan-check floorplan-check-faults
 	python3 scripts/check_vt_mix.py $(SLICE)/placed.v
 
 # The project's own checks beside the sign-off command: the long slice run, the four-state run, the

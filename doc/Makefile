@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 OUT := $(ROOT)/doc/generated
 
 .PHONY: tables
-tables: $(OUT)/memory_shapes.rst $(OUT)/slice_macros.rst $(OUT)/top_pins.rst $(OUT)/top_bands.rst $(OUT)/top_supply.rst
+tables: $(OUT)/memory_shapes.rst $(OUT)/slice_macros.rst $(OUT)/top_pins.rst $(OUT)/top_bands.rst $(OUT)/top_supply.rst \
+  $(OUT)/hqs_slice_spares.rst $(OUT)/hqs_top_spares.rst
 
 # LAYOUTS
 # The tables are read from the routed layouts, which the root Makefile builds.
@@ -22,3 +23,13 @@ $(OUT)/memory_shapes.rst $(OUT)/slice_macros.rst &: $(BUILD)/hqs_slice/final.def
 $(OUT)/top_pins.rst $(OUT)/top_bands.rst $(OUT)/top_supply.rst &: $(BUILD)/hqs_top/final.def $(ROOT)/scripts/top_edge_tables.py
 	python3 $(ROOT)/scripts/top_edge_tables.py --def $< \
 	  --pins $(OUT)/top_pins.rst --bands $(OUT)/top_bands.rst --supply $(OUT)/top_supply.rst
+
+# SPARE CELLS
+# The island map of each level, which a metal fix starts from.
+$(OUT)/hqs_slice_spares.rst: $(BUILD)/hqs_slice/final.def $(ROOT)/scripts/spares.py
+	python3 $(ROOT)/scripts/spares.py report --def $< --blocks fakeram7_256x32 fakeram7_128x64 fakeram7_64x256 \
+	  --title "Spare cells of the slice" --source "the routed slice (build/hqs_slice/final.def)" --out $@
+
+$(OUT)/hqs_top_spares.rst: $(BUILD)/hqs_top/final.def $(ROOT)/scripts/spares.py
+	python3 $(ROOT)/scripts/spares.py report --def $< --blocks hqs_slice \
+	  --title "Spare cells of the top" --source "the routed top (build/hqs_top/final.def)" --out $@

@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``).
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +214,53 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - Low
      - The text says that the count steps one cycle before the word enters the buffer.
      - Reading of the RTL of the spine stage and the grant port
+   * - 41
+     - Spare cells: on a 30 um grid started 15 um in, with points over macros dropped, cells in the corners, west of the calendar and in the channel between the queue-store columns lie 41 to 52 um from every island, beyond the 40 um limit.
+     - High
+     - The grid fits equal steps half a step from each edge, and each cell that no island reaches gets an island at the nearest free point of a 5 um grid. The hook stops the flow while any cell is out of reach.
+     - The spare hook in the placement run and the floorplan check on the placed and routed slice
+   * - 42
+     - Spare cells: the CI flow ends at global placement, before the spares exist, so a check of them on the placed design fails or cannot run.
+     - High
+     - None needed. The CI flow runs through detailed placement (the placed slice is written after it), which legalizes the spares, and the check reads that layout.
+     - ``make ci`` (floorplan check and its fault case)
+   * - 43
+     - Spare cells: the 40 um reach took an ``x1`` driver and left out the slew that each leg carries into the next input; two 40 um legs then cost 114 ps against the 112 ps allowed.
+     - Medium
+     - The reach is 38 um, from the kit's tables with slew. Synthesis and repair use no cell weaker than ``x1``, so the first leg's driver is at least that. The hook places for 36 um, since legalizing moves islands.
+     - Floorplan check (38 um), arithmetic in the plan
+   * - 44
+     - Spare cells: a four-bit compare from one island is about 110 ps deep at SS, so with its legs it needs about twice the 112 ps from which the reach was derived.
+     - Medium
+     - The plan states the allowance per kind of fix: 112 ps covers one spare gate, a compare needs about 220 ps of slack or registers its result in the island.
+     - The plan's Spare cells section
+   * - 45
+     - Spare cells: the mix could not build its own register bit. The ``AO22x1`` hold multiplexer needs the inverted enable, and a flop without reset needs a reset gate, or the bit is unknown after reset.
+     - Medium
+     - An island holds three ``INVx1``, two ``AND2x2`` as reset gates and two ``XNOR2x1``, so two bits and a four-bit compare fit. A count wider than two bits takes two islands.
+     - Floorplan check of the mix on every island
+   * - 46
+     - Spare cells: they serve no function of the frozen design, against the rule that every cell serves the function, and the plan gave no reason for them.
+     - Medium
+     - The plan gives the reason (a fix after the base layers are frozen for the chip) and the run records count spares apart from the design's cells.
+     - The plan's Spare cells section, run records
+   * - 47
+     - Spare cells: the counts and shares were estimates that the query does not give (16 slice grid islands, not about 17; the top's spine alone takes 18 at 30 um), and the 15 um merge could fold the AHB slave's ``ahb_clk`` island into a ``core_clk`` one.
+     - Medium
+     - The counts come from the placed query and are held by the floorplan check (18 in the slice). Islands of different clocks are never merged. The spine's row has its own pitch of 48 um, from the 12 um half-height of the spine and the 36 um reach.
+     - Floorplan check of the island count
+   * - 48
+     - Spare cells: splicing each spare flop after its nearest chain flop cannot also keep the chains within one of each other, and at the top the nearest flops are in the slice chains' tails, not in chain 32.
+     - Low
+     - An island's two flops go together to the least loaded chain of their clock, after its nearest flop on the same clock net. Each chain takes an even number, so its output keeps its parity. The top's spare flops join chains 32 and 33 only.
+     - Floorplan chain check, scan shift simulations of both levels
+   * - 49
+     - Spare cells: with one interior island removed every cell is still within reach, so only the count catches it, and the check does not look at ties, clocks or chains.
+     - Low
+     - The check holds the count, the mix of each island and its spread. The spare flops' chains are in the floorplan check's own chain trace, and their clocks in sign-off's clock checks. Tie nets are not checked.
+     - ``make floorplan-check-faults`` (one island removed, the check fails)
+   * - 50
+     - Spare cells: one ``TIELOx1`` tied 46 pins of an island, which the kit gives no capacitance limit for, and a fix needing a constant 1 had to spend an inverter.
+     - Low
+     - Each island has two ``TIELOx1`` and one ``TIEHIx1``, and its gates share out over them, at most 19 pins each.
+     - Floorplan check of the mix

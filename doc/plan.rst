@@ -386,6 +386,96 @@ Clocks and resets
 - Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.7 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029). In release 1.1 the longest chain holds 2,042 flops, 20.4 us a pattern (run 034).
 - ``core_rst_n`` and ``ahb_rst_n`` are asynchronous at the pins. Each domain synchronizes its own reset in three flops and distributes it as a synchronous reset, with one more stage into each slice. The kit's scan flops have no asynchronous reset, so both clocks must run during either reset. The minimum lengths and the effect of each reset alone are specified in *Interface and behaviour*, section Resets.
 
+Spare cells
+-----------
+
+Each level carries islands of spare cells, so that a fix found after the base layers are frozen for the chip can be made in metal alone, without new base-layer masks. The spares serve no function of the frozen design, so every figure of cells and area in the run records counts them apart. The mix is taken from the fixes that this design would most likely need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells it takes
+   * - A register bit with its enable and synchronous reset (a new control bit, a status flag held until read)
+     - A scan flop (``SDFHx1``), ``INVx1`` to turn its ``QN``, ``AO22x1`` as the hold multiplexer, ``AND2x2`` as the reset gate, and one ``INVx1`` for the inverted enable that both bits of an island share
+   * - A bit of a compare or a count (an extra address decode, a wider threshold, one more count bit)
+     - ``XOR2x1`` or ``XNOR2x1`` for each bit, ``NOR2x1``, ``NAND2x1`` and ``AO21x1`` for the match or carry chain
+   * - A select or gate on a control signal (a qualified valid, a masked request, a forced default)
+     - ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``AOI22x1``, ``OAI21x1``, or an ``AND2x2`` left over
+   * - An inverted or delayed signal (a polarity fix, a hold fix on a changed path)
+     - ``INVx2`` and ``BUFx2``, and a tie cell for a constant
+
+An island holds two register bits, since a control bit seldom comes alone, and beside them a four-bit equality compare (four ``XOR2x1`` or ``XNOR2x1``, two ``NOR2x1`` and an ``AND2x2``, or the ``NAND2x1`` and an inverter). A count wider than two bits takes the flops of two islands. That is 26 spare cells and three tie cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - In an island
+   * - ``SDFHx1``
+     - 2
+   * - ``AO22x1``
+     - 2
+   * - ``AND2x2``
+     - 2
+   * - ``INVx1``
+     - 3
+   * - ``XOR2x1``
+     - 2
+   * - ``XNOR2x1``
+     - 2
+   * - ``AO21x1``
+     - 1
+   * - ``NAND2x1``
+     - 3
+   * - ``NOR2x1``
+     - 2
+   * - ``OR2x2``
+     - 1
+   * - ``AOI22x1``
+     - 1
+   * - ``OAI21x1``
+     - 1
+   * - ``INVx2``
+     - 2
+   * - ``BUFx2``
+     - 2
+   * - ``TIELOx1``
+     - 2
+   * - ``TIEHIx1``
+     - 1
+
+Spread
+^^^^^^
+
+A fix takes a signal from where it is to an island and back to its load, so the wire that it can afford sets how far any cell may lie from an island. We allow a one-gate fix 10% of the period at SS, 112 ps, on a path that had that much slack. Synthesis and repair use no cell weaker than ``x1`` (the ``xp`` cells are barred), so the first leg is driven by at least an ``x1`` and the second by the spare. From the kit's SS tables, with the slew of each leg carried into the next input and the kit's signal wire of 0.173 fF and 32.3 ohm a micron, two legs of 39 um and a spare ``NAND2x1`` fill the 112 ps. We allow 38 um.
+
+- Every standard cell must lie within 38 um of an island, counted as the Manhattan distance between the cell's origin and the mean place of the island's cells. Fill, tap and decap cells are not counted.
+- The hook places for 36 um, because legalizing moves an island's cells by up to 2 um.
+- Grid islands stand on a whole number of equal steps of at most 33 um over each level's rows, half a step in from each edge. A grid point over a macro, or within 5 um of one, gets no island. Each cell that no island then reaches gets one at the nearest free point of a 5 um grid, such as beside a macro or in a corner.
+- In the slice the grid falls on the logic between the SRAM columns, north of the flank stacks and west of the calendar. One more island stands among the configuration registers (``u_config``), at the mean place of its flops, because register fixes land there most often.
+- At the top an island stands beside the AHB slave (on ``ahb_clk``), the dispatcher and the grant ports, at the mean place of each one's flops, and the spine gets a row of islands on its centre line. The rest of the top's rows get islands only where a cell would otherwise be out of reach. The grant ports sit close together in the west column, so one island serves several of them.
+- A point closer than 15 um to an earlier island of the same clock gets none. Islands of different clocks are never merged.
+
+A deeper fix needs more than the 112 ps. The four-bit compare is about 110 ps deep at SS inside the island, so it needs about 220 ps of slack with its legs, or it registers its result in the island's flops. A fix also loads its source's other paths with the first leg (up to 7 fF and 35 ps from an ``x1``), so the ECO stage times every path through a tapped net and not only the changed one.
+
+The slice has 18 islands (the grid's 14, the configuration island and 3 at corners and macro edges), 522 cells, 1.0% of its standard cells. The top's figure is given in its spare-cell report. Its logic is a long thin spine and a west column, so the spread, not the mix, sets its share, and its rows are only 8% full.
+
+Placement and connection
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Spares are created by the hook ``flow/spares.tcl`` after global placement and its repair, and detailed placement legalizes them with the rest, before the clock tree. Each level's ``config.mk`` sets the hook's pitch, reach, anchors and chains.
+- Each island's 24 spare gates share out over its three tie cells in turn, so none drives more than 19 pins, and the flops' data inputs are tied low. Outputs of spare gates are left open. Gates, tie cells and tie nets are ``dont_touch``, so that repair neither sizes, buffers nor removes them. A fix that needs a constant takes it from a tie cell of its island.
+- Spare flops are left free for the tree builder. Their clock pins are on the root clock net of the domain where they stand (``core_clk``, or ``ahb_clk`` at the AHB slave), so each one gets a clock leaf balanced with the design's registers. A fix then only moves the data input, and leaves the tree as signed off. A tied clock pin would need a new clock wire for every fix, which the tree was not balanced for.
+- Spare flops sit in a scan chain, so that a fix keeps full scan without a new link, and the scan shift simulation passes through every spare flop before any fix needs it. An island's two flops go together to one chain of their clock, the least loaded one, after its flop nearest the island. Each chain so takes an even number of spares and keeps the parity of its output. Their enable pins share the scan enable net of that flop. In the slice the 36 spare flops go 10, 10, 8 and 8 to the four chains. At the top the spare flops on ``core_clk`` join chain 32 and those on ``ahb_clk`` chain 33 (see Clocks and resets for the lengths).
+
+A fix is wired as a metal ECO on the routed database of the release, with the stage in ``flow/eco/patch.tcl``. The patch lists, for each spare it uses, the nets to take off its tie net and the nets to connect to its inputs and output, and the stage reroutes those nets alone. A spare flop's data input moves from the tie net to the new logic, and its ``QN`` already drives the next flop of its chain. A functional output that must be cut is disconnected at its load and joined to the spare's output.
+
+Spare-cell report
+^^^^^^^^^^^^^^^^^
+
+``scripts/spares.py report`` lists each island of the routed layout, with its place, the instance names and masters of its cells, and the furthest standard cell from any island. Its output for each level is committed in ``doc/generated/`` and is the map that a metal fix starts from. The floorplan check of each level, in CI on the placed slice after detailed placement and on the final layouts of both levels, fails when a level has fewer islands than its settings give, when an island lacks a cell of the mix or spreads more than 15 um from its centre, or when a standard cell lies further than 38 um from every island. It does not check the tie nets, the spare flops' clocks or their chains. Sign-off's clock checks and the floorplan check's own chain trace cover the last two.
+
 Power and IR drop
 -----------------
 

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from slice_band import keepout  # noqa: E402
+import spares  # noqa: E402
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SUPPLY = ("VDD", "VSS")
@@ -401,6 +402,13 @@ def main():
         faults.append(f"the chains hold {sum(lengths)} of {len(flops)} scan flops")
     if lengths and max(lengths) - min(lengths) > max(2, len(flops) // 100):
         faults.append(f"chains unbalanced: {lengths}")
+
+    # Spare islands: the plan's count and mix, and every standard cell within reach of one
+    spare_args = argparse.Namespace(islands=int(need("SPARE_ISLANDS")), reach=float(need("SPARE_LIMIT")),
+                                    island_size=20.0, blocks=[m for m, master in masters.items() if master["block"]])
+    spare_parts = [(name.replace("\\", ""), part["master"], part["x"], part["y"])
+                   for name, part in design["components"].items()]
+    faults += spares.check(spare_args, spare_parts)
 
     for line in results:
         print(f"check_floorplan: {line}")

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from top_floorplan import outline, read_lef  # noqa: E402
+import spares  # noqa: E402
 
 TOLERANCE = 0.002
 ORIENT = {"R0": "N", "MX": "FS"}
@@ -81,7 +82,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the placed top")
     parser.add_argument("--lef", required=True, help="the slice's abstract that the top was placed with")
+    parser.add_argument("--config", default="flow/hqs_top/config.mk", help="the top's settings, for its spare islands")
     args = parser.parse_args()
+    settings = dict(re.findall(r"^export (SPARE_\w+) = (.*)$", open(args.config).read(), re.M))
 
     plan = outline(*read_lef(args.lef))
     die, components, pins, blockages, supply, nets, signal_m7 = read_def(args.def_path)
@@ -175,6 +178,13 @@ def main():
         need((length > 0 or chain not in CHAINS) and ends == [f"scan_out[{chain}]"],
              f"chain {chain} runs through {length} flops of the top and ends at {ends[:3]}, not scan_out[{chain}]")
     need(flops == chained, f"{len(flops - chained)} scan flops on no chain of the top")
+
+    # spare islands: the count of the settings, the plan's mix, and every standard cell within reach
+    if "SPARE_ISLANDS" not in settings or "SPARE_LIMIT" not in settings:
+        sys.exit(f"top_check_floorplan: {args.config} sets no SPARE_ISLANDS or SPARE_LIMIT")
+    spare_args = argparse.Namespace(islands=int(settings["SPARE_ISLANDS"]), reach=float(settings["SPARE_LIMIT"]),
+                                    island_size=20.0, blocks=["hqs_slice"])
+    faults += spares.check(spare_args, [(name, place[0], place[1], place[2]) for name, place in components.items()])
 
     for fault in faults:
         print(f"top_check_floorplan: {fault}")

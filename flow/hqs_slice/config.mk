@@ -61,6 +61,21 @@ export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/hqs_slice/check_place.tcl
+
+# SPARE CELLS
+# Every cell must lie within 38 um of an island (see the plan's Spare cells). The hook places for 36 um,
+# since legalizing moves islands by up to 2 um. Grid islands stand at most 33 um apart, and one more
+# stands among the configuration registers. Spare flops share out over the four chains.
+export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
+export SPARE_PITCH = 33
+export SPARE_REACH = 36
+export SPARE_LIMIT = 38
+export SPARE_ISLANDS = 19
+export SPARE_KEEPOFF = 5
+export SPARE_MERGE = 15
+export SPARE_GRID = full
+export SPARE_ANCHORS = u_config. core_clk
+export SPARE_CHAINS = core_clk {0 1 2 3}
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

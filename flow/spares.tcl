@@ -1,0 +1,444 @@
+# Spare-cell islands, placed by query once global placement and its repair are done, for detailed
+# placement to legalize. Each level's settings give the anchors, the grid rule and the chains.
+set block [ord::get_db_block]
+
+# Global placement can leave cells over a macro, and only legalizing shows where they go, so the
+# design is legalized once before the islands are chosen, and again by the flow with the spares.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+set keepoff [expr {round($::env(SPARE_KEEPOFF) * $dbu)}]
+set merge [expr {round($::env(SPARE_MERGE) * $dbu)}]
+
+# ISLAND MIX
+set spare_mix {
+  SDFHx1_ASAP7_75t_L 2  AO22x1_ASAP7_75t_L 2  AND2x2_ASAP7_75t_L 2  INVx1_ASAP7_75t_L 3
+  XOR2x1_ASAP7_75t_L 2  XNOR2x1_ASAP7_75t_L 2  AO21x1_ASAP7_75t_L 1  NAND2x1_ASAP7_75t_L 3
+  NOR2x1_ASAP7_75t_L 2  OR2x2_ASAP7_75t_L 1  AOI22x1_ASAP7_75t_L 1  OAI21x1_ASAP7_75t_L 1
+  INVx2_ASAP7_75t_L 2  BUFx2_ASAP7_75t_L 2
+}
+# Three ties an island, so that none drives more than 19 pins, and a constant 1 is at hand for a fix.
+# The gates share out over them in turn, and the flops' data inputs go to the second low tie.
+set tie_masters {TIELOx1_ASAP7_75t_L low_0 L TIELOx1_ASAP7_75t_L low_1 L TIEHIx1_ASAP7_75t_L high H}
+
+# ROWS AND MACROS
+set rows [$block getRows]
+set xmin 1e18; set ymin 1e18; set xmax -1e18; set ymax -1e18
+foreach row $rows {
+  set box [$row getBBox]
+  set xmin [expr {min($xmin, [$box xMin])}]
+  set ymin [expr {min($ymin, [$box yMin])}]
+  set xmax [expr {max($xmax, [$box xMax])}]
+  set ymax [expr {max($ymax, [$box yMax])}]
+}
+set ::spare_blocked_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::spare_blocked_boxes [list [expr {[$box xMin] - $keepoff}] [expr {[$box yMin] - $keepoff}] \
+                                      [expr {[$box xMax] + $keepoff}] [expr {[$box yMax] + $keepoff}]]
+  }
+}
+proc spare_blocked {x y} {
+  foreach box $::spare_blocked_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# STANDARD CELLS AND FLOPS
+# Names are compared without the escapes that the netlist's identifiers leave in the database.
+set ::spare_cells {}
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  lappend ::spare_cells [list $x $y]
+  if {[string match SDFH* [$master getName]]} {
+    lappend flops [list [string map {\\ ""} [$inst getName]] $x $y]
+  }
+}
+
+proc spare_distance {x y island} {
+  lassign $island name clock cx cy
+  return [expr {abs($x - $cx) + abs($y - $cy)}]
+}
+
+# FREE ROOM
+# An island's 29 cells need about 9 um of row, which a full region does not have, and legalizing
+# would scatter them. So a grid, spine or anchor island moves, by up to 6 um, to the least occupied
+# spot near its place, before the pass that fills in where cells are out of reach. Occupancy is
+# counted in bins of 2 um by four rows, over a window of three by two bins.
+set ::spare_bin_x [expr {2 * $dbu}]
+set ::spare_bin_y [expr {4 * [[[lindex $rows 0] getBBox] dy]}]
+set ::spare_occupancy [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict incr ::spare_occupancy "[expr {[$box xMin] / $::spare_bin_x}],[expr {[$box yMin] / $::spare_bin_y}]" \
+    [expr {[$box dx] * [$box dy]}]
+}
+proc spare_room {x y} {
+  set used 0
+  set i0 [expr {$x / $::spare_bin_x - 1}]
+  set j0 [expr {$y / $::spare_bin_y}]
+  for {set i $i0} {$i <= $i0 + 2} {incr i} {
+    for {set j $j0} {$j <= $j0 + 1} {incr j} {
+      if {[dict exists $::spare_occupancy "$i,$j"]} {
+        incr used [dict get $::spare_occupancy "$i,$j"]
+      }
+    }
+  }
+  return $used
+}
+set ::spare_core [list $xmin $ymin $xmax $ymax]
+proc spare_nudge {x y} {
+  lassign $::spare_core xmin ymin xmax ymax
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best [list [spare_room $x $y] $x $y]
+  for {set dx -6} {$dx <= 6} {incr dx 2} {
+    for {set dy -6} {$dy <= 6} {incr dy 2} {
+      set px [expr {$x + $dx * $dbu}]
+      set py [expr {$y + $dy * $dbu}]
+      if {$px < $xmin || $px > $xmax || $py < $ymin || $py > $ymax || [spare_blocked $px $py]} continue
+      set room [spare_room $px $py]
+      if {$room < [lindex $best 0]} {
+        set best [list $room $px $py]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# ISLAND CENTRES
+# Anchors first, each at the mean place of its module's flops, then the spine's row and the grid.
+# A point closer than the merge distance to an earlier island of the same clock is dropped.
+set ::spare_islands {}
+set ::spare_merge $merge
+set ::spare_reach $reach
+proc spare_add {clock x y} {
+  if {[spare_blocked $x $y]} {
+    return 0
+  }
+  foreach island $::spare_islands {
+    if {[lindex $island 1] eq $clock && [spare_distance $x $y $island] < $::spare_merge} {
+      return 0
+    }
+  }
+  lappend ::spare_islands [list [llength $::spare_islands] $clock $x $y]
+  return 1
+}
+
+foreach {prefix clock} $::env(SPARE_ANCHORS) {
+  set sum_x 0; set sum_y 0; set count 0
+  foreach flop $flops {
+    lassign $flop name x y
+    if {[string first $prefix $name] == 0} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 980 "No flop of $prefix for its spare island."
+  }
+  if {![spare_add $clock {*}[spare_nudge [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]} {
+    utl::warn FLW 981 "The island of $prefix falls on a macro or beside an earlier island."
+  }
+}
+
+# The top's spine, from its floorplan: a row on the centre line east of the west column.
+if {[info exists ::env(SPARE_SPINE_PITCH)]} {
+  source $::env(TOP_PLAN)
+  set spine_y [expr {round([dict get $top_plan centre] * $dbu)}]
+  set spine_x0 [expr {round([lindex [dict get $top_plan west] 2] * $dbu)}]
+  set spine_pitch [expr {round($::env(SPARE_SPINE_PITCH) * $dbu)}]
+  set spine_steps [expr {int(ceil(double($xmax - $spine_x0) / $spine_pitch))}]
+  for {set i 0} {$i < $spine_steps} {incr i} {
+    spare_add core_clk {*}[spare_nudge [expr {round($spine_x0 + ($i + 0.5) * double($xmax - $spine_x0) / $spine_steps)}] $spine_y]
+  }
+}
+
+# The grid fits a whole number of steps of at most the pitch into the rows, half a step from each edge.
+set columns [expr {int(ceil(double($xmax - $xmin) / $pitch))}]
+set lines [expr {int(ceil(double($ymax - $ymin) / $pitch))}]
+set step_x [expr {double($xmax - $xmin) / $columns}]
+set step_y [expr {double($ymax - $ymin) / $lines}]
+set grid {}
+for {set j 0} {$j < $lines} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {round($xmin + ($i + 0.5) * $step_x)}]
+    set y [expr {round($ymin + ($j + 0.5) * $step_y)}]
+    if {![spare_blocked $x $y]} {
+      lappend grid [list $x $y]
+    }
+  }
+}
+
+proc spare_uncovered {} {
+  set far {}
+  foreach cell $::spare_cells {
+    lassign $cell x y
+    set near 0
+    foreach island $::spare_islands {
+      if {[spare_distance $x $y $island] <= $::spare_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend far $cell
+    }
+  }
+  return $far
+}
+
+# The full grid, unless the level asks for islands only where they are needed. Then each cell that no
+# island reaches gets one at the nearest free point of a 5 um grid, such as beside a macro.
+if {$::env(SPARE_GRID) eq "full"} {
+  foreach point $grid {
+    spare_add core_clk {*}[spare_nudge {*}$point]
+  }
+}
+set step [expr {5 * $dbu}]
+set free {}
+for {set y [expr {$ymin + $step / 2}]} {$y < $ymax} {incr y $step} {
+  for {set x [expr {$xmin + $step / 2}]} {$x < $xmax} {incr x $step} {
+    if {![spare_blocked $x $y]} {
+      lappend free [list $x $y]
+    }
+  }
+}
+while {[llength [set far [spare_uncovered]]] > 0} {
+  lassign [lindex $far 0] x y
+  set keyed [lmap point $free {list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point}]
+  set added 0
+  foreach point [lsort -integer -index 0 $keyed] {
+    lassign $point distance px py
+    if {$distance > $reach} break
+    if {[spare_add core_clk $px $py]} {
+      set added 1
+      break
+    }
+  }
+  if {!$added} break
+}
+
+set far [spare_uncovered]
+if {[llength $far] > 0} {
+  lassign [lindex $far 0] x y
+  utl::error FLW 982 "[llength $far] cells lie further than $::env(SPARE_REACH) um from any island, one at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])."
+}
+
+# CHAINS
+# Each chain is followed from its scan input to the SI pin of each flop in turn, through the buffers
+# and inverter pairs that repair may have put on a link, and that it may share with the flop's own loads.
+proc spare_next {net} {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+      return [list si $term]
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return [list port $term]
+    }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set found [spare_next [$out getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc spare_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {1} {
+    set next [spare_next $net]
+    if {$next eq ""} {
+      utl::error FLW 983 "Chain $chain breaks after [llength $members] flops."
+    }
+    lassign $next kind term
+    if {$kind eq "port"} {
+      return $members
+    }
+    set inst [$term getInst]
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+set chain_flops {}
+set chain_load {}
+foreach {clock chains} $::env(SPARE_CHAINS) {
+  foreach chain $chains {
+    dict set chain_flops $chain [spare_chain $chain]
+    dict set chain_load $chain 0
+  }
+}
+
+# Splice a spare flop in ahead of the chain successor of a member: the successor's SI, or the scan
+# output port after the last member, moves to the spare's QN.
+proc spare_splice {spare member} {
+  set block [ord::get_db_block]
+  set next [spare_next [[$member findITerm QN] getNet]]
+  lassign $next kind term
+  set net [$term getNet]
+  $term disconnect
+  [$spare findITerm SI] connect $net
+  set out [odb::dbNet_create $block "[$spare getName]__scan_q"]
+  [$spare findITerm QN] connect $out
+  $term connect $out
+  [$spare findITerm SE] connect [[$member findITerm SE] getNet]
+}
+
+# CELLS
+# Two rows of cells from the island's centre, each row in its own orientation, for legalizing.
+proc spare_row {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+set spare_flops {}
+foreach island $::spare_islands {
+  lassign $island index clock cx cy
+  set placed {}
+  set low {}
+  set ties {}
+  foreach {master_name suffix pin} $tie_masters {
+    set tie [odb::dbInst_create $block [$db findMaster $master_name] "spare_${index}_tie_$suffix"]
+    set net [odb::dbNet_create $block "spare_${index}_$suffix"]
+    [$tie findITerm $pin] connect $net
+    $tie setDoNotTouch 1
+    lappend placed $tie
+    lappend ties $net
+    if {$pin eq "L"} {
+      set low $net
+    }
+  }
+  set next_tie 0
+  foreach {master_name count} $spare_mix {
+    set master [$db findMaster $master_name]
+    regexp {^([A-Za-z0-9]+)_} $master_name -> short
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master "spare_${index}_${short}_$k"]
+      lappend placed $inst
+      if {[string match SDFH* $master_name]} {
+        [$inst findITerm D] connect $low
+        [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+        lappend spare_flops [list $inst $clock $cx $cy]
+        continue
+      }
+      set net [lindex $ties [expr {$next_tie % [llength $ties]}]]
+      incr next_tie
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          $term connect $net
+        }
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net $ties {
+    $net setDoNotTouch 1
+  }
+
+  set half [expr {([llength $placed] + 1) / 2}]
+  foreach {offset cells_in_row} [list 0 [lrange $placed 0 [expr {$half - 1}]] 1 [lrange $placed $half end]] {
+    set row [spare_row $cy]
+    set height [[$row getBBox] dy]
+    set row [spare_row [expr {$cy + $offset * $height}]]
+    if {$row eq ""} {
+      set row [spare_row [expr {$cy - $height}]]
+    }
+    set y [[$row getBBox] yMin]
+    set width 0
+    foreach inst $cells_in_row {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set x [expr {$cx - $width / 2}]
+    foreach inst $cells_in_row {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+}
+
+# An island's two flops go together to one chain of their clock, the least loaded, after the nearest
+# flop of it on the same clock net. Each chain so takes an even number and keeps the parity of its output.
+set pairs {}
+foreach entry $spare_flops {
+  lassign $entry spare clock cx cy
+  dict lappend pairs [list $clock $cx $cy] $spare
+}
+dict for {key spares} $pairs {
+  lassign $key clock cx cy
+  set chains [dict get $::env(SPARE_CHAINS) $clock]
+  set best_chain ""
+  foreach chain $chains {
+    if {$best_chain eq "" || [dict get $chain_load $chain] < [dict get $chain_load $best_chain]} {
+      set best_chain $chain
+    }
+  }
+  # Flops on the spares' own clock net come first, so that no link crosses a clock gate.
+  set clock_net [[$block findBTerm $clock] getNet]
+  set members [lmap member [dict get $chain_flops $best_chain] {
+    expr {[[$member findITerm CLK] getNet] eq $clock_net ? $member : [continue]}
+  }]
+  if {![llength $members]} {
+    set members [dict get $chain_flops $best_chain]
+  }
+  set best ""
+  set best_distance 1e18
+  foreach member $members {
+    lassign [$member getLocation] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best_distance} {
+      set best $member
+      set best_distance $distance
+    }
+  }
+  foreach spare $spares {
+    spare_splice $spare $best
+    set best $spare
+    dict incr chain_load $best_chain
+    dict set chain_flops $best_chain [linsert [dict get $chain_flops $best_chain] 0 $spare]
+  }
+}
+
+utl::info FLW 984 "[llength $::spare_islands] spare islands of [expr {[tcl::mathop::+ {*}[lmap {m c} $spare_mix {set c}]] + [llength $tie_masters] / 3}] cells, [llength $spare_flops] spare flops in chains [dict keys $chain_load]."
+foreach chain [dict keys $chain_load] {
+  utl::info FLW 985 "Chain $chain: [llength [dict get $chain_flops $chain]] flops with [dict get $chain_load $chain] spares."
+}
+
+# The new cells join the supply nets as the rest did at the floorplan.
+global_connect

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Spare-cell islands of a placed or routed level, read from its DEF: the check of their count, mix
+and spread, and the island map that a metal fix starts from."""
+import argparse
+import collections
+import re
+import sys
+
+# The mix of one island, as the plan's section Spare cells gives it.
+MIX = {
+    "SDFHx1": 2, "AO22x1": 2, "AND2x2": 2, "INVx1": 3, "XOR2x1": 2, "XNOR2x1": 2, "AO21x1": 1,
+    "NAND2x1": 3, "NOR2x1": 2, "OR2x2": 1, "AOI22x1": 1, "OAI21x1": 1, "INVx2": 2, "BUFx2": 2,
+    "TIELOx1": 2, "TIEHIx1": 1,
+}
+SPARE = re.compile(r"^spare_(\d+)_")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_def(path):
+    units = None
+    components = []
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = COMPONENT.match(line)
+                if match:
+                    name, master, x, y = match.groups()
+                    components.append((name.replace("\\", ""), master, int(x), int(y)))
+    if units is None or not components:
+        sys.exit(f"spares: {path} has no units or no placed components")
+    return units, [(name, master, x / units, y / units) for name, master, x, y in components]
+
+
+def short(master):
+    return master.split("_ASAP7")[0]
+
+
+def kind(master):
+    # Spare flops are left free to the flow's repair, which may size them up.
+    name = short(master)
+    return "SDFHx1" if name.startswith("SDFHx") else name
+
+
+def islands_of(components):
+    islands = collections.defaultdict(list)
+    for name, master, x, y in components:
+        match = SPARE.match(name)
+        if match:
+            islands[int(match.group(1))].append((name, master, x, y))
+    return islands
+
+
+def centre(cells):
+    return (sum(cell[2] for cell in cells) / len(cells), sum(cell[3] for cell in cells) / len(cells))
+
+
+def standard_cells(components, blocks):
+    return [(name, master, x, y) for name, master, x, y in components
+            if not SPARE.match(name) and not PHYSICAL.match(master) and master not in blocks]
+
+
+def furthest(cells, centres):
+    worst = (0.0, None)
+    for name, master, x, y in cells:
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if distance > worst[0]:
+            worst = (distance, (name, x, y))
+    return worst
+
+
+def check(args, components):
+    faults = []
+    islands = islands_of(components)
+    if len(islands) != args.islands:
+        faults.append(f"{len(islands)} spare islands, not the {args.islands} of the settings")
+    for index, cells in sorted(islands.items()):
+        counts = collections.Counter(kind(master) for name, master, x, y in cells)
+        if counts != collections.Counter(MIX):
+            missing = {master: count - counts.get(master, 0) for master, count in MIX.items()
+                       if counts.get(master, 0) != count}
+            faults.append(f"island {index} does not hold the plan's mix: {missing}")
+        cx, cy = centre(cells)
+        spread = max(abs(x - cx) + abs(y - cy) for name, master, x, y in cells)
+        if spread > args.island_size:
+            faults.append(f"island {index} spreads {spread:.1f} um from its centre, more than {args.island_size} um")
+    cells = standard_cells(components, set(args.blocks))
+    if islands:
+        distance, cell = furthest(cells, [centre(cells_of) for cells_of in islands.values()])
+        print(f"spares: {len(islands)} islands, {sum(len(c) for c in islands.values())} cells; "
+              f"furthest standard cell {distance:.1f} um from an island ({cell[0] if cell else '-'})")
+        if distance > args.reach:
+            far = sum(1 for name, master, x, y in cells
+                      if min(abs(x - cx) + abs(y - cy) for cx, cy in
+                             [centre(c) for c in islands.values()]) > args.reach)
+            faults.append(f"{far} standard cells lie further than {args.reach} um from every island, "
+                          f"the furthest {cell[0]} at ({cell[1]:.1f}, {cell[2]:.1f}), {distance:.1f} um")
+    else:
+        faults.append("no spare island")
+    for fault in faults:
+        print(f"spares: {fault}")
+    return faults
+
+
+def report(args, components):
+    islands = islands_of(components)
+    if not islands:
+        sys.exit("spares: no spare island in the layout")
+    cells = standard_cells(components, set(args.blocks))
+    centres = {index: centre(c) for index, c in islands.items()}
+    distance, cell = furthest(cells, list(centres.values()))
+    total = sum(len(c) for c in islands.values())
+    lines = [
+        f".. Generated by scripts/spares.py report from {args.source}. Do not edit.",
+        "",
+        f"{args.title}",
+        "^" * len(args.title),
+        "",
+        f"{len(islands)} islands, {total} cells beside {len(cells)} standard cells "
+        f"({100.0 * total / (len(cells) + total):.1f}%). The furthest standard cell lies {distance:.1f} um "
+        f"from an island centre ({cell[0]}).",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Island",
+        "     - Centre (um)",
+        "     - Cells (instance, master)",
+    ]
+    for index in sorted(islands):
+        cx, cy = centres[index]
+        names = ", ".join(f"``{name}`` {short(master)}" for name, master, x, y in sorted(islands[index]))
+        lines += [f"   * - {index}", f"     - {cx:.1f}, {cy:.1f}", f"     - {names}"]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"spares: {len(islands)} islands, {total} cells written to {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("command", choices=["check", "report"])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], help="macro masters, which are no standard cells")
+    parser.add_argument("--islands", type=int, default=1, help="the plan's island count")
+    parser.add_argument("--reach", type=float, default=38.0, help="um from any standard cell to an island")
+    parser.add_argument("--island-size", type=float, default=20.0, help="um from an island's centre to its cells")
+    parser.add_argument("--out")
+    parser.add_argument("--title", default="Spare cells")
+    parser.add_argument("--source", default="the routed layout")
+    args = parser.parse_args()
+    units, components = read_def(args.def_path)
+    if args.command == "check":
+        sys.exit(1 if check(args, components) else 0)
+    if not args.out:
+        sys.exit("spares: report needs --out")
+    report(args, components)
+
+
+if __name__ == "__main__":
+    main()
