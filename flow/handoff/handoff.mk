@@ -6,8 +6,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_BANDS := 4
 
+# Timing models of the shift mode, at SS and FF, time scan shift at the chip, which the func models
+# can't: there the scan enable is held low.
+HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/hqs_slice,.gds .lef .spef .v .physical.v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach corner,$(HANDOFF_SHIFT_CORNERS),_shift_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 HANDOFF_TOP_FILES := $(subst hqs_slice,hqs_top,$(HANDOFF_SLICE_FILES))
 HANDOFF_FILES := $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES)
 
@@ -33,6 +37,18 @@ $(HANDOFF_SLICE)/hqs_slice.lef: $(SLICE_VIEWS)
 $(HANDOFF_SLICE)/hqs_slice_%.lib: $(SLICE_VIEWS)
 	mkdir -p $(@D)
 	cp $(SLICE)/views/hqs_slice_$*.lib $@
+
+# The shift mode's models come from the same session as the func views, one corner a session, with
+# the shift constraints.
+$(SLICE)/views/hqs_slice_shift_%.lib: $(SLICE)/final.def flow/hqs_slice/views.tcl constraints/hqs_slice.shift.sdc
+	mkdir -p $(SLICE)/handoff
+	VIEW_LIBS="$(handoff_libs_$*) $(hqs_slice_MACRO_LIBS)" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
+	VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=constraints/hqs_slice.shift.sdc KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
+	  $(call handoff_session,flow/hqs_slice/views.tcl,$(SLICE)/handoff/shift_$*.log)
+
+$(HANDOFF_SLICE)/hqs_slice_shift_%.lib: $(SLICE)/views/hqs_slice_shift_%.lib
+	mkdir -p $(@D)
+	cp $< $@
 
 # The three sessions of the slice's views extract with the kit's one set of rules, so the slow
 # session's file stands for every corner.
@@ -79,6 +95,13 @@ $(HANDOFF_TOP)/hqs_top_%.lib: $(HANDOFF_TOP)/hqs_top.spef $(SLICE_VIEWS) constra
 	HANDOFF_MODEL_SDC=$(TOP)/handoff/model_$*.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ HQS_ROOT=$(HQS_ROOT) \
 	  $(call handoff_session,flow/handoff/top_timing.tcl,$(TOP)/handoff/timing_$*.log)
 
+$(HANDOFF_TOP)/hqs_top_shift_%.lib: $(HANDOFF_TOP)/hqs_top.spef $(SLICE)/views/hqs_slice_shift_%.lib \
+  constraints/hqs_top.shift.sdc flow/handoff/top_timing.tcl
+	HANDOFF_LIBS="$(handoff_libs_$*) $(SLICE)/views/hqs_slice_shift_$*.lib" \
+	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$< HANDOFF_MODE_SDC=constraints/hqs_top.shift.sdc \
+	HANDOFF_MODEL_SDC=$(TOP)/handoff/model_shift_$*.sdc HANDOFF_CORNER=shift_$* HANDOFF_LIB=$@ HQS_ROOT=$(HQS_ROOT) \
+	  $(call handoff_session,flow/handoff/top_timing.tcl,$(TOP)/handoff/timing_shift_$*.log)
+
 $(HANDOFF_TOP)/hqs_top.%.sdc: $(HANDOFF_TOP)/hqs_top.spef $(SLICE_VIEWS) constraints/hqs_top.%.sdc flow/handoff/sdc.tcl
 	HANDOFF_LIBS="$(SLOW_LIBS) $(SLICE)/views/hqs_slice_slow.lib" HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
 	HANDOFF_SPEF=$< HANDOFF_MODE_SDC=constraints/hqs_top.$*.sdc HANDOFF_SDC=$@ HQS_ROOT=$(HQS_ROOT) \
@@ -112,3 +135,11 @@ handoff-check-sdc-faults:
 handoff: $(HANDOFF_FILES) handoff-check-lef handoff-check-lef-faults handoff-check-sdc handoff-check-sdc-faults
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 	  --repository $(HQS_ROOT) $(HANDOFF_FILES)
+
+# COMPARISON WITH A RELEASE
+# Which views chip integration takes again: a release's hand-off folder, built from its own commit,
+# against this one's. Views of a kind that the release did not deliver are listed as new.
+.PHONY: views-compare
+views-compare: handoff
+	test -d "$(VIEWS_BEFORE)" || { echo "VIEWS_BEFORE must name the hand-off folder of the release to compare with"; exit 1; }
+	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --new-views --out $(HANDOFF)/views_compare.txt
