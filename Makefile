@@ -141,9 +141,11 @@ ci: tools-check kit
 	python3 scripts/check_vt_mix.py $(SLICE)/placed.v
 
 # The project's own checks beside the sign-off command: the long slice run, the four-state run, the
-# scan shift through every chain of both levels, the Vt mix of both final netlists and the floorplan checks.
+# scan shift through every chain of both levels, the Vt mix of both final netlists and the floorplan
+# checks, the slice's on its placed and its routed layout, spare islands included.
 own-checks: final
 	$(MAKE) long-bench xcheck scan-sim scan-sim-faults scan-enable floorplan-check $(if $(hqs_top_RTL),top-scan-sim top-scan-sim-faults)
+	python3 scripts/check_floorplan.py --def $(SLICE)/final.def --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef --routed
 	python3 scripts/check_vt_mix.py $(SLICE)/final.v
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 

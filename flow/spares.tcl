@@ -43,7 +43,13 @@ foreach inst [$block getInsts] {
                                       [expr {[$box xMax] + $keepoff}] [expr {[$box yMax] + $keepoff}]]
   }
 }
+# An island also keeps the same distance from the edge of the rows, so that its cells fit on both sides.
+set ::spare_edges [list [expr {$xmin + $keepoff}] [expr {$ymin + $keepoff}] [expr {$xmax - $keepoff}] [expr {$ymax - $keepoff}]]
 proc spare_blocked {x y} {
+  lassign $::spare_edges x0 y0 x1 y1
+  if {$x < $x0 || $y < $y0 || $x > $x1 || $y > $y1} {
+    return 1
+  }
   foreach box $::spare_blocked_boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -74,44 +80,51 @@ proc spare_distance {x y island} {
 
 # FREE ROOM
 # An island's 29 cells need about 9 um of row, which a full region does not have, and legalizing
-# would scatter them. So a grid, spine or anchor island moves, by up to 6 um, to the least occupied
-# spot near its place, before the pass that fills in where cells are out of reach. Occupancy is
-# counted in bins of 2 um by four rows, over a window of three by two bins.
+# would scatter them. So a grid, spine or anchor island moves, by up to 12 um, to the spot near its
+# place with the most free row, before the pass that fills in where cells are out of reach. Free row
+# is the row area less the cells' area, in bins of 2 um by four rows, over a window of five by two bins.
 set ::spare_bin_x [expr {2 * $dbu}]
 set ::spare_bin_y [expr {4 * [[[lindex $rows 0] getBBox] dy]}]
-set ::spare_occupancy [dict create]
+set ::spare_free [dict create]
+foreach row $rows {
+  set box [$row getBBox]
+  set j [expr {[$box yMin] / $::spare_bin_y}]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $::spare_bin_x + 1) * $::spare_bin_x}]} {
+    set end [expr {min([$box xMax], ($x / $::spare_bin_x + 1) * $::spare_bin_x)}]
+    dict incr ::spare_free "[expr {$x / $::spare_bin_x}],$j" [expr {($end - $x) * [$box dy]}]
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set box [$inst getBBox]
-  dict incr ::spare_occupancy "[expr {[$box xMin] / $::spare_bin_x}],[expr {[$box yMin] / $::spare_bin_y}]" \
-    [expr {[$box dx] * [$box dy]}]
+  dict incr ::spare_free "[expr {[$box xMin] / $::spare_bin_x}],[expr {[$box yMin] / $::spare_bin_y}]" \
+    [expr {-[$box dx] * [$box dy]}]
 }
 proc spare_room {x y} {
-  set used 0
-  set i0 [expr {$x / $::spare_bin_x - 1}]
+  set free 0
+  set i0 [expr {$x / $::spare_bin_x - 2}]
   set j0 [expr {$y / $::spare_bin_y}]
-  for {set i $i0} {$i <= $i0 + 2} {incr i} {
+  for {set i $i0} {$i <= $i0 + 4} {incr i} {
     for {set j $j0} {$j <= $j0 + 1} {incr j} {
-      if {[dict exists $::spare_occupancy "$i,$j"]} {
-        incr used [dict get $::spare_occupancy "$i,$j"]
+      if {[dict exists $::spare_free "$i,$j"]} {
+        incr free [dict get $::spare_free "$i,$j"]
       }
     }
   }
-  return $used
+  return $free
 }
 set ::spare_core [list $xmin $ymin $xmax $ymax]
 proc spare_nudge {x y} {
-  lassign $::spare_core xmin ymin xmax ymax
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best [list [spare_room $x $y] $x $y]
-  for {set dx -6} {$dx <= 6} {incr dx 2} {
-    for {set dy -6} {$dy <= 6} {incr dy 2} {
+  for {set dx -12} {$dx <= 12} {incr dx 2} {
+    for {set dy -12} {$dy <= 12} {incr dy 2} {
       set px [expr {$x + $dx * $dbu}]
       set py [expr {$y + $dy * $dbu}]
-      if {$px < $xmin || $px > $xmax || $py < $ymin || $py > $ymax || [spare_blocked $px $py]} continue
+      if {[spare_blocked $px $py]} continue
       set room [spare_room $px $py]
-      if {$room < [lindex $best 0]} {
+      if {$room > [lindex $best 0]} {
         set best [list $room $px $py]
       }
     }
@@ -156,7 +169,18 @@ foreach {prefix clock} $::env(SPARE_ANCHORS) {
   }
 }
 
-# The top's spine, from its floorplan: a row on the centre line east of the west column.
+# The top's spine and west column, from its floorplan: a row on the spine's centre line east of the
+# column, and a line up the column's centre.
+if {[info exists ::env(SPARE_COLUMN_PITCH)]} {
+  source $::env(TOP_PLAN)
+  lassign [dict get $top_plan west] west_x0 west_y0 west_x1 west_y1
+  set column_x [expr {round(($west_x0 + $west_x1) / 2.0 * $dbu)}]
+  set column_pitch [expr {round($::env(SPARE_COLUMN_PITCH) * $dbu)}]
+  set column_steps [expr {int(ceil(double($ymax - $ymin) / $column_pitch))}]
+  for {set i 0} {$i < $column_steps} {incr i} {
+    spare_add core_clk {*}[spare_nudge $column_x [expr {round($ymin + ($i + 0.5) * double($ymax - $ymin) / $column_steps)}]]
+  }
+}
 if {[info exists ::env(SPARE_SPINE_PITCH)]} {
   source $::env(TOP_PLAN)
   set spine_y [expr {round([dict get $top_plan centre] * $dbu)}]
@@ -203,7 +227,8 @@ proc spare_uncovered {} {
 }
 
 # The full grid, unless the level asks for islands only where they are needed. Then each cell that no
-# island reaches gets one at the nearest free point of a 5 um grid, such as beside a macro.
+# island reaches gets one at the free point of a 5 um grid within reach of it that reaches the most
+# other such cells, such as beside a macro or across a narrow column.
 if {$::env(SPARE_GRID) eq "full"} {
   foreach point $grid {
     spare_add core_clk {*}[spare_nudge {*}$point]
@@ -220,12 +245,24 @@ for {set y [expr {$ymin + $step / 2}]} {$y < $ymax} {incr y $step} {
 }
 while {[llength [set far [spare_uncovered]]] > 0} {
   lassign [lindex $far 0] x y
-  set keyed [lmap point $free {list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point}]
+  set sample [lmap cell $far {expr {[incr seen] % 4 ? [continue] : $cell}}]
+  lappend sample [lindex $far 0]
+  set keyed {}
+  foreach point $free {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance > $reach} continue
+    set covered 0
+    foreach cell $sample {
+      if {abs([lindex $cell 0] - $px) + abs([lindex $cell 1] - $py) <= $reach} {
+        incr covered
+      }
+    }
+    lappend keyed [list $covered $distance $px $py]
+  }
   set added 0
-  foreach point [lsort -integer -index 0 $keyed] {
-    lassign $point distance px py
-    if {$distance > $reach} break
-    if {[spare_add core_clk $px $py]} {
+  foreach key [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+    if {[spare_add core_clk [lindex $key 2] [lindex $key 3]]} {
       set added 1
       break
     }
@@ -315,12 +352,56 @@ proc spare_splice {spare member} {
 }
 
 # CELLS
-# Two rows of cells from the island's centre, each row in its own orientation, for legalizing.
-proc spare_row {y} {
+# An island is two rows of cells on free sites from its centre, kept FIRM so that detailed placement
+# moves the design's cells out of its way and no later step scatters it. The block slides along its
+# rows, and then to the rows above and below, until it covers no fixed cell, blockage or row end.
+set ::spare_fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::spare_fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::spare_fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc spare_clear {x0 y0 x1 y1} {
+  foreach box [concat $::spare_fixed $::spare_blocked_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+proc spare_row_at {y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     if {$y >= [$box yMin] && $y < [$box yMax]} {
       return $row
+    }
+  }
+  return ""
+}
+# The first row pair and site from the centre outwards whose two segments are clear.
+proc spare_site {cx cy width} {
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getBBox] dy]
+  foreach shift {0 -2 2 -4 4 -6 6 -8 8} {
+    set lower [spare_row_at [expr {$cy + $shift * $height}]]
+    set upper [spare_row_at [expr {$cy + ($shift + 1) * $height}]]
+    if {$lower eq "" || $upper eq ""} continue
+    set site [[$lower getSite] getWidth]
+    set origin [lindex [$lower getOrigin] 0]
+    set start [expr {$origin + (($cx - $width / 2 - $origin) / $site) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+      set x [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+      set lbox [$lower getBBox]
+      set ubox [$upper getBBox]
+      if {$x < max([$lbox xMin], [$ubox xMin]) || $x + $width > min([$lbox xMax], [$ubox xMax])} continue
+      if {[spare_clear $x [$lbox yMin] [expr {$x + $width}] [$ubox yMax]]} {
+        return [list $x $lower $upper]
+      }
     }
   }
   return ""
@@ -371,26 +452,30 @@ foreach island $::spare_islands {
   }
 
   set half [expr {([llength $placed] + 1) / 2}]
-  foreach {offset cells_in_row} [list 0 [lrange $placed 0 [expr {$half - 1}]] 1 [lrange $placed $half end]] {
-    set row [spare_row $cy]
-    set height [[$row getBBox] dy]
-    set row [spare_row [expr {$cy + $offset * $height}]]
-    if {$row eq ""} {
-      set row [spare_row [expr {$cy - $height}]]
-    }
-    set y [[$row getBBox] yMin]
-    set width 0
+  set rows_of_island [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+  set width 0
+  foreach cells_in_row $rows_of_island {
+    set row_width 0
     foreach inst $cells_in_row {
-      incr width [[$inst getMaster] getWidth]
+      incr row_width [[$inst getMaster] getWidth]
     }
-    set x [expr {$cx - $width / 2}]
+    set width [expr {max($width, $row_width)}]
+  }
+  set spot [spare_site $cx $cy $width]
+  if {$spot eq ""} {
+    utl::error FLW 986 "No free row pair for spare island $index near ([expr {$cx / double($dbu)}], [expr {$cy / double($dbu)}])."
+  }
+  lassign $spot x0 lower upper
+  foreach row [list $lower $upper] cells_in_row $rows_of_island {
+    set x $x0
     foreach inst $cells_in_row {
       $inst setOrient [$row getOrient]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
       incr x [[$inst getMaster] getWidth]
     }
   }
+  lappend ::spare_fixed [list $x0 [[$lower getBBox] yMin] [expr {$x0 + $width}] [[$upper getBBox] yMax]]
 }
 
 # An island's two flops go together to one chain of their clock, the least loaded, after the nearest

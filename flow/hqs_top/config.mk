@@ -32,18 +32,39 @@ export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
 
 # SCAN
 # Every flop of the top becomes its scan twin after the floorplan, as in the slice, and the chains are
-# stitched by place after the first global placement. A slice chain holds 2,003 or 2,004 flops and the
-# top 2,974 on core_clk, so 30 of the top's flops after each slice chain give 33 core_clk chains of
-# 2,014 to 2,034 flops.
+# stitched by place after the first global placement. A slice chain holds 2,019 to 2,022 flops with its
+# spares, and the top 2,974 on core_clk and about 50 spares, which join chain 32. So 31 of the top's flops
+# after each slice chain give 33 core_clk chains of about 2,030 to 2,053 flops.
 export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/scan_stitch.tcl
-export TOP_SCAN_SEGMENT = 30
+export TOP_SCAN_SEGMENT = 31
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# SPARE CELLS
+# Islands beside the AHB slave, the dispatcher and the grant ports, a row along the spine's centre line
+# and a line up the west column's. The hook places for 36 um, 2 um inside the limit, since the tree and
+# repair add cells after it. The spine's cells lie at most 12 um off its centre line, so a pitch of 48 um
+# keeps them within 36 um, and the column's at most 16 um off its centre (its rows reach under the
+# slices' halo), so a pitch of 40 um does. Other rows get an island only where a cell is out of reach
+# (see the plan's Spare cells).
+export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
+export SPARE_PITCH = 33
+export SPARE_REACH = 36
+export SPARE_LIMIT = 38
+export SPARE_ISLANDS = 30
+# An island stands 8 um clear of a slice and of the rows' ends, so that its cells fit beside it.
+export SPARE_KEEPOFF = 8
+export SPARE_MERGE = 15
+export SPARE_GRID = fill
+export SPARE_SPINE_PITCH = 48
+export SPARE_COLUMN_PITCH = 40
+export SPARE_ANCHORS = u_ahb. ahb_clk u_dispatch. core_clk $(foreach port,0 1 2 3 4 5 6 7,g_grant[$(port)].u_port. core_clk)
+export SPARE_CHAINS = core_clk {32} ahb_clk {33}
 
 # ROUTING
 # M7 is the top's last signal layer, less the reserved bands; M8 and M9 carry only the supplies.
@@ -67,6 +88,8 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
 export PRE_CTS_TCL = $(HQS_ROOT)/tools/top_pre_cts.tcl
 export CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_L
 export SLICE_TAP_DELAY_CELL = BUFx2_ASAP7_75t_L
+# The slice's routed clock report gives its registers' mean arrival, which the taps are sized for.
+export TOP_SLICE_CLOCK_REPORT ?= $(HQS_BUILD)/hqs_slice/clock_routed.txt
 # The tree builder spends skew on timing unless it is bounded. 40 ps keeps the port registers well
 # inside 5% of the period from the mean arrival, which the port budgets count from. Clock nets keep
 # the normal spacing, because at double spacing they took the last M2 tracks at the spine's mouth.
