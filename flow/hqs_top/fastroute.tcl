@@ -5,9 +5,11 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.10
 # The spine's east-west buses run on the horizontal layers. With the slices at eight groups, two
 # horizontal gcells in the spine's top row, beside the north slices' pins, stayed one track over, so
-# M4 and M6 keep half that reserve and M2 the 0.20 with which the slice routes without a marker.
+# M4 and M6 keep half that reserve. M2 keeps 0.15: at 0.20, with the chains ordered by clock gate and
+# the spare islands in place, the gcell at the corner of the west column and slice 0 stood two tracks
+# over, and at 0.15 detailed routing still ends without a violation.
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M2 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

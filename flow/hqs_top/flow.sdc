@@ -1,9 +1,16 @@
 source $::env(HQS_ROOT)/constraints/hqs_top.func.sdc
 
 # The layout times functional and shift paths together, so the scan enable is freed here and shift
-# paths get hold repair. The enable keeps the scan ports' functional budget, which gives it a buffer
-# tree into the top's flops and the slices, as in the slice's own layout. Sign-off holds it low in
-# its functional mode and times it against the shift clock in its shift mode.
+# paths get hold repair. It is timed at the functional period only so that it gets a fast buffer tree
+# into the top's flops and the slices, with half the scan ports' budget: its path to the far slices runs
+# across the die, and sign-off holds it low in its functional mode and times it against the shift
+# clock in its shift mode.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {$scan_budget / 2}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# The enable's input delay counts from the core clock's mean arrival, so at the AHB flops, where the
+# 1 ns crossing bound applies, it arrives 0.79 ns in and leaves 0.21 ns for a wire across the die.
+# The layout bounds it there at 1.3 ns, which leaves it half a core period as at the core's flops.
+# Sign-off holds it low in functional mode and times it against the 10 ns shift clock in shift mode.
+set_max_delay 1300 -from [get_ports scan_en] -to [get_clocks ahb_clk]

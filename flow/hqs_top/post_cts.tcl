@@ -1,9 +1,9 @@
 # SLICE TAP DELAY
 # The tree builder balances a slice's clock pin by the longest clock path of the slice's view, while
-# the slice's registers lie on average midway between its shortest and longest. So the slices'
-# registers came out 22 to 33 ps ahead of the top's at the slow corner, and timed flat, the block's
-# mean arrival fell that far ahead of the top's port registers, which cost the input ports their hold
-# margin at the fast corner. Buffers ahead of each tap take up the difference at the slow corner.
+# the slice's registers lie on average earlier. So the slices' registers came out 22 to 33 ps ahead of
+# the top's at the slow corner, and timed flat, the block's mean arrival fell that far ahead of the
+# top's port registers, which cost the input ports their hold margin at the fast corner. Buffers ahead
+# of each tap take up the difference at the slow corner.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -15,19 +15,15 @@ proc slow_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
-set handle [open $::env(TOP_SLICE_LIB)]
+# The slice's own clock report at the slow corner gives the mean arrival of its registers after its
+# clock pin. The view's midpoint between its shortest and longest clock paths fell short of it in
+# release 1.0, which left the slices' registers 4 to 27 ps after the top's.
+set handle [open $::env(TOP_SLICE_CLOCK_REPORT)]
 set text [read $handle]
 close $handle
-set start [string first {pin("core_clk")} $text]
-set paths {}
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  set at [string first "timing_type : $type" $text $start]
-  if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise[^\{]*\{\s*values\("([-0-9.]+)} $text -> first]} {
-    utl::error FLW 966 "No $type for core_clk in $::env(TOP_SLICE_LIB)."
-  }
-  lappend paths $first
+if {![regexp {clock core_clk, corner slow, clock arrivals in ps, mean of the registers ([-0-9.]+)} $text -> inside]} {
+  utl::error FLW 966 "No slow-corner mean register arrival in $::env(TOP_SLICE_CLOCK_REPORT)."
 }
-set inside [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 
 set own {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {

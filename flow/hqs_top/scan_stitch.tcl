@@ -65,14 +65,51 @@ proc route_key {flop west_right centre} {
   return [list 3 $y]
 }
 
+# A link between flops under different clock gates holds only below about 5 ps of skew at FF, since
+# the derate on the clock paths below their split is not credited back, and it then needs hold buffers.
+# So each chain runs through the flops of one gate before the next, gates in route order by their
+# mean place and flops in route order within a gate.
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc ordered {flops west_right centre} {
-  set keyed [lmap flop $flops { concat [route_key $flop $west_right $centre] [lindex $flop 0] }]
-  set keyed [lsort -real -index 1 $keyed]
-  set order [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 2 }]
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate [lindex $flop 0]] $flop
+  }
+  set keyed_groups {}
+  dict for {gate members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+    lappend keyed_groups [concat [route_key [list {} $x $y] $west_right $centre] [list $members]]
+  }
+  set keyed_groups [lsort -real -index 1 $keyed_groups]
+  set order {}
+  foreach group [lsort -integer -index 0 $keyed_groups] {
+    set keyed [lmap flop [lindex $group 2] { concat [route_key $flop $west_right $centre] [lindex $flop 0] }]
+    set keyed [lsort -real -index 1 $keyed]
+    lappend order {*}[lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 2 }]
+  }
   for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
     if {![string match *sync* [[lindex $order $last] getName]]} break
   }
   return [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
+}
+
+# A segment keeps the order in which it was gathered, except that each gate's flops follow one another.
+proc by_gate {order} {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  return [concat {*}[dict values $groups]]
 }
 
 proc port_net {block name} {
@@ -173,7 +210,7 @@ for {set chain 0} {$chain < 32} {incr chain} {
   } elseif {[string match scan_out* [$net getName]]} {
     $net rename "[$slice getName]_scan_out_$chain"
   }
-  $out connect [stitch $block $net $order]
+  $out connect [stitch $block $net [by_gate $order]]
   utl::info FLW 945 "Chain $chain: [$slice getName] chain [expr {$chain % 4}] and [llength $order] scan flops of the top on core_clk to scan_out\[$chain\]."
 }
 dict set domains core_clk [concat $free $kept]
