@@ -82,6 +82,17 @@ clock-report: $(SLICE)/clock_tree.txt $(SLICE)/clock_routed.txt
 floorplan-check: $(SLICE)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/hqs_slice/config.mk --lef-dir $(KIT)/lef
 
+# PINS
+# Both levels keep the signal pins of release 1.1. The place_pin lists are generated from that release's
+# routed DEFs, built at its own commit (47b2e49) with make eco, whose build folder RELEASE_BUILD names.
+.PHONY: pin-places
+pin-places:
+	test -f "$(RELEASE_BUILD)/eco/hqs_top/final.def" || { echo "RELEASE_BUILD must name the build folder of release 1.1"; exit 1; }
+	python3 scripts/pin_places.py --def $(RELEASE_BUILD)/eco/hqs_slice/final.def \
+	  --source "the routed slice of release 1.1 (47b2e49)" --out flow/hqs_slice/pin_places.tcl
+	python3 scripts/pin_places.py --def $(RELEASE_BUILD)/eco/hqs_top/final.def \
+	  --source "the routed top of release 1.1 (47b2e49)" --out flow/hqs_top/pin_places.tcl
+
 # The check must fail on a copy of the placed slice with one spare island taken out.
 floorplan-check-faults: $(SLICE)/placed.def
 	sed -f tests/cases/spare_island_removed.sed $< > $(SLICE)/faulty_spares.def

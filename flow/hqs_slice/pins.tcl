@@ -5,3 +5,7 @@ place_pin -pin_name core_clk -layer $::env(CLOCK_PIN_LAYER) -location [list $::e
 lassign $::env(SIGNAL_PIN_SPAN) span_begin span_end
 set_io_pin_constraint -direction input -region bottom:$span_begin-$span_end
 set_io_pin_constraint -direction output -region bottom:$span_begin-$span_end
+
+# Revision 2.0 keeps every pin where release 1.1 had it, since the placer's choice within the span
+# moves with the netlist.
+source $::env(HQS_ROOT)/flow/hqs_slice/pin_places.tcl

@@ -53,3 +53,7 @@ foreach column {0 1 2 3} slot [lrange [dict get $top_plan slots] 0 3] {
 }
 set_io_pin_constraint -pin_names {scan_en scan_in[32] scan_in[33] scan_out[32] scan_out[33]} \
   -region [format "bottom:%.3f-%.3f" $west_left [expr {$west_right - $channel}]]
+
+# Revision 2.0 keeps every pin where release 1.1 had it, since the placer's choice within a stretch
+# moves with the netlist.
+source $::env(HQS_ROOT)/flow/hqs_top/pin_places.tcl
