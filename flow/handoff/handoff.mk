@@ -40,13 +40,16 @@ $(HANDOFF_SLICE)/hqs_slice_%.lib: $(SLICE_VIEWS)
 
 # The shift mode's models come from the same session as the func views, one corner a session, with
 # the shift constraints.
-$(SLICE)/views/hqs_slice_shift_%.lib: $(SLICE)/final.def flow/hqs_slice/views.tcl constraints/hqs_slice.shift.sdc
+# Static pattern rules, since the func models' pattern rules would also match these names.
+SLICE_SHIFT_VIEWS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(SLICE)/views/hqs_slice_shift_$(corner).lib)
+$(SLICE_SHIFT_VIEWS): $(SLICE)/views/hqs_slice_shift_%.lib: $(SLICE)/final.def flow/hqs_slice/views.tcl constraints/hqs_slice.shift.sdc
 	mkdir -p $(SLICE)/handoff
 	VIEW_LIBS="$(handoff_libs_$*) $(hqs_slice_MACRO_LIBS)" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
 	VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=constraints/hqs_slice.shift.sdc KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
 	  $(call handoff_session,flow/hqs_slice/views.tcl,$(SLICE)/handoff/shift_$*.log)
 
-$(HANDOFF_SLICE)/hqs_slice_shift_%.lib: $(SLICE)/views/hqs_slice_shift_%.lib
+$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_SLICE)/hqs_slice_shift_$(corner).lib): \
+  $(HANDOFF_SLICE)/hqs_slice_shift_%.lib: $(SLICE)/views/hqs_slice_shift_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -95,7 +98,8 @@ $(HANDOFF_TOP)/hqs_top_%.lib: $(HANDOFF_TOP)/hqs_top.spef $(SLICE_VIEWS) constra
 	HANDOFF_MODEL_SDC=$(TOP)/handoff/model_$*.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ HQS_ROOT=$(HQS_ROOT) \
 	  $(call handoff_session,flow/handoff/top_timing.tcl,$(TOP)/handoff/timing_$*.log)
 
-$(HANDOFF_TOP)/hqs_top_shift_%.lib: $(HANDOFF_TOP)/hqs_top.spef $(SLICE)/views/hqs_slice_shift_%.lib \
+$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_TOP)/hqs_top_shift_$(corner).lib): \
+  $(HANDOFF_TOP)/hqs_top_shift_%.lib: $(HANDOFF_TOP)/hqs_top.spef $(SLICE)/views/hqs_slice_shift_%.lib \
   constraints/hqs_top.shift.sdc flow/handoff/top_timing.tcl
 	HANDOFF_LIBS="$(handoff_libs_$*) $(SLICE)/views/hqs_slice_shift_$*.lib" \
 	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$< HANDOFF_MODE_SDC=constraints/hqs_top.shift.sdc \
