@@ -183,6 +183,23 @@ proc eco_scan_enable {} {
   [$::current findITerm SE] connect $::enable_net
 }
 
+# A metal fix takes a spare cell instead of a new one. The spare and its island's tie nets are
+# dont_touch, which forbids changing their connections, so the stage clears that first.
+proc eco_spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match spare_* $name]} {
+    utl::error FLW 972 "$name is no spare cell of the layout."
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+  set ::current $inst
+}
+
 proc eco_reconnect {register pin kind name} {
   set inst [[ord::get_db_block] findInst $register]
   set iterm [$inst findITerm $pin]
