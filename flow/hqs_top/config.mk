@@ -32,12 +32,14 @@ export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
 
 # SCAN
 # Every flop of the top becomes its scan twin after the floorplan, as in the slice, and the chains are
-# stitched by place after the first global placement. A slice chain holds 2,019 to 2,022 flops with its
-# spares, and the top 2,974 on core_clk and about 50 spares, which join chain 32. So 31 of the top's flops
-# after each slice chain give 33 core_clk chains of about 2,030 to 2,053 flops.
+# stitched by place after the first global placement. A slice chain holds 2,021 or 2,022 flops with its
+# spares, and the top 2,974 on core_clk and about 60 spares, which join chain 32. So 32 of the top's flops
+# after each slice chain give 33 core_clk chains of about 2,010 to 2,054 flops. The segment stays even:
+# with the slices from RTL, whose scan outputs are tied low, the functional bench expects chains 0 to 31
+# to stay low, and an odd segment of inverting scan flops would hold them high.
 export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/scan_stitch.tcl
-export TOP_SCAN_SEGMENT = 31
+export TOP_SCAN_SEGMENT = 32
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl
