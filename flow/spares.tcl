@@ -43,6 +43,13 @@ foreach inst [$block getInsts] {
                                       [expr {[$box xMax] + $keepoff}] [expr {[$box yMax] + $keepoff}]]
   }
 }
+# Areas that a level keeps free of islands (SPARE_AVOID, boxes in um) count as macros.
+if {[info exists ::env(SPARE_AVOID)]} {
+  foreach {x0 y0 x1 y1} $::env(SPARE_AVOID) {
+    lappend ::spare_blocked_boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  }
+}
+
 # An island also keeps the same distance from the edge of the rows, so that its cells fit on both sides.
 set ::spare_edges [list [expr {$xmin + $keepoff}] [expr {$ymin + $keepoff}] [expr {$xmax - $keepoff}] [expr {$ymax - $keepoff}]]
 proc spare_blocked {x y} {

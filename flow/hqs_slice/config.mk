@@ -70,12 +70,16 @@ export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
 export SPARE_PITCH = 33
 export SPARE_REACH = 34
 export SPARE_LIMIT = 38
-export SPARE_ISLANDS = 22
+export SPARE_ISLANDS = 21
 export SPARE_KEEPOFF = 5
 export SPARE_MERGE = 15
 export SPARE_GRID = full
 export SPARE_ANCHORS = u_config. core_clk
 export SPARE_CHAINS = core_clk {0 1 2 3}
+# The slice's worst static drop lies mid-band, where the supply comes only sideways from the pins outside
+# the M7 band, and there the clock tree roots at the clock pin. Islands keep out of that spot, 10 um
+# either side of the pin and 40 um up from it, and leave it to the tree's buffers.
+export SPARE_AVOID = 56.4 0 76.4 40
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
