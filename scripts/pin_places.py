@@ -37,8 +37,11 @@ def main():
         centre_x = (int(x) + (int(x1) + int(x2)) / 2) / units
         centre_y = (int(y) + (int(y1) + int(y2)) / 2) / units
         pin = name.replace("\\", "")
+        # A shape of an odd number of database units has no centre on the grid, and placed by its centre
+        # it would stand a unit past the die, so such a pin is pushed onto the die's edge instead.
+        odd = (int(x2) - int(x1)) % 2 or (int(y2) - int(y1)) % 2
         lines.append(f"place_pin -pin_name {{{pin}}} -layer {layer} -location {{{centre_x:.4f} {centre_y:.4f}}} "
-                     f"-pin_size {{{width:.4f} {height:.4f}}}")
+                     f"-pin_size {{{width:.4f} {height:.4f}}}" + (" -force_to_die_boundary" if odd else ""))
         count += 1
     if not count:
         sys.exit(f"pin_places: no signal pin in {args.def_path}")
