@@ -14,3 +14,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # The layout bounds it there at 1.3 ns, which leaves it half a core period as at the core's flops.
 # Sign-off holds it low in functional mode and times it against the 10 ns shift clock in shift mode.
 set_max_delay 1300 -from [get_ports scan_en] -to [get_clocks ahb_clk]
+
+# Timed flat with the slices' own netlists, hold from a slice's outputs read up to 17 ps worse than
+# through the slices' views (run 038). The layout therefore takes the views' arcs 10% early, twice the
+# cells' derate, so that hold repair leaves that margin on the slices' paths alone.
+set_timing_derate -early 0.90 -cell_delay [get_cells u_slice*]
