@@ -146,4 +146,4 @@ handoff: $(HANDOFF_FILES) handoff-check-lef handoff-check-lef-faults handoff-che
 .PHONY: views-compare
 views-compare: handoff
 	test -d "$(VIEWS_BEFORE)" || { echo "VIEWS_BEFORE must name the hand-off folder of the release to compare with"; exit 1; }
-	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --new-views --out $(HANDOFF)/views_compare.txt
+	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --new-views --out $(BUILD)/views_compare.txt
