@@ -217,7 +217,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 41
      - Spare cells: on a 30 um grid started 15 um in, with points over macros dropped, cells in the corners, west of the calendar and in the channel between the queue-store columns lie 41 to 52 um from every island, beyond the 40 um limit.
      - High
-     - The grid fits equal steps half a step from each edge, and each cell that no island reaches gets an island at the nearest free point of a 5 um grid. The hook stops the flow while any cell is out of reach.
+     - The grid fits equal steps half a step from each edge, and each cell that no island reaches gets an island at the free point of a 5 um grid within reach of it that reaches the most such cells. The hook stops the flow while any cell is out of reach.
      - The spare hook in the placement run and the floorplan check on the placed and routed slice
    * - 42
      - Spare cells: the CI flow ends at global placement, before the spares exist, so a check of them on the placed design fails or cannot run.
@@ -227,7 +227,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 43
      - Spare cells: the 40 um reach took an ``x1`` driver and left out the slew that each leg carries into the next input; two 40 um legs then cost 114 ps against the 112 ps allowed.
      - Medium
-     - The reach is 38 um, from the kit's tables with slew. Synthesis and repair use no cell weaker than ``x1``, so the first leg's driver is at least that. The hook places for 36 um, since legalizing moves islands.
+     - The reach is 38 um, from the kit's tables with slew. The slice's synthesis and repair use no cell weaker than ``x1``, so there the first leg's driver is at least that. The top's repair leaves some ``xp`` cells, and a fix from one of them takes its signal from the gate ahead or keeps its first leg to about 20 um. The hook places for 34 um in the slice and 36 um at the top, since the tree and repair add cells after it.
      - Floorplan check (38 um), arithmetic in the plan
    * - 44
      - Spare cells: a four-bit compare from one island is about 110 ps deep at SS, so with its legs it needs about twice the 112 ps from which the reach was derived.
@@ -247,7 +247,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 47
      - Spare cells: the counts and shares were estimates that the query does not give (16 slice grid islands, not about 17; the top's spine alone takes 18 at 30 um), and the 15 um merge could fold the AHB slave's ``ahb_clk`` island into a ``core_clk`` one.
      - Medium
-     - The counts come from the placed query and are held by the floorplan check (18 in the slice). Islands of different clocks are never merged. The spine's row has its own pitch of 48 um, from the 12 um half-height of the spine and the 36 um reach.
+     - The counts come from the placed query and are held by the floorplan check (21 in the slice, 30 at the top). Islands of different clocks are never merged. The spine's row has its own pitch of 48 um, from the 12 um half-height of the spine and the 36 um reach, and the west column a line at 40 um.
      - Floorplan check of the island count
    * - 48
      - Spare cells: splicing each spare flop after its nearest chain flop cannot also keep the chains within one of each other, and at the top the nearest flops are in the slice chains' tails, not in chain 32.
@@ -257,7 +257,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 49
      - Spare cells: with one interior island removed every cell is still within reach, so only the count catches it, and the check does not look at ties, clocks or chains.
      - Low
-     - The check holds the count, the mix of each island and its spread. The spare flops' chains are in the floorplan check's own chain trace, and their clocks in sign-off's clock checks. Tie nets are not checked.
+     - The check holds the exact count, the mix of each island and its spread. The spare flops' chains are in the floorplan check's own chain trace, and their clocks in sign-off's clock checks. Tie nets are not checked.
      - ``make floorplan-check-faults`` (one island removed, the check fails)
    * - 50
      - Spare cells: one ``TIELOx1`` tied 46 pins of an island, which the kit gives no capacitance limit for, and a fix needing a constant 1 had to spend an inverter.

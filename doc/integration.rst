@@ -74,6 +74,8 @@ Clocks
 
 The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz, and ``scan_en`` is also the test enable of every clock gate. The scan chains are given under Scan below.
 
+Revision 2.0 changes these arrivals, so the chip's tree must be balanced again for it. On its routed layouts (run 038) ``core_clk`` reaches the top's 3,032 registers (its 58 spare flops among them) 453.5 ps, 345.9 ps and 284.1 ps after the pin at SS, TT and FF, with 47.7 ps, 35.2 ps and 28.0 ps of skew, every port register within the report's bar. The slices' registers lie 241.7 ps, 180.0 ps and 145.2 ps after their own pins. ``ahb_clk`` reaches its 97 registers 117.4 ps, 83.9 ps and 64.6 ps after the pin, with at most 4.5 ps of skew. The table below gives release 1.0's arrivals, which release 1.1 kept.
+
 The arrivals below are measured on the routed layouts of run 029 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
 
 .. list-table::
@@ -147,22 +149,26 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
 
    * - Chains
      - Clock
-     - Flops in each, release 1.0
-     - Flops in each, release 1.1
-   * - 0 to 31, chain *j* of slice *k* on ``scan_in[4k+j]`` and ``scan_out[4k+j]``, then 30 of the top's flops
+     - Flops in each, revision 2.0
+     - Release 1.1
+     - Release 1.0
+   * - 0 to 31, chain *j* of slice *k* on ``scan_in[4k+j]`` and ``scan_out[4k+j]``, then 32 of the top's flops (30 in the releases)
      - ``core_clk``
-     - 2,033 (even *j*) or 2,034 (odd *j*)
-     - 2,041 (even *j*) or 2,042 (odd *j*)
+     - 2,055, 2,054, 2,053 and 2,054 for *j* = 0 to 3
+     - 2,041 or 2,042
+     - 2,033 or 2,034
    * - 32, the top
      - ``core_clk``
+     - 2,008
      - 2,014
      - 2,014
    * - 33, the top
      - ``ahb_clk``
+     - 97
      - 95
      - 95
 
-The flop counts come from the scan shift simulations of run 029 (release 1.0) and run 034 (release 1.1), in which every chain shifted a random pattern. Release 1.1 splices the 32 flops of each slice's grant count into its four chains, 8 in each, so every slice chain is 8 flops longer and keeps its parity: ``scan_out`` is the shifted pattern or its complement as in release 1.0. A pattern takes 2,034 shift cycles in release 1.0 and 2,042 in release 1.1, 20.3 us and 20.4 us at 100 MHz.
+The flop counts come from the scan shift simulations of run 038 (revision 2.0), run 034 (release 1.1) and run 029 (release 1.0), in which every chain shifted a random pattern. In revision 2.0 the slice chains hold 12, 10, 10 and 10 spare flops, chain 32 holds the top's 58 spare flops on ``core_clk`` and chain 33 its 2 on ``ahb_clk`` (see Spare cells below). Each of chains 0 to 31 takes 32 of the top's flops, and the chain's flops under one clock gate follow one another, so the order of the top's flops in every chain differs from the releases'. Chains 0 to 31 gain 12 or 14 flops over release 1.1, an even number, so each ``scan_out`` gives the pattern as shifted in or its complement as in the releases. A pattern takes 2,055 shift cycles, 20.6 us at 100 MHz, against 2,042 in release 1.1 and 2,034 in release 1.0.
 
 To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz, rising together at their pins. A capture is one pulse of ``core_clk`` or of ``ahb_clk`` alone, with ``scan_en`` low, because the paths between the clocks are bounded to 1 ns but not timed against each other. The scan pins lie on the south edge.
 
@@ -197,6 +203,34 @@ The project's own reports, read with the same constraints, give the enable's wor
      - the same clock gate in ``u_slice7`` (setup), a dispatcher lane flop of the top (hold)
 
 Capture is one pulse with ``scan_en`` low.
+
+Spare cells
+-----------
+
+From revision 2.0 both levels carry islands of spare cells, so that a fix found after the base layers are frozen can be made in metal alone. *Plan*, section Spare cells, derives their mix, count and spread. In short, an island holds two scan flops, the cells to give each an enable and a synchronous reset, a four-bit compare's worth of gates, two inverters and two buffers, and three tie cells, 29 cells in all, and every standard cell of its level lies within 38 um of one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+     - Furthest standard cell from an island
+   * - Slice
+     - 21
+     - 609
+     - 35.0 um
+   * - Top
+     - 30
+     - 870
+     - 36.3 um
+
+The island map of each level, with every island's place and the instance names and masters of its cells, is generated from the routed layout (``make tables``) into ``doc/generated/hqs_slice_spares.rst`` and ``doc/generated/hqs_top_spares.rst``. A metal fix starts from it:
+
+- Pick the nearest island to the logic that changes, and in it the cells that the fix needs. Spare cell names start with ``spare_<island>_``.
+- Every input of a spare gate is on one of its island's tie nets (``spare_<island>_low_0``, ``_low_1`` or ``_high``), and its output is open. The fix takes the input off the tie net and onto its signal, and wires the output to its load. A constant comes from a tie cell of the island.
+- A spare flop's data input is on the island's second low tie net. Its clock pin is already on a leaf of the clock tree and its ``QN`` already drives the next flop of its scan chain, so a fix moves only the data input, and its ``QN`` gives the inverted bit.
+- The gates, tie cells and tie nets are ``dont_touch``. In the ECO stage (``flow/eco/patch.tcl``) a patch names each spare it uses with ``eco_spare``, which clears that for the spare and its tie nets, and moves its pins with ``eco_reconnect``. The stage reroutes the changed nets alone and times every path through them, and the fix is then signed off as an ECO configuration on the same limits (``eco/eco.mk``). No fix has used a spare yet, so ``eco_spare`` has not been run on a layout.
 
 Power
 -----
@@ -253,6 +287,10 @@ We hand over both levels as the views below, written by ``make handoff`` from th
      - ``hqs_top_slow.lib``, ``hqs_top_typical.lib``, ``hqs_top_fast.lib``
      - The routed layout with its extracted parasitics in ``func`` mode, one corner a session. The top's models take each slice by the slice's model of the same corner.
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - Liberty of scan shift
+     - ``hqs_top_shift_slow.lib``, ``hqs_top_shift_fast.lib``
+     - The same layout and parasitics in ``shift`` mode, one corner a session. The top's models take each slice by the slice's shift model of the same corner. Revision 2.0 adds them.
+     - SS and FF
    * - Netlist
      - ``hqs_top.v``, ``hqs_top.physical.v``
      - The final layout, with the slices and SRAMs as instances. The first leaves out taps, fill and decap. The second keeps them and connects every cell to ``VDD`` and ``VSS``.
@@ -276,7 +314,7 @@ Abstracts
 Timing models
 ~~~~~~~~~~~~~
 
-- The models cover ``func`` mode. The top's models hold ``scan_en`` low, so it has no arc there. The slice's models leave it free, so that the top times the enable and the scan inputs into the slices, and they carry its setup and hold arcs. No model has an arc for the inputs that the block does not read (``ahb_haddr[31:20]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and bits 39 to 24 of each ``enqN_data``).
+- The ``func`` models hold the top's ``scan_en`` low, so it has no arc there, and they time the ports at the functional period. The ``shift`` models, from revision 2.0 on, leave ``scan_en`` free and take the shift constraints, so that the chip can time scan shift with them. The slice's models leave it free, so that the top times the enable and the scan inputs into the slices, and they carry its setup and hold arcs. No model has an arc for the inputs that the block does not read (``ahb_haddr[31:20]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and bits 39 to 24 of each ``enqN_data``).
 - They are written without the input drivers of the constraints, because a driving cell on the clock port would count into every arc. The chip times its own drivers.
 - Each port's arcs relate to its own clock. The exceptions between ``core_clk`` and ``ahb_clk`` are left out of the top's models, which can only make them tighter, and no port arc crosses between the clocks.
 - Times are in ps and capacitances in fF, as in the kit.
@@ -288,37 +326,37 @@ SDC
 - Port delays are given against the clock pin of the register nearest the mean clock arrival (``-reference_pin``), because the port budgets above count from that arrival. The pin was chosen at SS.
 - Times are in ps and capacitances in fF. Input drivers and output loads are those of the port budgets above.
 
-Release 1.1: views to take again
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revision 2.0: views to take again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 (the grant count ECO) changes the routed layouts of both levels but not their ports, pins or outlines. ``make eco-views-compare`` builds the ECO's views into ``build/eco/handoff/`` with their own manifest and compares each file with release 1.0's (``scripts/compare_views.py``). On the layouts of run 034 it gave:
+Revision 2.0 is laid out again from RTL, so chip integration takes its views again, with the chain lengths, clock arrivals and spare cells above. ``make views-compare VIEWS_BEFORE=DIR`` compares a release's hand-off folder, built from its own commit, with this one's (``scripts/compare_views.py``). Against release 1.1's views (built at ``47b2e49`` with ``make eco-handoff``) the layouts of run 038 gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Views
-     - Release 1.1
+     - Revision 2.0
      - What changed
-   * - LEF of both levels
+   * - LEF of the slice
      - As delivered (same checksum)
-     - Nothing: the ECO keeps every pin, the outline and the obstructions
-   * - GDS of both levels
+     - Nothing: every pin stays where release 1.1 had it, with the same outline and obstructions
+   * - LEF of the top
      - Take again
-     - The patched cells and wires; the top's GDS holds the patched slices
+     - Same outline, pins and pin places. 122 M6 and M7 pins on the north and west edges are 1 nm longer into the die (0.070 um for 0.069 um), and the M7 obstructions follow the new routing, still clear of the four bands
+   * - GDS, netlists and SPEF of both levels
+     - Take again
+     - New layouts, with the spare cells; the ports are the same
    * - Liberty of both levels at SS, TT and FF
      - Take again
-     - Same pins (154 in the slice, 616 at the top); 831 to 852 of the slice's 908 tables and 629 to 636 of the top's 3,532 changed in value
-   * - Netlists, with and without physical cells
-     - Take again
-     - Same ports; cells and nets changed
-   * - SPEF of both levels
-     - Take again
-     - The patched nets
+     - Same pins (154 in the slice, 616 at the top), every table changed
    * - SDC of both levels and modes
      - Take again
-     - Port delays unchanged; 306 commands in each slice file and 231 and 233 in the top's count from another reference register, since the mean clock arrival moved to another register
+     - Port delays unchanged. Most commands count from another reference register, since the mean clock arrival moved to another register
+   * - Liberty of the ``shift`` mode at SS and FF, both levels
+     - New
+     - No view of this kind was delivered before
 
-So chip integration keeps the abstracts and takes every other view again, with the chain lengths under Scan above. The comparison fails when a view named in a manifest is missing or differs from its checksum (``make eco-views-compare-faults``, seen to fail on a copy without the slice's LEF).
+Release 1.1 kept release 1.0's abstracts by checksum and changed every other view (run 034).
 
 SRAM views
 ~~~~~~~~~~

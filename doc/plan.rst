@@ -376,14 +376,15 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` enters on the west edge at the spine's centre line. A trunk along the centre line reaches the eight slice clock pins, which sit at the same place on every slice. The north and south slices mirror each other across the centre line, so the trunk taps them in pairs (0 and 4, 1 and 5, 2 and 6, 3 and 7) at equal length. The last pair's clock pins stand at x = 512.268 um, 12.0 um either side of the centre line, and the XOFF registers at the east edge near x = 567 um (run 027).
-- Each slice builds its own tree, and its SRAM clock pins hang on the register tree. The top balances its own registers to the slice insertion delay taken from the slice's timing view, so the west-edge port registers, the spine stages and the east-edge XOFF registers see the same clock arrival as the slice registers they talk to. The tree builder balances a slice's clock pin by the longest clock path of its view, so after the tree the flow puts delay buffers ahead of each slice tap until the slices' registers, counted midway between the view's shortest and longest clock paths, meet the top's mean (run 021).
-- At SS ``core_clk`` reaches the top's registers 432.8 ps after the pin on average, with 54.3 ps of skew, and the slices' registers 215.5 ps after their own pins, with 16.0 ps of skew (run 029). *Integration notes*, section Clocks, gives these arrivals at every corner. By the slice's own report its registers lie 4 to 27 ps after the top's mean at SS, later than the view's midpoint shows. The flat timing of both levels is met with them (+27.5 ps setup at SS, +11.0 ps hold at FF, run 029).
+- Each slice builds its own tree, and its SRAM clock pins hang on the register tree. The top balances its own registers to the slice insertion delay taken from the slice's timing view, so the west-edge port registers, the spine stages and the east-edge XOFF registers see the same clock arrival as the slice registers they talk to. The tree builder balances a slice's clock pin by the longest clock path of the slice's view. After the tree the flow puts delay buffers ahead of a slice tap where the slices' registers would still lie ahead of the top's mean. Release 1.0 counted the slices' registers at the view's midpoint, which lies 10 to 27 ps ahead of their mean in the slice's own clock report, so its buffers put the registers 4 to 27 ps after the top's mean. Revision 2.0 counts them at that mean (241.7 ps after the pin at SS, run 038). No tap then needs a buffer, but the slices' registers still lie 15 to 27 ps after the top's mean at SS by that count, because the tree builder lands the taps anywhere within its 40 ps skew bound and a buffer can only add delay.
+- In revision 2.0 ``core_clk`` reaches the top's registers 453.5 ps after the pin at SS, with 47.7 ps of skew, and the slices' registers 241.7 ps after their own pins (run 038). The flat timing of both levels is met (+33.5 ps setup at SS, +12.7 ps hold at FF, run 038). Release 1.0's figures were 432.8 ps, 54.3 ps and 215.5 ps (run 029), and *Integration notes*, section Clocks, gives its arrivals at every corner.
 - ``ahb_clk`` enters at the north-west corner and serves only the AHB slave and the request side of the crossing, which sit at the north end of the west column.
 - Configuration requests cross to the core through a request and acknowledge handshake with two-flop synchronizers and held data. Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
 - In ``shift`` both clocks run at 100 MHz and rise together at their pins. The shift mode's constraints leave ``scan_en`` free with the port budget of half the shift period, so shift paths, capture paths within each clock and the enable's arrival at every scan mux and clock gate of both levels are timed at SS and FF. ``func`` holds it low.
 - A capture pulses one clock alone, ``core_clk`` or ``ahb_clk``. The paths between the clocks are only bounded (1 ns), and an AHB register that captured on the same edge would reach the crossing's core flops about 0.2 ns before their clock at FF.
-- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,014 scan flops in four chains of 2,003 or 2,004, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``. In one chain the former would set the shift time of the whole block at 2,974 cycles, 48% above the slice chains. So 30 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,033 or 2,034 flops, and the other 2,014 form chain 32. Chain 33 holds the ``ahb_clk`` flops. The scan ports are unchanged. Release 1.1 splices each slice's 32 grant count flops into its chains, 8 in each, so a slice holds 8,046 scan flops in chains of 2,011 or 2,012, and chains 0 to 31 hold 2,041 or 2,042 (run 034).
-- Loading one pattern takes as many shift cycles as the longest chain, 2,034 or 20.3 us at 100 MHz, against 29.7 us with the top's ``core_clk`` flops in one chain. A test of *N* patterns takes about (*N* + 1) x 20.3 us of shift, since each unload overlaps the next load (run 029). In release 1.1 the longest chain holds 2,042 flops, 20.4 us a pattern (run 034).
+- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,046 scan flops and 42 spare flops (see Spare cells) in four chains of 2,021 to 2,023, one strip of the slice each. The top has 2,974 flops on ``core_clk`` and 95 on ``ahb_clk``, and 58 and 2 spare flops. In one chain the ``core_clk`` flops would set the shift time of the whole block at over 3,000 cycles, 48% above the slice chains. So 32 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,053 to 2,055 flops, and the other 1,950 with the 58 spares form chain 32 (2,008). The segment is even, because the scan flops invert: with the slices' scan outputs tied low in the RTL, an even segment keeps chains 0 to 31 low, which the functional bench's scan check expects. Chain 33 holds the ``ahb_clk`` flops and their two spares (97). The scan ports are unchanged.
+- Within each chain of the top, the flops under one clock gate follow one another, gates in the order of their place. A link between flops under different gates holds at FF only below about 5 ps of skew, since the derate on the clock paths below their split is not credited back, so such links needed hold buffers. Ordered by gate, the routed top has 432 hold buffers on links between its own flops and 2,038 in all, against 2,332 and 3,397 in release 1.1 (runs 037 and 038).
+- Loading one pattern takes as many shift cycles as the longest chain, 2,055 or 20.6 us at 100 MHz. A test of *N* patterns takes about (*N* + 1) x 20.6 us of shift, since each unload overlaps the next load. Release 1.0's longest chain held 2,034 flops and release 1.1's 2,042.
 - ``core_rst_n`` and ``ahb_rst_n`` are asynchronous at the pins. Each domain synchronizes its own reset in three flops and distributes it as a synchronous reset, with one more stage into each slice. The kit's scan flops have no asynchronous reset, so both clocks must run during either reset. The minimum lengths and the effect of each reset alone are specified in *Interface and behaviour*, section Resets.
 
 Spare cells
@@ -451,30 +452,33 @@ Spread
 A fix takes a signal from where it is to an island and back to its load, so the wire that it can afford sets how far any cell may lie from an island. We allow a one-gate fix 10% of the period at SS, 112 ps, on a path that had that much slack. Synthesis and repair use no cell weaker than ``x1`` (the ``xp`` cells are barred), so the first leg is driven by at least an ``x1`` and the second by the spare. From the kit's SS tables, with the slew of each leg carried into the next input and the kit's signal wire of 0.173 fF and 32.3 ohm a micron, two legs of 39 um and a spare ``NAND2x1`` fill the 112 ps. We allow 38 um.
 
 - Every standard cell must lie within 38 um of an island, counted as the Manhattan distance between the cell's origin and the mean place of the island's cells. Fill, tap and decap cells are not counted.
-- The hook places for 36 um, because legalizing moves an island's cells by up to 2 um.
-- Grid islands stand on a whole number of equal steps of at most 33 um over each level's rows, half a step in from each edge. A grid point over a macro, or within 5 um of one, gets no island. Each cell that no island then reaches gets one at the nearest free point of a 5 um grid, such as beside a macro or in a corner.
-- In the slice the grid falls on the logic between the SRAM columns, north of the flank stacks and west of the calendar. One more island stands among the configuration registers (``u_config``), at the mean place of its flops, because register fixes land there most often.
-- At the top an island stands beside the AHB slave (on ``ahb_clk``), the dispatcher and the grant ports, at the mean place of each one's flops, and the spine gets a row of islands on its centre line. The rest of the top's rows get islands only where a cell would otherwise be out of reach. The grant ports sit close together in the west column, so one island serves several of them.
-- A point closer than 15 um to an earlier island of the same clock gets none. Islands of different clocks are never merged.
+- The hook places for 34 um in the slice and 36 um at the top, because the tree and repair add cells after it. The top's rows are emptier, so its new cells land nearer their logic.
+- In the slice, grid islands stand on a whole number of equal steps of at most 33 um over the rows, half a step in from each edge. A point over a macro, within 5 um of one or within 5 um of the rows' ends gets no island.
+- At the top an island stands beside the AHB slave (on ``ahb_clk``), the dispatcher and the grant ports, at the mean place of each one's flops. The spine gets a row of islands on its centre line, at most 48 um apart, since its cells lie at most 12 um off that line. The west column gets a line up its centre, at most 40 um apart, since its rows reach 16 um either side. The top's islands keep 8 um from a slice and from the rows' ends.
+- In the slice one more island stands among the configuration registers (``u_config``), at the mean place of its flops, because register fixes land there most often.
+- In the slice no island stands within 10 um either side of the clock pin and 40 um up from it. That spot lies mid-band, where the supply comes only sideways from the pins outside the M7 band, and the clock tree's root buffers gather there. With an island among them, the slice's worst static drop read 0.602% (VSS), over its share of 0.6% (run 038).
+- Before it is placed, each of these islands moves by up to 12 um to the spot with the most free row (row area less cell area, over about 10 um by 2 um).
+- Each cell that no island then reaches gets an island at the free point of a 5 um grid, within reach of it, that reaches the most other such cells, such as beside a macro or in a corner.
+- A point closer than 15 um to an earlier island of the same clock gets none. Islands of different clocks are never merged. The grant ports sit close together in the west column, so one island serves several of them.
 
-A deeper fix needs more than the 112 ps. The four-bit compare is about 110 ps deep at SS inside the island, so it needs about 220 ps of slack with its legs, or it registers its result in the island's flops. A fix also loads its source's other paths with the first leg (up to 7 fF and 35 ps from an ``x1``), so the ECO stage times every path through a tapped net and not only the changed one.
+A deeper fix needs more than the 112 ps. The four-bit compare is about 110 ps deep at SS inside the island, so it needs about 220 ps of slack with its legs, or it registers its result in the island's flops. A fix also loads its source's other paths with the first leg (up to 7 fF and 35 ps from an ``x1``), so the ECO stage times every path through a tapped net and not only the changed one. The top's repair leaves some ``xp33`` and ``xp67`` inverters and NOR and OAI gates, which the slice has none of. A fix whose source is one of them takes its signal from the gate ahead, or accepts a first leg of about 20 um.
 
-The slice has 18 islands (the grid's 14, the configuration island and 3 at corners and macro edges), 522 cells, 1.0% of its standard cells. The top's figure is given in its spare-cell report. Its logic is a long thin spine and a west column, so the spread, not the mix, sets its share, and its rows are only 8% full.
+The slice has 21 islands, 609 cells, 1.2% of its standard cells. The top has 30 islands, 870 cells, 6.1% of its own cells. The top's logic is a long thin spine and a narrow west column, so the spread, not the mix, sets its share, and its rows are only 8% full. Each island's figures are in the spare-cell report of its level (see Spare-cell report below).
 
 Placement and connection
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Spares are created by the hook ``flow/spares.tcl`` after global placement and its repair, and detailed placement legalizes them with the rest, before the clock tree. Each level's ``config.mk`` sets the hook's pitch, reach, anchors and chains.
+- Spares are created by the hook ``flow/spares.tcl`` after global placement and its repair. The hook first legalizes the design, so that the islands are chosen from where the cells will be, then places each island as a block of two rows on free sites, which it marks firm. Detailed placement, before the clock tree, moves the design's cells out of the islands' way, and no later step moves an island. Each level's ``config.mk`` sets the hook's pitch, reach, anchors and chains.
 - Each island's 24 spare gates share out over its three tie cells in turn, so none drives more than 19 pins, and the flops' data inputs are tied low. Outputs of spare gates are left open. Gates, tie cells and tie nets are ``dont_touch``, so that repair neither sizes, buffers nor removes them. A fix that needs a constant takes it from a tie cell of its island.
-- Spare flops are left free for the tree builder. Their clock pins are on the root clock net of the domain where they stand (``core_clk``, or ``ahb_clk`` at the AHB slave), so each one gets a clock leaf balanced with the design's registers. A fix then only moves the data input, and leaves the tree as signed off. A tied clock pin would need a new clock wire for every fix, which the tree was not balanced for.
-- Spare flops sit in a scan chain, so that a fix keeps full scan without a new link, and the scan shift simulation passes through every spare flop before any fix needs it. An island's two flops go together to one chain of their clock, the least loaded one, after its flop nearest the island. Each chain so takes an even number of spares and keeps the parity of its output. Their enable pins share the scan enable net of that flop. In the slice the 36 spare flops go 10, 10, 8 and 8 to the four chains. At the top the spare flops on ``core_clk`` join chain 32 and those on ``ahb_clk`` chain 33 (see Clocks and resets for the lengths).
+- Spare flops are left free for the tree builder and for repair, which may size them up. Their clock pins are on the root clock net of the domain where they stand (``core_clk``, or ``ahb_clk`` at the AHB slave), so each one gets a clock leaf balanced with the design's registers. A fix then only moves the data input, and leaves the tree as signed off. A tied clock pin would need a new clock wire for every fix, which the tree was not balanced for.
+- Spare flops sit in a scan chain, so that a fix keeps full scan without a new link, and the scan shift simulation passes through every spare flop before any fix needs it. An island's two flops go together to one chain of their clock, the least loaded one, after its flop nearest the island. Each chain so takes an even number of spares and keeps the parity of its output. Their enable pins share the scan enable net of that flop. In the slice the 42 spare flops go 12, 10, 10 and 10 to the four chains. At the top the 58 spare flops on ``core_clk`` join chain 32 and the 2 on ``ahb_clk`` chain 33 (see Clocks and resets for the lengths).
 
 A fix is wired as a metal ECO on the routed database of the release, with the stage in ``flow/eco/patch.tcl``. The patch lists, for each spare it uses, the nets to take off its tie net and the nets to connect to its inputs and output, and the stage reroutes those nets alone. A spare flop's data input moves from the tie net to the new logic, and its ``QN`` already drives the next flop of its chain. A functional output that must be cut is disconnected at its load and joined to the spare's output.
 
 Spare-cell report
 ^^^^^^^^^^^^^^^^^
 
-``scripts/spares.py report`` lists each island of the routed layout, with its place, the instance names and masters of its cells, and the furthest standard cell from any island. Its output for each level is committed in ``doc/generated/`` and is the map that a metal fix starts from. The floorplan check of each level, in CI on the placed slice after detailed placement and on the final layouts of both levels, fails when a level has fewer islands than its settings give, when an island lacks a cell of the mix or spreads more than 15 um from its centre, or when a standard cell lies further than 38 um from every island. It does not check the tie nets, the spare flops' clocks or their chains. Sign-off's clock checks and the floorplan check's own chain trace cover the last two.
+``scripts/spares.py report`` lists each island of the routed layout, with its place, the instance names and masters of its cells, and the furthest standard cell from any island. Its output for each level is committed in ``doc/generated/`` and is the map that a metal fix starts from. The floorplan check of each level, in CI on the placed slice after detailed placement and on the final layouts of both levels, fails when a level has another number of islands than its settings give, when an island lacks a cell of the mix or spreads more than 20 um from its centre, or when a standard cell lies further than 38 um from every island. It does not check the tie nets, the spare flops' clocks or their chains. Sign-off's clock checks and the floorplan check's own chain trace cover the last two.
 
 Power and IR drop
 -----------------

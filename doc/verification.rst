@@ -118,16 +118,16 @@ The age run is left out of sign-off, because it needs 2^24 cycles of the slice a
 
 Both benches read ``tests/cases/`` only. ``+seed=N`` changes the gaps and random choices, and ``+verbose`` prints every message, grant and access.
 
-Grant count (release 1.1)
--------------------------
+Grant count
+-----------
 
-Release 1.1's bench changes are a patch (``eco/grant_count/tb.patch``) that make applies with the RTL patch to a copy in ``build/eco/src``; both ECO sign-off configurations run the patched benches.
+The grant count came in as the ECO of release 1.1, with its bench changes as a patch. Revision 2.0 holds them in the benches themselves, and both levels' sign-off configurations run them.
 
 - The slice bench's ``+test=grants`` compares every ``GRANTS`` read with the count of grants that the bench saw the slice issue up to the cycle in which the read reached the slice, the cycle whose ``now`` a ``NOW`` read returns: 0 before traffic, 60 reads under traffic at random gaps (at least 5 of them in a grant's own cycle and 5 one cycle before one), reads with credits withheld (the count stands) and after they return, a write (ignored), a core reset in mid-traffic and counting after it, the drained total, and 0 after an idle reset.
 - The top bench's workload run reads each slice's ``GRANTS`` among its configuration traffic, every eighth time after a write to it, and holds each read between the grants that the port had shown and those that could still sit in the port's buffer. After the workload it reads every slice's exact count, then after a write, after an AHB reset (kept) and after a core reset (0, with a read offered in the first cycle after the reset pin rises answered once the store clear ends), and again with every port held (4, the grant buffer's depth) and once traffic after the reset drained. ``config_race`` now expects ERROR at 0x001C and 0x00FC, the first and last free offsets.
-- Each bench prints ``FIGURE grants_checked``, the number of ``GRANTS`` reads that it compared (103 in the slice, 240 at the top, fixed by seed), and each ECO configuration holds that number as a goal.
-- On release 1.0's RTL the patched benches fail: the top with ``BENCH FAIL 441 errors``, starting with ``FAIL GRANTS read of slice 4 got ERROR``, and the slice with ``BENCH FAIL 102 errors`` (run 033).
-- The count's bits above bit 10 never change in these runs. They are covered only by sign-off's equivalence proof of each patched layout against the patched netlist.
+- Each bench prints ``FIGURE grants_checked``, the number of ``GRANTS`` reads that it compared (103 in the slice, 240 at the top, fixed by seed), and each level's configuration holds that number as a goal.
+- On release 1.0's RTL these benches fail: the top with ``BENCH FAIL 441 errors``, starting with ``FAIL GRANTS read of slice 4 got ERROR``, and the slice with ``BENCH FAIL 102 errors`` (run 033).
+- The count's bits above bit 10 never change in these runs. They are covered only by sign-off's equivalence proof of each layout against its netlist and of the netlist against the RTL.
 
 Four-state check
 ----------------
@@ -137,7 +137,7 @@ Four-state check
 Scan shift
 ----------
 
-``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that passes other than its own slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of run 029 every chain shifts: 2,003 and 2,004 flops in the slice's chains, 2,033 and 2,034 in chains 0 to 31 of the top, each a slice chain with 30 of the top's flops after it, 2,014 in chain 32 and 95 in chain 33. The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone. On the layouts of release 1.1, ``make eco-own-checks`` runs the same simulations and fault targets on the patched netlists (run 034): 2,011 and 2,012 flops in the slice's chains, 2,041 and 2,042 in chains 0 to 31, 2,014 in chain 32 and 95 in chain 33, every chain shifting, and each cut copy failing on its own chain alone.
+``make scan-sim`` shifts a random pattern through the four chains of the routed slice netlist, and ``make top-scan-sim`` through all 34 chains of the routed top, with every slice simulated as its routed netlist. The scripts trace each chain from its scan output back to its scan input through scan flops, buffers and inverters, and the top's script also fails a chain that passes other than its own slice, mixes clock domains or ends on a synchronizer's first stage. Both clocks run at 100 MHz, with ``ahb_clk`` a quarter period behind and one pulse in eight left out, so that a flop on the wrong clock gives wrong bits. On the layouts of run 029 every chain shifts: 2,003 and 2,004 flops in the slice's chains, 2,033 and 2,034 in chains 0 to 31 of the top, each a slice chain with 30 of the top's flops after it, 2,014 in chain 32 and 95 in chain 33. The fault targets cut one chain in the middle, chain 2 of the slice, chain 9 inside ``u_slice2`` and chain 33 among the AHB flops, and each run fails on that chain alone. On the layouts of release 1.1, ``make eco-own-checks`` runs the same simulations and fault targets on the patched netlists (run 034): 2,011 and 2,012 flops in the slice's chains, 2,041 and 2,042 in chains 0 to 31, 2,014 in chain 32 and 95 in chain 33, every chain shifting, and each cut copy failing on its own chain alone. On the layouts of revision 2.0 (run 038), with the spare flops in the chains and the top's chains ordered by clock gate, every chain shifts: 2,021 to 2,023 flops in the slice's chains, 2,053 to 2,055 in chains 0 to 31, 2,008 in chain 32 and 97 in chain 33, and each cut copy fails on its own chain alone. The spare flops' data inputs are tied low, so they only pass the pattern on.
 
 Design review coverage
 ----------------------
@@ -284,6 +284,8 @@ The slice's draw over all modules keeps bit 23 of the sustained start time stuck
 
 Status
 ------
+
+Revision 2.0 holds release 1.1's RTL and benches, the grant count folded in. In its sign-off (run 039) every run of both benches passes at RTL and gate level, the slice's coverage is 99.7% of lines and 99.4% of branches, and the mutants keep exactly the survivors of release 1.0: bit 23 of the slice's sustained start time, and the top's 5, 8 and 26 over all modules and 98 and 109 in control logic. The spare cells add no function, so the benches see no difference, and the gate-level runs pass with them in the netlists.
 
 On the RTL of commit ``23ce953`` (``GROUPS`` = 8) with the benches of commit ``ce5d0cb``, every run of both benches passes in sign-off (run 026, SIGNOFF PASS at both levels), and both figures are met: the workload gives 3.0000 cycles and the latency run 9 cycles. Both mutant bars are met at both levels. The four-state check passes on both of its runs, and the long bench passes, both in run 026's own checks. The faults found earlier (the queue choice, a write at a core reset, the first release after a ``SLOT`` write and unknown grant valids in four states) no longer show.
 

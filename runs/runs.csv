@@ -67,3 +67,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 034,2026-12-24,8e9a496,hqs_slice,eco patch (failed),,,,,,,,first stage run after the name fix stopped at its own report (report_worst_slack has no -corner); report_checks now
 034,2026-12-24,f41851e,hqs_top,eco own checks (failed),,,,,,,,first runs of make eco-own-checks stopped: four-state rule read the simulator's warning as the last line; no model for ICGx4; floorplan check counted fill (92.4%)
 036,2026-12-24,4631f32,hqs_slice,eco hold step,,,14.1,,,,,stage by hand at a floor of 14 ps into a scratch folder: failed at v1.1 (buffer not found by name); after the fix 3 delay buffers and worst hold 12.7 to 14.1 ps in the stage; not signed off
+037,2026-12-24,47b2e49,hqs_top,hold buffer classes,,,9.8,,,,14706,release 1.1's routed top: 3397 hold buffers; 2332 on scan links between top flops under different clock gates; every one needed in func and shift alike; chains ordered by clock gate as the fix
+038,2026-12-25,e00dd3f,hqs_slice,detailed route,0,0,15.0,0,0,7283,51277,revision 2.0 from RTL: 21 spare islands of 609 cells; pins of release 1.1; chains 2021 to 2023; utilization 53.5%; SLVT 5.4%; ir 0.590% after islands kept off the clock root (0.602% before)
+038,2026-12-25,e00dd3f,hqs_top,detailed route,0,0,14.7,1,0,,14225,revision 2.0: 30 spare islands of 870 cells; chains by clock gate; 2038 hold buffers (432 on scan links); flat +33.5 ps setup SS and +12.7 ps hold FF; slices' view arcs 10% early for hold in the layout
+038,2026-12-25,33ff2e5,hqs_top,global route (failed),-104,,,2,,,,scan_en into the AHB flops against the 1 ns crossing bound from the core clock's mean arrival; then -77 ps into u_slice7 and a gcell two tracks over at the west column's corner; fixed by a 1.3 ns bound with half the scan budget and M2 at 0.15
+038,2026-12-25,33ff2e5,hqs_top,sign-off (stopped),,,,,,,13718,gatesim failed reset_both on the final netlist with 31 top flops after each slice chain (chains 0 to 31 held high behind the slices' RTL); stopped; segment 32
+038,2026-12-25,8a12a9f,hqs_slice,sign-off (failed),30.6,0,9.5,,0,7230,,whole sign-off with --record: 27 passed; ir failed on VSS 0.602% against 0.6% at a clock root buffer mid-band beside a spare island; islands kept off that spot
+039,2026-12-25,c739e13,hqs_slice,sign-off,0,0,13.7,0,0,7218.7,51277,SIGNOFF PASS with 28 checks and --record; setup +39.0 ps SS; IR 0.590% VSS; mutants 96.7% and 100%; goals die area and GRANTS reads 103
+039,2026-12-25,e00dd3f,hqs_top,sign-off (all but drc),0,0,12.1,1,,2206.5,14225,every check but drc passed (28) with --record; setup +124.8 ps SS; levels on the slice's run; gatesim 24 of 24; IR 0.956%; mutants 90% and 90%; goals interval 3 latency 9 die 205231
+040,2026-12-25,c739e13,hqs_slice,drc seeds 2 to 5,,,,,0,,,no judged marker; 123 of 238 windows with the default draw of run 039; seeds 6 and 7 and the top's draws running
