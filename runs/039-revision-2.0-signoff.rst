@@ -40,3 +40,8 @@ What failed on the way to this run is in run 038: the slice's first whole run fa
 (VSS 0.602%), and the top's first run, on a layout with an odd segment, failed ``gatesim``. Both
 layouts were built again, and this run is on the mended ones. ``runs/signoff.csv`` holds its figures,
 and the rows of release 1.1's ECO configurations, which left main, were taken out of it.
+
+``make ci`` ran from a fresh clone of ``ed4c60b`` with an empty build folder and an empty home, at five
+threads beside the DRC draws, and passed in 29 minutes: lock, design, bench, coverage and mutants of
+both levels, the long and four-state runs, the placed slice's equivalence (``EQUIVALENT``), the early
+sign-off of both levels, the floorplan check with its spare islands and its fault case, and the Vt check.

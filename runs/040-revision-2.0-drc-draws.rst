@@ -14,7 +14,10 @@ Slice, on the routed slice ``da4479a0``: the default draw of run 039 and seeds 2
     drc_window_cover: build/drc-hqs_slice-seed3: 48 windows, 21 not in an earlier draw
     drc_window_cover: build/drc-hqs_slice-seed4: 48 windows, 11 not in an earlier draw
     drc_window_cover: build/drc-hqs_slice-seed5: 48 windows, 8 not in an earlier draw
-    drc_window_cover: 123 of 238 windows (51.7%) in at least one draw
+    drc_window_cover: build/drc-hqs_slice-seed6: 48 windows, 9 not in an earlier draw
+    drc_window_cover: build/drc-hqs_slice-seed7: 48 windows, 2 not in an earlier draw
+    drc_window_cover: 134 of 238 windows (56.3%) in at least one draw
 
-Seeds 6 and 7 of the slice, and the top's default draw and seed 3, had not ended when this record was
-written. The rest of the windows are unchecked.
+Seeds 6 and 7 also passed with no judged marker. The top's default draw and seed 3, started on the
+routed top ``6c117b2a`` at four and three threads, had not ended after 70 minutes, when this record
+was written. The rest of the windows are unchecked.

@@ -75,4 +75,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 038,2026-12-25,8a12a9f,hqs_slice,sign-off (failed),30.6,0,9.5,,0,7230,,whole sign-off with --record: 27 passed; ir failed on VSS 0.602% against 0.6% at a clock root buffer mid-band beside a spare island; islands kept off that spot
 039,2026-12-25,c739e13,hqs_slice,sign-off,0,0,13.7,0,0,7218.7,51277,SIGNOFF PASS with 28 checks and --record; setup +39.0 ps SS; IR 0.590% VSS; mutants 96.7% and 100%; goals die area and GRANTS reads 103
 039,2026-12-25,e00dd3f,hqs_top,sign-off (all but drc),0,0,12.1,1,,2206.5,14225,every check but drc passed (28) with --record; setup +124.8 ps SS; levels on the slice's run; gatesim 24 of 24; IR 0.956%; mutants 90% and 90%; goals interval 3 latency 9 die 205231
-040,2026-12-25,c739e13,hqs_slice,drc seeds 2 to 5,,,,,0,,,no judged marker; 123 of 238 windows with the default draw of run 039; seeds 6 and 7 and the top's draws running
+040,2026-12-25,c739e13,hqs_slice,drc seeds 2 to 7,,,,,0,,,no judged marker; 134 of 238 windows with the default draw of run 039; the top's default draw and seed 3 had not ended
