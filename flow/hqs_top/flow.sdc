@@ -10,8 +10,8 @@ set_input_delay {*}$core_outside -max [expr {$scan_budget / 2}] [get_ports scan_
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # The enable's input delay counts from the core clock's mean arrival, so at the AHB flops, where the
-# 1 ns crossing bound applies, it arrives 0.79 ns in and leaves 0.21 ns for a wire across the die.
-# The layout bounds it there at 1.3 ns, which leaves it half a core period as at the core's flops.
+# 1 ns crossing bound applies, it arrived 0.79 ns in with the ports' full budget and left 0.21 ns for a
+# wire across the die, which missed by 104 ps (run 038). The layout bounds it there at 1.3 ns.
 # Sign-off holds it low in functional mode and times it against the 10 ns shift clock in shift mode.
 set_max_delay 1300 -from [get_ports scan_en] -to [get_clocks ahb_clk]
 
