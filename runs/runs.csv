@@ -76,3 +76,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 039,2026-12-25,c739e13,hqs_slice,sign-off,0,0,13.7,0,0,7218.7,51277,SIGNOFF PASS with 28 checks and --record; setup +39.0 ps SS; IR 0.590% VSS; mutants 96.7% and 100%; goals die area and GRANTS reads 103
 039,2026-12-25,e00dd3f,hqs_top,sign-off (all but drc),0,0,12.1,1,,2206.5,14225,every check but drc passed (28) with --record; setup +124.8 ps SS; levels on the slice's run; gatesim 24 of 24; IR 0.956%; mutants 90% and 90%; goals interval 3 latency 9 die 205231
 040,2026-12-25,c739e13,hqs_slice,drc seeds 2 to 7,,,,,0,,,no judged marker; 134 of 238 windows with the default draw of run 039; the top's default draw and seed 3 had not ended
+041,2026-12-25,7c3f668,hqs_slice,release,0,0,13.7,0,0,7218.7,51277,make signoff --release from a fresh clone of v2.0 in 99 min; SIGNOFF PASS with 29 checks; record equal to run 039; same routed DEF da4479a0
+041,2026-12-25,7c3f668,hqs_top,release,0,0,12.1,1,0,2206.5,14225,SIGNOFF PASS with 30 checks including drc (default draw 418 of 2088 windows and no judged marker) and levels; record equal to run 039; same routed DEF 6c117b2a
+042,2026-12-25,e00dd3f,hqs_top,drc seeds 3 to 5,,,,,0,,,no judged marker; 1066 of 2088 windows with the default draw of run 041
+042,2026-12-25,c739e13,hqs_slice,drc seeds 8 to 52,,,,,0,,,no judged marker; 183 of 238 windows with the default draw and seeds 2 to 7; seeds 36 to 38 first three in a row with no new window at 174
