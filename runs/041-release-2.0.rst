@@ -30,7 +30,7 @@ which the record run of run 039 had left out. ``tb/pending`` was empty, so nothi
 The other checks passed at both levels: lock, placement, size, grid, structure, design, equiv, lvs, rtl,
 crossings, electrical, parasitics, corners, slack, routing, bench, exceptions, constrained, clocks, sdc,
 power, ir, macros and coverage. The checks judged not applicable are those of run 039, each with its
-reason. With ``--release`` the ``record`` check compares the main figures with ``runs/signoff.csv`` of
+reason, except ``record``: with ``--release`` it compares the main figures with ``runs/signoff.csv`` of
 run 039, and passed at both levels.
 
 The layouts are those of runs 038 to 040: the release build's final DEFs have the same checksums as the
@@ -86,3 +86,7 @@ checks with their spare islands (``spares: 21 islands, 609 cells; furthest stand
 checks and the Vt mix (``check_vt_mix: PASS`` at both levels). The top's hold buffers by class are those
 of run 038: 2,038 in all, 1,144 on input ports, 439 on slice outputs and 432 on scan links between the
 top's flops.
+
+After the records of this run and of run 042 were committed, ``make ci THREADS=8`` ran from a fresh clone
+of ``3291354`` with an empty build folder and an empty home, and passed (``exit 0 after 1251 s``; the
+last check printed ``check_vt_mix: PASS``).
