@@ -291,6 +291,11 @@ Slice registers (offset within the slice's 64 KiB window):
      - RO
      - 0
      - [31:0] grants issued by the slice, modulo 2^32 (see grant count)
+   * - 0x001C
+     - ``XOFF_FORCE`` (new in release 2.1)
+     - RW
+     - 0
+     - bit *q*: class *q* of the port is held as under XOFF (see XOFF force)
    * - 0x0100 + 4g
      - ``GROUP_RATE[g]``
      - RW
@@ -330,7 +335,21 @@ Grant count (new in release 1.1)
 
 A read returns the count of the cycle in which the read reached the slice, the same cycle whose ``now`` a ``NOW`` read returns. A grant issued in that cycle is counted, and a grant issued in any later cycle is not. A core reset alone clears the count. An AHB reset alone leaves it. A write to ``GRANTS`` is ignored and gets OKAY.
 
-In release 1.0 the register does not exist, and offset 0x0018 gives ERROR like the other offsets from 0x0018 to 0x00FC. From release 1.1 on, 0x001C to 0x00FC still give ERROR.
+In release 1.0 the register does not exist, and offset 0x0018 gives ERROR like the other offsets from 0x0018 to 0x00FC. Releases 1.1 to 2.0 give ERROR from 0x001C to 0x00FC.
+
+XOFF force (new in release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``XOFF_FORCE`` lets software stop a class of the port without the egress side. While bit *q* is 1, class *q* is held in every decision exactly as if XOFF bit *q* of the frame's sample were high. The sample is the OR of the slice's ``xoff`` input and the register, so a forced class that is also stopped at the input stays stopped when the bit is cleared, until the input falls. Bits [31:4] read 0, and writes to them are ignored.
+
+Cycles here count from the edge at which the slice samples the write's ``cfg_valid``, which begins the cycle whose ``now`` a ``NOW`` read would return. The register takes the written value at the second edge, the one that raises ``cfg_ack``, and from that edge it acts as an XOFF input sampled by the slice. The XOFF bound therefore gives two bounds from the first edge:
+
+- no grant of a class whose bit was set leaves the slice (``gnt_valid``) later than 18 cycles after it;
+- a requesting queue of a class whose bit was cleared, with its ``xoff`` input low, is granted again within 18 cycles of it, when no other queue of the port requests, its subscriber, its group and the port are eligible and the slice holds a grant credit.
+
+At the top the register holds the new value before the write's OKAY, which follows the slice's ``cfg_ack`` through the crossing. So, with ``gntK_ready`` high, no grant of a forced class leaves port *K* later than 16 cycles after the cycle of the OKAY, and a released class is granted again within 16 cycles of it under the conditions above. Grants already in the west buffer still leave.
+
+A read returns the register as it stands after every earlier write. A core reset alone clears the register, together with the other configuration registers. A write whose OKAY comes after the reset took effect may leave the written value instead (see Resets), so software writes the register again after a core reset. An AHB reset alone leaves it, and a write that the core side had already taken when the AHB reset took effect is still performed. Releases 1.0 to 2.0 do not have the register, and offset 0x001C gives ERROR there. From release 2.1 on, 0x0020 to 0x00FC still give ERROR.
 
 Store words
 -----------
@@ -398,7 +417,7 @@ Calendar word: bit *s* of slot word *k* is subscriber *s*.
 XOFF
 ----
 
-``xoffK`` is registered at the east edge and piped to slice *K*, which samples it at each decision. With ``gntK_ready`` high, no grant of a class leaves port *K* later than 16 cycles after the edge at which that class's XOFF bit is first sampled high at the top, and a requesting queue of that class is granted again within 16 cycles of the edge at which the bit is sampled low, when no other queue of the port requests. Grants in the west buffer still leave.
+``xoffK`` is registered at the east edge and piped to slice *K*, which samples it at each decision. With ``gntK_ready`` high, no grant of a class leaves port *K* later than 16 cycles after the edge at which that class's XOFF bit is first sampled high at the top, and a requesting queue of that class is granted again within 16 cycles of the edge at which the bit is sampled low, when no other queue of the port requests, its subscriber, its group and the port are eligible and the slice holds a grant credit. Grants in the west buffer still leave.
 
 Resets
 ------
@@ -413,7 +432,7 @@ Both clocks must run during either reset. Each reset passes a three-flop synchro
      - Effect of this reset alone
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer that has not reached the core when the reset takes effect is held and completes after the clear, and such a write may be performed twice. A write that reached the core before the reset took effect is cleared by it, even where its OKAY comes after, because the reset returns every register to its reset value and software configures the block again after every core reset.
+     - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer that has not reached the core when the reset takes effect is held and completes after the clear, and such a write may be performed twice. A write whose OKAY comes after the reset took effect may have been performed before the reset, after the clear, or both, because the crossing repeats a request whose acknowledge the reset cut off. The register that it names then holds either its reset value or the written value, so software configures the block again after every core reset.
    * - ``ahb_rst_n``
      - 8 ``ahb_clk`` cycles
      - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. A core access already requested completes in the core without a response. ``ahb_hreadyout`` is held low from the fourth ``ahb_clk`` edge after the fall to the fourth edge after the rise, so no transfer is taken while the slave is in reset. The first transfer after the reset waits until the core side has finished any earlier access.
@@ -461,6 +480,8 @@ Latencies
      - 30 at most
    * - XOFF at the east edge to the last grant of that class at the port
      - 16 at most
+   * - ``XOFF_FORCE`` write sampled at the slice to the last grant of a forced class from the slice
+     - 18 at most
 
 Slice ports
 -----------

@@ -275,6 +275,7 @@ class Slice:
         self.config_writes = deque()
         self.insertions = []
         self.xoff = 0
+        self.xoff_force = 0
         self.sequence = 0
         self.spent_frames = 0
 
@@ -301,7 +302,8 @@ class Slice:
 
     def requesting_queues(self, subscriber):
         state = self.subs[subscriber]
-        return [state.backlog[q] and not (self.xoff >> q & 1) for q in range(QUEUES)]
+        stopped = self.xoff | self.xoff_force
+        return [state.backlog[q] and not (stopped >> q & 1) for q in range(QUEUES)]
 
     def subscriber_rank(self, subscriber):
         state = self.subs[subscriber]

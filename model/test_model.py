@@ -154,6 +154,34 @@ class SliceFrames(unittest.TestCase):
                 model.grant_credits += 1
         self.assertEqual(grants, [9, 3])
 
+    def test_force_stops_a_class_with_its_input_low(self):
+        model = Slice()
+        model.xoff_force = 0b0010
+        for queue in range(4):
+            model.enqueue(5, queue, 64)
+        queues = []
+        for _ in range(12):
+            for grant in model.frame():
+                queues.append(grant[2])
+                model.grant_credits += 1
+        self.assertEqual(sorted(queues), [0, 2, 3])
+        model.xoff_force = 0
+        for _ in range(4):
+            for grant in model.frame():
+                queues.append(grant[2])
+                model.grant_credits += 1
+        self.assertEqual(queues[-1], 1)
+
+    def test_force_cleared_with_input_high_stays_stopped(self):
+        model = Slice()
+        model.xoff = 0b0001
+        model.xoff_force = 0b0001
+        model.enqueue(2, 0, 64)
+        model.xoff_force = 0
+        self.assertEqual(sum(len(model.frame()) for _ in range(8)), 0)
+        model.xoff = 0
+        self.assertEqual(sum(len(model.frame()) for _ in range(8)), 1)
+
     def test_node_credits_full_after_reset(self):
         model = Slice()
         model.port.rate = 0
