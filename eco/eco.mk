@@ -2,9 +2,9 @@
 # A functional ECO on the routed layouts: its RTL and bench changes are patches in eco/NAME/, applied to
 # a copy, and eco/NAME/settings.mk sets what belongs to that change alone (the reference clock gate of
 # new flops, a clock gate master, the top's changed registers, the reasons of the frozen tables, the
-# flops whose links are reported). No ECO is open on this revision, so nothing here is built unless
-# ECO_NAME names one: make eco ECO_NAME=NAME.
-ECO_NAME ?=
+# flops whose links are reported). Release 2.1 is release 2.0 with the metal fix xoff_force, so that
+# is the ECO that make builds unless ECO_NAME names another, or none (ECO_NAME=).
+ECO_NAME ?= xoff_force
 ifneq ($(ECO_NAME),)
 include eco/$(ECO_NAME)/settings.mk
 ECO := $(BUILD)/eco
@@ -36,10 +36,29 @@ $(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: $(wildcard $(ECO_SRC)/rtl/*.sv)
 $(eval $(call eco_synth_rule,hqs_slice,$(ECO_SRC)/designs/hqs_slice.json,$(ECO_SLICE)))
 $(eval $(call eco_synth_rule,hqs_top,$(ECO_SRC)/design.json,$(ECO_TOP)))
 
-# PATCH
-# The cones of the changed and new registers, as edits of the released routed slice.
+# METAL FIX
+# With ECO_METAL set, the ECO is wired from spare cells in metal alone: eco/NAME/hqs_slice.tcl and
+# hqs_top.tcl list the spares that it takes and the pins that it moves, and the stage routes the changed
+# nets within the ECO's layers (ECO_SLICE_LAYERS, ECO_TOP_LAYERS) and fails if any cell was added, removed,
+# moved or resized.
+ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/hqs_slice/base
+ECO_SLICE_REPORTS := $(ECO_SLICE)/reports
+ORFS_ECO_SLICE = $(ORFS_ROUTED) WORK_HOME=$(ECO_SLICE)/orfs
 ECO_LIBS_SLOW = $(SLOW_LIBS) $(hqs_slice_MACRO_LIBS)
 ECO_LIBS_FAST = $(FAST_LIBS) $(hqs_slice_MACRO_LIBS)
+ifdef ECO_METAL
+$(ECO_SLICE)/patched.done: eco/$(ECO_NAME)/hqs_slice.tcl flow/eco/spare_patch.tcl $(SLICE)/final.def
+	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE_REPORTS)
+	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
+	ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
+	ECO_SLOW_LIBS="$(ECO_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_LIBS_FAST)" ECO_SDC=flow/hqs_slice/flow.sdc \
+	ECO_ROUTING_LAYERS=$(ECO_SLICE_LAYERS) ECO_REPORTS=$(ECO_SLICE_REPORTS) KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) \
+	  $(PNR_SCRIPT) flow/eco/spare_patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
+	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
+	touch $@
+else
+# PATCH
+# The cones of the changed and new registers, as edits of the released routed slice.
 $(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/synth.v $(SLICE)/final.def scripts/eco_patch.py
 	python3 scripts/eco_patch.py --released $(SLICE)/synth.v --patched $(ECO_SLICE)/synth.v \
 	  --layout $(SLICE)/final.v --libs $(SLOW_LIBS) $(hqs_slice_MACRO_LIBS) \
@@ -53,9 +72,6 @@ ECO_HOLD := ECO_HOLD_FLOOR=6 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
 
 # The ECO stage on the routed database of the release. The flow's own finishing step then reports,
 # extracts and writes the GDS, as for the release.
-ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/hqs_slice/base
-ECO_SLICE_REPORTS := $(ECO_SLICE)/reports
-ORFS_ECO_SLICE = $(ORFS_ROUTED) WORK_HOME=$(ECO_SLICE)/orfs
 $(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl tools/eco_timing.tcl tools/eco_repair.tcl $(SLICE)/final.def
 	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE_REPORTS)
 	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_REPORTS)
@@ -66,6 +82,8 @@ $(ECO_SLICE)/patched.done: $(ECO_SLICE)/edits.tcl flow/eco/patch.tcl tools/eco_t
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_SLICE_REPORTS)/patch.log
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
 	touch $@
+
+endif
 
 $(ECO_SLICE)/final.def: $(ECO_SLICE)/patched.done
 	$(ORFS_ECO_SLICE) do-6_report do-gds
@@ -98,6 +116,17 @@ ECO_TOP_LIBS_SLOW = $(SLOW_LIBS) $(ECO_SLICE)/views/hqs_slice_slow.lib
 ECO_TOP_LIBS_FAST = $(FAST_LIBS) $(ECO_SLICE)/views/hqs_slice_fast.lib
 $(ECO_TOP)/synth.v: $(ECO_SLICE_VIEWS)
 
+ifdef ECO_METAL
+$(ECO_TOP)/patched.done: eco/$(ECO_NAME)/hqs_top.tcl flow/eco/spare_patch.tcl $(TOP)/final.def $(ECO_SLICE_VIEWS)
+	rm -rf $(ECO_TOP)/orfs $(ECO_TOP_REPORTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS)
+	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_TOP_RESULTS)/6_1_fill.odb ECO_EDITS=$< \
+	ECO_SLOW_LIBS="$(ECO_TOP_LIBS_SLOW)" ECO_FAST_LIBS="$(ECO_TOP_LIBS_FAST)" ECO_SDC=flow/hqs_top/flow.sdc \
+	ECO_ROUTING_LAYERS=$(ECO_TOP_LAYERS) ECO_REPORTS=$(ECO_TOP_REPORTS) KIT=$(KIT) HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
+	  $(PNR_SCRIPT) flow/eco/spare_patch.tcl 2>&1 | tee $(ECO_TOP_REPORTS)/patch.log
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	touch $@
+else
 $(ECO_TOP)/edits.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.def scripts/eco_patch.py $(ECO_TOP_REGISTERS)
 	python3 scripts/eco_patch.py --released $(TOP)/synth.v --patched $(ECO_TOP)/synth.v \
 	  --layout $(TOP)/final.v --libs $(ECO_TOP_LIBS_SLOW) $(addprefix --changed ,$(ECO_TOP_REGISTERS)) \
@@ -113,6 +142,8 @@ $(ECO_TOP)/patched.done: $(ECO_TOP)/edits.tcl flow/eco/patch.tcl tools/eco_timin
 	  $(PNR_SCRIPT) flow/eco/patch.tcl 2>&1 | tee $(ECO_TOP_REPORTS)/patch.log
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	touch $@
+
+endif
 
 ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(HQS_ROOT)/flow/hqs_top/config.mk HQS_ROOT=$(HQS_ROOT) HQS_BUILD=$(BUILD) \
@@ -133,12 +164,13 @@ eco: eco-slice eco-top
 # The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The top keeps its
 # M8 and M9 straps.
 eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
+	$(if $(ECO_METAL),@echo "A metal fix's [frozen] tables list the layers that it leaves, and are kept by hand." >&2; exit 1)
 	python3 scripts/eco_frozen.py --changes $(ECO_SLICE_REPORTS)/changes.txt --start build/hqs_slice/final.def --final build/eco/hqs_slice/final.def \
 	  --reason "$(ECO_SLICE_REASON)" \
-	  --out signoff/hqs_slice_$(ECO_NAME).frozen.toml
+	  --out signoff/hqs_slice_eco.frozen.toml
 	python3 scripts/eco_frozen.py --changes $(ECO_TOP_REPORTS)/changes.txt --start build/hqs_top/final.def --final build/eco/hqs_top/final.def \
 	  --layers M8 M9 --reason "$(ECO_TOP_REASON)" \
-	  --out signoff/hqs_top_$(ECO_NAME).frozen.toml
+	  --out signoff/hqs_top_eco.frozen.toml
 .PHONY: eco-frozen
 
 .PHONY: eco-sources
@@ -189,14 +221,14 @@ eco-views-compare-faults: eco-handoff
 	grep -q "hqs_slice.lef is named in the manifest but missing" $(ECO)/views_compare_fault.txt
 
 # The sign-off and hand-off take the ECO's along: its layouts, own checks, views and their comparison
-# with the release's, then the sign-off of both ECO configurations (signoff/hqs_slice_$(ECO_NAME).toml and
-# signoff/hqs_top_$(ECO_NAME).toml, which the ECO adds).
+# with the release's, then the sign-off of both ECO configurations (signoff/hqs_slice_eco.toml and
+# signoff/hqs_top_eco.toml, which the ECO adds).
 ifndef ECO_INNER
 .PHONY: signoff-eco
 handoff: eco-handoff
 SIGNOFF_BUILDS += eco eco-own-checks eco-views-compare eco-views-compare-faults
-signoff_eco = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_$(ECO_NAME).toml \
-  && signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_$(ECO_NAME).toml
+signoff_eco = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice_eco.toml \
+  && signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top_eco.toml
 signoff-eco: signoff-builds
 	$(signoff_eco)
 endif
@@ -204,7 +236,7 @@ endif
 # TIMING OF THE NEW FLOPS' PATHS
 # Paths out of and into the ECO's flops (ECO_LINK_FLOPS) in the patched slice at SS and FF: the patched
 # layout, read with the parasitics that the latest sign-off run of the slice ECO extracted from it.
-ECO_SIGNOFF_SLICE := $(BUILD)/signoff/hqs_slice_$(ECO_NAME)
+ECO_SIGNOFF_SLICE := $(BUILD)/signoff/hqs_slice_eco
 eco_links = LINK_LIBS="$(1) $(hqs_slice_MACRO_LIBS)" LINK_ODB=$(ECO_SLICE_RESULTS)/6_final.odb \
   LINK_SPEF=$(ECO_SIGNOFF_SLICE)/parasitics/$(2).spef LINK_SDC=constraints/hqs_slice.func.sdc LINK_CORNER=$(2) \
   LINK_FLOPS="$(ECO_LINK_FLOPS)" $(PNR_SCRIPT) flow/eco/report_links.tcl
@@ -215,9 +247,46 @@ eco-links:
 	grep "^LINKS" $(ECO_SLICE)/links.txt.new
 	mv $(ECO_SLICE)/links.txt.new $(ECO_SLICE)/links.txt
 
+
+# TIMING THROUGH THE FIX'S NETS
+# Worst setup and hold slack through every net that the ECO routed again, on the release's layout and on
+# the patched one, at SS and FF, each with the parasitics of its own latest sign-off run. Run after both
+# sign-offs: make eco-taps ECO_NAME=NAME.
+ECO_TAPS_RELEASE_SIGNOFF ?= $(BUILD)/signoff
+ECO_TAPS_ECO_SIGNOFF ?= $(BUILD)/signoff
+eco_taps_level = nets="$$(awk '/^[a-z]/ {section = $$1} /^  / && section == "wires_changed" {print $$1}' $(3)/changes.txt)"; \
+  test -n "$$nets"; \
+  for corner in SS FF; do \
+    libs="$(SLOW_LIBS)"; [ $$corner = FF ] && libs="$(FAST_LIBS)"; \
+    TAP_LIBS="$$libs $(hqs_slice_MACRO_LIBS) $(4)" TAP_ODB=$(5) TAP_SPEF=$(ECO_TAPS_RELEASE_SIGNOFF)/$(1)/parasitics/$$corner.spef \
+    TAP_SDC=constraints/$(1).func.sdc TAP_CORNER=$$corner TAP_NETS="$$nets" $(PNR_SCRIPT) flow/eco/report_taps.tcl >> $(2)/taps_before.txt || exit 1; \
+    TAP_LIBS="$$libs $(hqs_slice_MACRO_LIBS) $(6)" TAP_ODB=$(7) TAP_SPEF=$(ECO_TAPS_ECO_SIGNOFF)/$(1)_eco/parasitics/$$corner.spef \
+    TAP_SDC=constraints/$(1).func.sdc TAP_CORNER=$$corner TAP_NETS="$$nets" $(PNR_SCRIPT) flow/eco/report_taps.tcl >> $(2)/taps_after.txt || exit 1; \
+  done; \
+  python3 scripts/eco_taps.py --before $(2)/taps_before.txt --after $(2)/taps_after.txt --changes $(3)/changes.txt \
+    --title "$(8)" --source "release 2.0's and the patched $(9)'s layouts with their sign-off parasitics" \
+    --out doc/generated/$(1)_$(ECO_NAME)_taps.rst
+.PHONY: eco-taps
+eco-taps:
+	rm -f $(ECO_SLICE)/taps_before.txt $(ECO_SLICE)/taps_after.txt $(ECO_TOP)/taps_before.txt $(ECO_TOP)/taps_after.txt
+	$(call eco_taps_level,hqs_slice,$(ECO_SLICE),$(ECO_SLICE_REPORTS),,$(SLICE_RESULTS)/6_final.odb,,$(ECO_SLICE_RESULTS)/6_final.odb,Slack through the slice's changed nets,slice)
+	$(call eco_taps_level,hqs_top,$(ECO_TOP),$(ECO_TOP_REPORTS),$(SLICE)/views/hqs_slice_$$(echo $$corner | sed 's/SS/slow/;s/FF/fast/').lib,$(TOP_RESULTS)/6_final.odb,$(ECO_SLICE)/views/hqs_slice_$$(echo $$corner | sed 's/SS/slow/;s/FF/fast/').lib,$(ECO_TOP_RESULTS)/6_final.odb,Slack through the top's changed nets,top)
+
+# SPARE CELLS LEFT
+# The island maps of the patched layouts, with the spares that the fix took.
+.PHONY: eco-spares
+eco-spares: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
+	python3 scripts/spares.py report --def $(ECO_SLICE)/final.def --blocks $(SLICE_MACROS) --used $(ECO_SLICE_REPORTS)/changes.txt \
+	  --title "Spare cells of the patched slice" --source "the patched slice (build/eco/hqs_slice/final.def)" \
+	  --out doc/generated/hqs_slice_$(ECO_NAME)_spares.rst
+	python3 scripts/spares.py report --def $(ECO_TOP)/final.def --blocks hqs_slice $(if $(ECO_TOP_SPARES_USED),--used $(ECO_TOP_REPORTS)/changes.txt) \
+	  --title "Spare cells of the patched top" --source "the patched top (build/eco/hqs_top/final.def)" \
+	  --out doc/generated/hqs_top_$(ECO_NAME)_spares.rst
+
 else
-eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen:
+eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen eco-taps eco-spares:
 	@echo "No ECO is open: give ECO_NAME=NAME with its patches and settings in eco/NAME/." >&2
 	@exit 1
-.PHONY: eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen
+.PHONY: eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen eco-taps eco-spares
 endif
+

@@ -74,6 +74,47 @@ def macro_boxes(def_path, lef_dir):
     return [int(value) / scale for value in die.groups()], boxes
 
 
+def fix_points(def_path, changes):
+    """Points every half micron along the routed wires, in microns, of the nets whose wires a fix changed."""
+    names, section = set(), None
+    for line in open(changes):
+        if not line.startswith(" "):
+            section = line.split()[0] if line.split() else None
+        elif section == "wires_changed":
+            names.add(line.strip())
+    if not names:
+        sys.exit(f"drc_window_cover: {changes} lists no changed wire")
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    body = text[start:text.index("END NETS", start)]
+    points, found = [], set()
+    for match in re.finditer(r"\n\s*- (\S+)(.*?);", body, re.S):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for statement in re.findall(r"(?:ROUTED|NEW) \S+ ([^\n]*)", match.group(2)):
+            previous = None
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement):
+                if previous is None and (x == "*" or y == "*"):
+                    continue
+                x = previous[0] if x == "*" else int(x) / scale
+                y = previous[1] if y == "*" else int(y) / scale
+                if previous is not None:
+                    steps = max(1, int(2 * (abs(x - previous[0]) + abs(y - previous[1]))))
+                    for step in range(steps + 1):
+                        points.append((previous[0] + (x - previous[0]) * step / steps,
+                                       previous[1] + (y - previous[1]) * step / steps))
+                else:
+                    points.append((x, y))
+                previous = (x, y)
+    missing = names - found
+    if missing:
+        sys.exit(f"drc_window_cover: {sorted(missing)[0]} is not routed in {def_path}")
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--total", type=int, required=True, help="the level's windows, as sign-off's note gives them")
@@ -81,7 +122,11 @@ def main():
     parser.add_argument("--def", dest="def_path", help="the level's DEF, to say how much of each window no draw "
                         "covered lies over macros")
     parser.add_argument("--lef-dir", help="LEF folder of the macros, with --def")
+    parser.add_argument("--fix", help="a metal fix's change report: say which windows that hold its changed "
+                        "wires in the --def layout the draws covered")
     args = parser.parse_args()
+    if args.fix and not args.def_path:
+        sys.exit("drc_window_cover: --fix needs --def")
     covered = set()
     places = {} if args.def_path else None
     for folder in args.draws:
@@ -127,7 +172,21 @@ def main():
                            for b in boxes)
                 shares.append(over / (width * height))
                 grid[column, row] = "m" if shares[-1] >= 0.5 else "."
-        # The die's windows, north at the top: # drawn, m never drawn and at least half over macros, . never drawn.
+        if args.fix:
+            fix_cells = set()
+            for x, y in fix_points(args.def_path, args.fix):
+                fix_cells.add((min(columns - 1, int((x - x0) // width)), min(rows - 1, int((y - y0) // height))))
+            missed = sorted(fix_cells - seen)
+            print(f"drc_window_cover: fix: {len(fix_cells)} windows hold changed wires, "
+                  f"{len(fix_cells) - len(missed)} drawn, {len(missed)} not drawn")
+            for column, row in missed:
+                print(f"drc_window_cover: fix: window ({column}, {row}) at x {x0 + column * width:.1f} to "
+                      f"{x0 + (column + 1) * width:.1f} um, y {y0 + row * height:.1f} to {y0 + (row + 1) * height:.1f} um not drawn")
+            for cell in fix_cells:
+                if cell not in seen:
+                    grid[cell] = "F"
+        # The die's windows, north at the top: # drawn, m never drawn and at least half over macros, . never
+        # drawn, F never drawn and holding a changed wire of the fix.
         for row in reversed(range(rows)):
             print("drc_window_cover: map " + "".join(grid[column, row] for column in range(columns)))
         print(f"drc_window_cover: of the {len(shares)} windows that no draw covered, "

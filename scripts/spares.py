@@ -134,10 +134,31 @@ def report(args, components):
         "     - Centre (um)",
         "     - Cells (instance, master)",
     ]
+    used = set()
+    if args.used:
+        section = None
+        for line in open(args.used):
+            if not line.startswith(" "):
+                section = line.split()[0] if line.split() else None
+            elif section == "spares_used":
+                used.add(line.strip())
+        if not used:
+            sys.exit(f"spares: {args.used} lists no used spare")
+        unknown = used - {name for cells_of in islands.values() for name, master, x, y in cells_of}
+        if unknown:
+            sys.exit(f"spares: {sorted(unknown)[0]} is used but is no spare of the layout")
+        lines[-6:-6] = [f"The metal fix takes {len(used)} of them, marked *used* below, from islands "
+                        f"{', '.join(str(i) for i in sorted(i for i, c in islands.items() if used & {n for n, *_ in c}))}. "
+                        f"The last column counts the gates and flops left in each island, tie cells aside.", ""]
+        lines.append("     - Left")
     for index in sorted(islands):
         cx, cy = centres[index]
-        names = ", ".join(f"``{name}`` {short(master)}" for name, master, x, y in sorted(islands[index]))
+        names = ", ".join(f"``{name}`` {short(master)}{' *used*' if name in used else ''}"
+                          for name, master, x, y in sorted(islands[index]))
         lines += [f"   * - {index}", f"     - {cx:.1f}, {cy:.1f}", f"     - {names}"]
+        if args.used:
+            left = sum(1 for name, master, x, y in islands[index] if name not in used and "TIE" not in master)
+            lines.append(f"     - {left}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"spares: {len(islands)} islands, {total} cells written to {args.out}")
@@ -154,6 +175,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--title", default="Spare cells")
     parser.add_argument("--source", default="the routed layout")
+    parser.add_argument("--used", help="a metal fix's change report, whose spares are marked")
     args = parser.parse_args()
     units, components = read_def(args.def_path)
     if args.command == "check":

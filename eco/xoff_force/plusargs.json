@@ -1,0 +1,1 @@
+{"hqs_slice": ["+test=xoff_force"]}
