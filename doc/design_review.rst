@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +264,33 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - Low
      - Each island has two ``TIELOx1`` and one ``TIEHIx1``, and its gates share out over them, at most 19 pins each.
      - Floorplan check of the mix
+   * - 51
+     - XOFF force: a core reset does not always clear the register. A write that the slice performs just before the reset takes effect has its acknowledge cut off in the crossing, which then repeats the write after the store clear, so a read of 0x001C returns the written value.
+     - Medium
+     - The specification's Resets section and its XOFF force section say that a write whose OKAY comes after the core reset took effect may leave the written value, for this register as for every other, and that software writes the register again after a core reset.
+     - Top bench ``xoff_force``, core reset case, which accepts either value in that window
+   * - 52
+     - XOFF force: the change had no bench case, ``+test=xoff_force`` stopped both benches as an unknown test, and the goals on the count of force checks were 0.
+     - High
+     - The patched benches of both levels hold the ``xoff_force`` cases, and each ECO configuration's goal holds their exact count.
+     - Sign-off ``bench`` and ``goals`` of ``hqs_slice_eco`` and ``hqs_top_eco``
+   * - 53
+     - XOFF force: the first metal patch ripped up every net that gained a load, so it changed M5 and M6 and four nets outside the fix, while the ``[frozen]`` tables held no layer.
+     - Medium
+     - The stage keeps the wires of nets that only gain pins and fixes every other net's wire while the detailed router runs. The patch takes its inputs from nets below M5 wherever it can, and the fourth bit moved to an island whose flop drives a short scan link. The tables hold V0, V4 to V9, M5 to M9 and the pad layer.
+     - Sign-off ``frozen`` of both ECO configurations
+   * - 54
+     - XOFF force: the release bound fails for a queue whose port has a negative credit (no grant within 100 cycles against 18), and the XOFF section's own release bound has the same gap.
+     - Low
+     - Both release bounds now hold only while the subscriber, its group and the port are eligible and the slice holds a grant credit.
+     - Slice and top bench ``xoff_force`` release checks, which run with credits present
+   * - 55
+     - The committed spare-cell map of the slice showed 22 islands at other places, not release 2.0's 21, so the plan's islands could not be found from it.
+     - Low
+     - Both maps are generated again from release 2.0's routed layouts, and the patched layouts get maps of their own with the used spares marked.
+     - ``doc/generated`` spare-cell maps and their generator
+   * - 56
+     - XOFF force: the plan cited a timing table that no target wrote, and the table would have left out the nets that the router changed beside the fix.
+     - Low
+     - ``make eco-taps`` writes one table for each level from every net whose wires changed, and the plan cites those files.
+     - ``doc/generated`` tap tables

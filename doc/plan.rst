@@ -480,6 +480,78 @@ Spare-cell report
 
 ``scripts/spares.py report`` lists each island of the routed layout, with its place, the instance names and masters of its cells, and the furthest standard cell from any island. Its output for each level is committed in ``doc/generated/`` and is the map that a metal fix starts from. The floorplan check of each level, in CI on the placed slice after detailed placement and on the final layouts of both levels, fails when a level has another number of islands than its settings give, when an island lacks a cell of the mix or spreads more than 20 um from its centre, or when a standard cell lies further than 38 um from every island. It does not check the tie nets, the spare flops' clocks or their chains. Sign-off's clock checks and the floorplan check's own chain trace cover the last two.
 
+XOFF force as a metal fix
+-------------------------
+
+Release 2.1 adds ``XOFF_FORCE`` (*Interface and behaviour*, section XOFF force) to release 2.0's routed layouts of both levels in metal alone. No cell is added, removed, moved or resized, fill stays as it is, and the floorplan, pins and clock tree are those signed off for 2.0. The RTL and bench changes are patches in ``eco/xoff_force/``, and the layout edits are ``eco/xoff_force/hqs_slice.tcl`` and ``hqs_top.tcl``, which the stage ``flow/eco/spare_patch.tcl`` applies (``make eco ECO_NAME=xoff_force``).
+
+Slice
+^^^^^
+
+In the patched RTL the register is four flops on the ungated core clock. It clears while the slice's registered reset is low, loads ``held_data[3:0]`` on a held register write at word offset 7 on a free register edge, joins the register read mux at that offset, and is ORed into the next state of ``xoff_sample``. The spare flops' clocks are leaves of the ungated tree, which is why the register has no clock gate of its own. On the layout the logic takes 33 cells of four islands: island 0 among the configuration registers, islands 20 and 3 south of it, and island 15 beside the XOFF input registers (``doc/generated/hqs_slice_xoff_force_spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Inputs taken from the release
+   * - ``held_address`` equals 7
+     - island 0: the OR2, both NOR2, two NAND2
+     - the decode's ``net600`` (bits 13 to 8 zero) and ``_15485_`` (bits 7 to 4 zero), and the QN of ``held_address[3:0]``
+   * - Held write on a free register edge
+     - island 0: the OAI21 with B tied high, a NAND2, an AND2
+     - ``_15021_`` (no free register edge) and ``_15454_`` (a held read on a free register edge)
+   * - Write, hold and read strobes
+     - island 20: both NOR2, a NAND2, the OAI21 with B tied high
+     - the QN of ``reset_n``, ``_15454_``
+   * - Bits 1 and 2
+     - island 0: both flops, two INV, both AO22; the AO21, and the AOI22 with an INV, for the read data
+     - ``held_data[1]`` and ``[2]`` through the release's inverters ``_49453_`` and ``rebuffer243``
+   * - Bit 0
+     - island 20: a flop, an INV, an AO22, the AO21
+     - ``held_data[0]`` through ``_49449_``
+   * - Bit 3
+     - island 3: a flop, an INV, an AO22, the AO21
+     - ``held_data[3]`` through ``_49461_``
+   * - XOFF sample
+     - island 15: three NAND2 and the OAI21, whose A2 stays tied low
+     - the QN of ``xoff_input[0]`` to ``[3]`` and of the force flops
+
+Each bit's next state is ``write & data | hold & bit``, one AO22, and every strobe is a NOR with the reset flop's QN, so all of them are low in reset. The read data takes ``read & bit`` into the ``cfg_rdata`` flop's next state, whose own value is 0 at this offset, so its D pin moves from the release's net to the OR. The XOFF sample takes the NAND of the two inverted outputs, ``xoff_input | xoff_force``, on the two pins of the AO32 ahead of ``xoff_sample`` that the release fed from an inverter. Those four inverters (``_79795_``, ``_79797_``, ``_79799_``, ``_79801_``) stay in place with no load. An OAI21 with B tied high is a NOR2, and with A2 tied low a NAND2, which covers the functions where an island runs out of NOR2 and NAND2. The pins that move and the nets that gain a load are:
+
+- ``cfg_rdata[0]`` to ``[3]``: D moves to the OR of its bit.
+- ``_79796_``, ``_79798_``, ``_79800_``, ``_79802_``: A2 and A3 move to the NAND of their bit.
+- Loads are added to ``net600``, ``_15485_``, ``_15021_``, ``_15454_``, ``_06973_`` (the QN of ``reset_n``), the QN of ``held_address[3:0]``, ``_12476_``, ``_12480_``, ``net239``, ``_12488_``, the old D nets of ``cfg_rdata[0]`` to ``[3]``, the QN of ``xoff_input[0]`` to ``[3]`` and the four force flops' QN.
+- The used spares leave their island's tie nets, and the OAI21s' B pins join their island's tie-high net.
+
+Where the release offers a choice, the inputs come from nets that stay below M5, so that no net with wires on the upper layers needs more than a new branch.
+
+A core reset alone clears the register, since the slice's registered reset holds every strobe low and the next state is then 0. That takes one edge of the reset's five, so the reset's minimum length stands. The AHB reset does not reach the slice. The four flops keep their places in the slice's chains, with their scan enables and scan inputs as placed for 2.0, and their QN goes on to the next flop of the chain as before, so chain lengths and parities are unchanged. Scan shift through every chain is simulated on the patched layout, cut copies included.
+
+Top
+^^^
+
+The AHB slave must answer 0x001C with OKAY. The release's decode computes ``_04414_``, the OR of ``ahb_haddr[4:2] == 7`` and ``ahb_haddr[9:5] != 0``, from ``_04413_``, the second term alone, and feeds it to one input of ``_09060_``, the control page's term of the legal decode. The fix moves that input (B2) from ``_04414_`` to ``_04413_``, which admits word 7 of the control page and nothing else. No spare cell is needed. The AO32 that drove ``_04414_`` stays with no load.
+
+Layers and timing
+^^^^^^^^^^^^^^^^^
+
+The ECO stage routes only the nets that lost or gained a pin. A net that lost a pin loses its wire and is routed again, because the old wire still reaches that pin. A net that only gained pins keeps its wire, and the router adds the branch. Global routing of the changed nets is held to M2 to M4 (``ECO_SLICE_LAYERS`` and ``ECO_TOP_LAYERS``). Every other net's wire is marked fixed while the detailed router runs, so that the router works around the release's wires rather than ripping them up. Held to M2 and M3 alone, the router rerouted the M5 and M6 runs of one tapped net (``_05425_``), so M4 is the least top layer.
+
+The fix therefore changes M1 to M4 and V1 to V3 at both levels, seven masks. Each ``[frozen]`` table lists the layers that stay as released (V0, V4 to V9, M5 to M9 and the pad layer), and the frozen check holds them.
+
+Every path through a net whose wires changed is reported at SS and FF before and after the fix, with sign-off's parasitics of each layout, in ``doc/generated/hqs_slice_xoff_force_taps.rst`` and ``hqs_top_xoff_force_taps.rst``.
+
+What it means for the spare plan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Two flops to an island, as planned, put a four-bit register on two islands. The fourth bit went to a third island, because the second flop of island 20 drives a scan link with an M5 run that the router moved when the flop's output gained loads.
+- The one AO21 of an island made the second read OR of island 0 an AOI22 with a tied input and an inverter.
+- The XOFF gates needed four NAND functions where an island has three NAND2, and the strobes needed more NOR2 than two islands hold. The OAI21 with a tied input served for both.
+- The address compare used the release's own partial decodes rather than the island's XOR cells, which would have needed the address bits at their flops.
+- The top's fix needed no spare, because its decode already held the term apart.
+
 Power and IR drop
 -----------------
 
