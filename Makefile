@@ -145,6 +145,9 @@ doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
+	$(if $(ECO_NAME),$(MAKE) eco-sources)
+	$(if $(ECO_NAME),signoff run -j $(THREADS) signoff/hqs_slice_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_slice_eco)
+	$(if $(ECO_NAME),signoff run -j $(THREADS) signoff/hqs_top_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_top_eco)
 	$(MAKE) long-bench xcheck
 	cd model && python3 -m unittest -q
 	$(MAKE) $(SLICE)/synth.v place

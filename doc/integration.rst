@@ -358,6 +358,40 @@ Revision 2.0 is laid out again from RTL, so chip integration takes its views aga
 
 Release 1.1 kept release 1.0's abstracts by checksum and changed every other view (run 034).
 
+Release 2.1: the XOFF force fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with one metal fix at both levels. It adds ``XOFF_FORCE`` at offset 0x001C of every slice window (*Interface and behaviour*, section XOFF force), which software uses to hold a class of a port as if its XOFF input were high. Offset 0x001C now answers OKAY, and 0x0020 to 0x00FC still give ERROR.
+
+The fix changes only M1 to M4 and V1 to V3, at both levels, so a chip that has taped out release 2.0's base layers needs those seven masks again and no other. No cell moved, was added or was removed, and fill, pins, outlines and clock trees are release 2.0's.
+
+- The slice takes 33 spare cells of islands 0, 3, 15 and 20 (``doc/generated/hqs_slice_xoff_force_spares.rst`` marks them and counts what each island has left). The register's four bits are spare flops that were already in the scan chains, so chain lengths and scan ports are unchanged.
+- The top takes no spare cell. One input of its address decode moves to another net of the release (``doc/generated/hqs_top_xoff_force_spares.rst`` shows every top island unused).
+
+``make eco-views-compare`` compares release 2.0's hand-off with 2.1's (``make eco-handoff``), both built from the release 2.1 commit. On the layouts of run 044 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Release 2.1
+     - What changed
+   * - LEF of the slice and of the top
+     - As delivered (same checksum)
+     - Nothing
+   * - SDC of the top, both modes
+     - As delivered (same checksum)
+     - Nothing
+   * - GDS, netlists and SPEF of both levels
+     - Take again
+     - The fix's wires on M1 to M4 and the spare cells' new connections; the ports are the same
+   * - Liberty of both levels, every corner and mode
+     - Take again
+     - Same pins (154 in the slice, 616 at the top); the tables move with the new parasitics
+   * - SDC of the slice, both modes
+     - Take again
+     - Port delays unchanged; 306 commands count from another reference register
+
 SRAM views
 ~~~~~~~~~~
 

@@ -541,7 +541,7 @@ The ECO stage routes only the nets that lost or gained a pin. A net that lost a 
 
 The fix therefore changes M1 to M4 and V1 to V3 at both levels, seven masks. Each ``[frozen]`` table lists the layers that stay as released (V0, V4 to V9, M5 to M9 and the pad layer), and the frozen check holds them.
 
-Every path through a net whose wires changed is reported at SS and FF before and after the fix, with sign-off's parasitics of each layout, in ``doc/generated/hqs_slice_xoff_force_taps.rst`` and ``hqs_top_xoff_force_taps.rst``.
+Every path through a net whose wires changed is reported at SS and FF before and after the fix, with sign-off's parasitics of each layout, in ``doc/generated/hqs_slice_xoff_force_taps.rst`` and ``hqs_top_xoff_force_taps.rst`` (run 044). In the slice the least setup slack through a changed net falls from 127.7 ps to 110.9 ps at SS, through ``held_address[0]`` into the address compare, and the least hold slack is 25.2 ps at FF, on an XOFF input register's output. The nets that lose more than 10 ps of setup now also start the fix's own paths (the compare, the strobes, the read OR and the force flops' scan links into the new gates), which are longer than the release's paths through them. None of these paths is near the slice's worst path, so the slice keeps +38.9 ps at SS and +13.7 ps at FF. At the top the moved pin adds one gate's delay to none of the paths and takes one from the decode, so only hold through ``_04413_`` falls, from 138.2 ps to 121.3 ps at SS.
 
 What it means for the spare plan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -129,6 +129,26 @@ The grant count came in as the ECO of release 1.1, with its bench changes as a p
 - On release 1.0's RTL these benches fail: the top with ``BENCH FAIL 441 errors``, starting with ``FAIL GRANTS read of slice 4 got ERROR``, and the slice with ``BENCH FAIL 102 errors`` (run 033).
 - The count's bits above bit 10 never change in these runs. They are covered only by sign-off's equivalence proof of each layout against its netlist and of the netlist against the RTL.
 
+XOFF force
+----------
+
+Release 2.1's ``XOFF_FORCE`` is a metal fix, so its bench changes stay a patch (``eco/xoff_force/tb.patch``) applied to a copy with the RTL patch, and only the ECO configurations (``hqs_slice_eco``, ``hqs_top_eco``) run them. They were written from *Interface and behaviour* alone.
+
+- The slice bench's ``+test=xoff_force`` writes and reads back every bit with bits [31:4] written as ones, forces each class with its ``xoff`` input low and with it high, clears a force while the input stays high (the class stays stopped until the input falls), and forces and releases every class in mid-traffic at each of the three frame phases (44, 41 and 35 writes). It holds every grant of a forced class to 18 cycles after the edge that samples the write, and the first grant after a release to 18 cycles when nothing else requests. Other classes must keep being granted. It also runs a random mix of input and force on all classes, a core reset alone in mid-traffic (the register reads 0 and the classes flow), and an access in the first cycle after ``cfg_ready`` rises.
+- The top bench runs its force checks at the end of ``+test=xoff``, since the bench already holds as many runs as sign-off allows. It checks OKAY at 0x001C and ERROR at 0x0020 and a few later offsets, forces and releases classes of each slice against the other seven, holds grants to 16 cycles after the write's OKAY, and resets each clock domain alone: an AHB reset leaves the register, and a core reset clears it unless the write's OKAY came after the reset took effect, where either value is accepted. ``config_race`` now expects ERROR at 0x0020 rather than 0x001C.
+- Each bench prints ``FIGURE force_checks``: 205 in the slice (``+seed=1``, which sign-off runs) and 674 at the top. Each ECO configuration holds that number as a goal.
+- Release 2.0's RTL fails both (slice 85 errors, top 314). Faults planted one at a time in a copy of the patched RTL each failed the new checks: the force left out of the sample, the register without its reset, a read that also writes it, a dropped bit, ``GRANTS`` decoded as ``XOFF_FORCE``, a read that sets a bit above bit 3, and at the top the address map of release 2.0 and one widened to 0x0020 to 0x003C.
+- The measured bounds lie well inside the specification's: at the slice the last grant of a forced class came 8 cycles after the sampling edge and the first after a release 11, and at the top no forced grant left after the OKAY's cycle.
+
+What these checks leave out:
+
+- The top's bound runs from the OKAY, which comes well after the register changes, so a force a few cycles late would pass there. The slice bench holds the tight bound.
+- The top cannot see the frame phase of its writes, which drift against the AHB clock, and it forces only normal-priority classes, since after a core reset its subscribers have no priority bits. Forced high-priority classes are tested at the slice.
+- An AHB reset during a write's address phase was not exercised, because the bench's master then drops its data phase.
+- A class is taken as stopped from the write's posting until 40 cycles after its release, so a fault in that window would go unseen.
+- At the slice, the first access after a core reset is offered once ``cfg_ready`` rises, because the specification does not say what a slice does with a request during its store clear.
+- Sign-off's default draw of mutants put none in the new logic. A second draw on the patched slice (``--seed 2``) put two there, and ``+test=xoff_force`` caught both, but that draw caught only 21 of 30 mutants over all modules (16 of 20 in control logic), below the bars. Its survivors lie in release 2.0's logic (the subscriber state's install selects, ``backlog_after``, ``take_inside``, ``after_found_q`` and others), so the slice benches have gaps there that the default draw does not show. No better test has been written for them yet.
+
 Four-state check
 ----------------
 

@@ -158,7 +158,9 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/patched.done $(ECO_SLICE)/final.def
 
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/final.def
-eco: eco-slice eco-top
+# Sign-off proves the patched layouts against the patched RTL's synthesis, which a metal fix's stage does
+# not read, so the ECO builds it too.
+eco: eco-slice eco-top $(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v
 
 # FROZEN TABLES
 # The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The top keeps its
