@@ -80,3 +80,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 041,2026-12-25,7c3f668,hqs_top,release,0,0,12.1,1,0,2206.5,14225,SIGNOFF PASS with 30 checks including drc (default draw 418 of 2088 windows and no judged marker) and levels; record equal to run 039; same routed DEF 6c117b2a
 042,2026-12-25,e00dd3f,hqs_top,drc seeds 3 to 5,,,,,0,,,no judged marker; 1066 of 2088 windows with the default draw of run 041
 042,2026-12-25,c739e13,hqs_slice,drc seeds 8 to 52,,,,,0,,,no judged marker; 183 of 238 windows with the default draw and seeds 2 to 7; seeds 36 to 38 first three in a row with no new window at 174
+043,2026-12-25,01af41a,hqs_slice,metal fix attempts,,,,,0,7218.7,51277,six routings of the XOFF force fix on 33 spares; first rerouted whole nets (M1 to M6 changed); final keeps wires of nets that only gain pins and fixes all others during the detailed route: 70 nets changed on M1 to M4 only; 0 cells added or moved
+043,2026-12-25,01af41a,hqs_top,metal fix,,,,,0,2206.5,14225,one pin moved in the AHB decode (_09060_/B2 to _04413_); 2 nets changed; no spare used
+044,2026-12-25,3e55ac0,hqs_slice_eco,sign-off,0,0,13.7,0,0,7218.7,51277,SIGNOFF PASS with 29 checks and --record; setup +38.9 ps SS; frozen 19 of 19 (0 cells added removed resized moved); equiv on the force flops; IR 0.591% VSS; goals GRANTS 103 and force checks 205
+044,2026-12-25,3e55ac0,hqs_top_eco,sign-off (all but mutants drc levels),0,0,12.1,,0,2206.5,14225,--record run; setup +124.8 ps SS; frozen 19 of 19; equiv; gatesim 24 of 24; IR 0.956%; power 383.5 mW; goals interval 3 latency 9 GRANTS 240 force checks 674; drc on the default draw in the first run
+045,2026-12-25,c54913c,hqs_slice_eco,own checks and drc seeds 2 to 11,,,,,0,,,scan shift every chain with cut copies failing; scan_en +4611.7 / +34.0 ps; all 34 windows of the fix drawn with no judged marker; 147 of 238 windows in eleven draws
+045,2026-12-25,c54913c,hqs_top_eco,own checks,33.4,0,12.7,,0,,,flat func setup +33.4 ps SS hold +12.7 ps FF; 34 chains shift; M7 band check; views: 20 of 24 to take again, both LEFs as delivered

@@ -12,6 +12,20 @@ hqs_slice,setup_slack_ns,0.038991
 hqs_slice,synth_cells,44403
 hqs_slice,timed_endpoints,41767
 hqs_slice,wire_length_um,375636
+hqs_slice_eco,bench_force_checks,205
+hqs_slice_eco,bench_grants_checked,103
+hqs_slice_eco,cell_area_um2,7218.72
+hqs_slice_eco,core_area_um2,21143.6
+hqs_slice_eco,die_area_um2,21780
+hqs_slice_eco,excepted_endpoints,0
+hqs_slice_eco,exceptions,1
+hqs_slice_eco,hold_slack_ns,0.013727
+hqs_slice_eco,period_ns,1.1198
+hqs_slice_eco,power_mw,47.1697
+hqs_slice_eco,setup_slack_ns,0.0389
+hqs_slice_eco,synth_cells,44513
+hqs_slice_eco,timed_endpoints,41775
+hqs_slice_eco,wire_length_um,376560
 hqs_top,bench_grant_interval_cycles,3
 hqs_top,bench_grant_latency_cycles,9
 hqs_top,bench_grants_checked,240
@@ -30,3 +44,22 @@ hqs_top,setup_slack_ns,0.124772
 hqs_top,synth_cells,7788
 hqs_top,timed_endpoints,17702
 hqs_top,wire_length_um,349143
+hqs_top_eco,bench_force_checks,674
+hqs_top_eco,bench_grant_interval_cycles,3
+hqs_top_eco,bench_grant_latency_cycles,9
+hqs_top_eco,bench_grants_checked,240
+hqs_top_eco,bench_saturated_from_ns,5016.1
+hqs_top_eco,bench_saturated_to_ns,10209.8
+hqs_top_eco,cell_area_um2,2206.51
+hqs_top_eco,core_area_um2,203219
+hqs_top_eco,die_area_um2,205231
+hqs_top_eco,excepted_endpoints,3594
+hqs_top_eco,exceptions,13
+hqs_top_eco,hold_slack_ns,0.012148
+hqs_top_eco,max_delays_ns,1
+hqs_top_eco,period_ns,1.1198
+hqs_top_eco,power_mw,383.549
+hqs_top_eco,setup_slack_ns,0.124772
+hqs_top_eco,synth_cells,7805
+hqs_top_eco,timed_endpoints,17702
+hqs_top_eco,wire_length_um,349144
