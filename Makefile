@@ -145,9 +145,11 @@ doc/images/hqs_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 ci: tools-check kit
 	signoff run -j $(THREADS) signoff/hqs_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run -j $(THREADS) signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
-	$(if $(ECO_NAME),$(MAKE) eco-sources)
-	$(if $(ECO_NAME),signoff run -j $(THREADS) signoff/hqs_slice_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_slice_eco)
-	$(if $(ECO_NAME),signoff run -j $(THREADS) signoff/hqs_top_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_top_eco)
+ifneq ($(ECO_NAME),)
+	$(MAKE) eco-sources
+	signoff run -j $(THREADS) signoff/hqs_slice_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_slice_eco
+	signoff run -j $(THREADS) signoff/hqs_top_eco.toml --only lock,design,bench --out build/signoff-ci/hqs_top_eco
+endif
 	$(MAKE) long-bench xcheck
 	cd model && python3 -m unittest -q
 	$(MAKE) $(SLICE)/synth.v place

@@ -285,10 +285,20 @@ eco-spares: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
 	  --title "Spare cells of the patched top" --source "the patched top (build/eco/hqs_top/final.def)" \
 	  --out doc/generated/hqs_top_$(ECO_NAME)_spares.rst
 
+# PICTURE OF THE FIX
+# The patched slice with only the nets whose wires the fix changed, on M1 to M4, over cells and macros.
+.PHONY: eco-image
+eco-image: doc/images/hqs_slice_$(ECO_NAME).png
+doc/images/hqs_slice_$(ECO_NAME).png: $(ECO_SLICE)/final.def flow/image.tcl scripts/fix_def.py
+	python3 scripts/fix_def.py --def $(ECO_SLICE)/final.def --changes $(ECO_SLICE_REPORTS)/changes.txt --out $(ECO_SLICE)/fix.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_SLICE)/fix.def IMAGE_OUT=$(ECO_SLICE)/fix.png KIT=$(KIT) SLICE_MACROS="$(SLICE_MACROS)" \
+	IMAGE_LAYERS="M1 M2 M3 M4 V1 V2 V3" openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	convert $(ECO_SLICE)/fix.png -resize 480x -colors 32 PNG8:$@
+
 else
-eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen eco-taps eco-spares:
+eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen eco-taps eco-spares eco-image:
 	@echo "No ECO is open: give ECO_NAME=NAME with its patches and settings in eco/NAME/." >&2
 	@exit 1
-.PHONY: eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen eco-taps eco-spares
+.PHONY: eco eco-slice eco-top eco-own-checks eco-handoff eco-views-compare eco-frozen eco-taps eco-spares eco-image
 endif
 

@@ -2,7 +2,7 @@ XOFF force: sign-off of the patched layouts
 ===========================================
 
 Run 044 signed off the metal fix of run 043 in the working tree: ``hqs_slice_eco`` and ``hqs_top_eco``
-on the patched layouts (slice DEF ``b53d5a55``, top DEF from the same stage), first with every check but
+on the patched layouts (routed DEFs ``2aa662bb`` slice and ``d0b4cf3b`` top, sha256 prefixes), first with every check but
 the bench's (before the bench patch) and then with ``--record``, which wrote their rows of
 ``runs/signoff.csv``.
 
