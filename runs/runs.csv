@@ -86,3 +86,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 044,2026-12-25,3e55ac0,hqs_top_eco,sign-off (all but mutants drc levels),0,0,12.1,,0,2206.5,14225,--record run; setup +124.8 ps SS; frozen 19 of 19; equiv; gatesim 24 of 24; IR 0.956%; power 383.5 mW; goals interval 3 latency 9 GRANTS 240 force checks 674; drc on the default draw in the first run
 045,2026-12-25,c54913c,hqs_slice_eco,own checks and drc seeds 2 to 11,,,,,0,,,scan shift every chain with cut copies failing; scan_en +4611.7 / +34.0 ps; all 34 windows of the fix drawn with no judged marker; 147 of 238 windows in eleven draws
 045,2026-12-25,c54913c,hqs_top_eco,own checks,33.4,0,12.7,,0,,,flat func setup +33.4 ps SS hold +12.7 ps FF; 34 chains shift; M7 band check; views: 20 of 24 to take again, both LEFs as delivered
+046,2026-12-25,2c6f0fd,hqs_slice,release,0,0,13.7,0,0,7218.7,51277,make signoff --release from a fresh clone of v2.1 in 109 min; SIGNOFF PASS with 29 checks; same routed DEF da4479a0
+046,2026-12-25,2c6f0fd,hqs_top,release,0,0,12.1,1,0,2206.5,14225,SIGNOFF PASS with 30 checks including drc and levels; same routed DEF 6c117b2a
+046,2026-12-25,2c6f0fd,hqs_slice_eco,release,0,0,13.7,0,0,7218.7,51277,SIGNOFF PASS with 30 checks: lock frozen equiv drc goals (force checks 205) record; same routed DEF 2aa662bb
+046,2026-12-25,2c6f0fd,hqs_top_eco,release,0,0,12.1,1,0,2206.5,14225,SIGNOFF PASS with 31 checks including drc levels goals (force checks 674) record; same routed DEF d0b4cf3b
