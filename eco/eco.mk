@@ -38,9 +38,9 @@ $(eval $(call eco_synth_rule,hqs_top,$(ECO_SRC)/design.json,$(ECO_TOP)))
 
 # METAL FIX
 # With ECO_METAL set, the ECO is wired from spare cells in metal alone: eco/NAME/hqs_slice.tcl and
-# hqs_top.tcl list the spares that it takes and the pins that it moves, and the stage routes the changed
-# nets within the ECO's layers (ECO_SLICE_LAYERS, ECO_TOP_LAYERS) and fails if any cell was added, removed,
-# moved or resized.
+# hqs_top.tcl list the spares that it takes and the pins that it moves. The stage holds the global route of
+# the changed nets to the ECO's layers (ECO_SLICE_LAYERS, ECO_TOP_LAYERS) and fails if any cell was added,
+# removed, moved or resized.
 ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/hqs_slice/base
 ECO_SLICE_REPORTS := $(ECO_SLICE)/reports
 ORFS_ECO_SLICE = $(ORFS_ROUTED) WORK_HOME=$(ECO_SLICE)/orfs
@@ -166,7 +166,7 @@ eco: eco-slice eco-top $(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v
 # The [frozen] tables of the ECO's sign-off, with the gates that each patch removed. The top keeps its
 # M8 and M9 straps.
 eco-frozen: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
-	$(if $(ECO_METAL),@echo "A metal fix's [frozen] tables list the layers that it leaves, and are kept by hand." >&2; exit 1)
+	$(if $(ECO_METAL),@echo "A metal fix keeps its [frozen] tables by hand: they list the layers that it leaves." >&2; exit 1)
 	python3 scripts/eco_frozen.py --changes $(ECO_SLICE_REPORTS)/changes.txt --start build/hqs_slice/final.def --final build/eco/hqs_slice/final.def \
 	  --reason "$(ECO_SLICE_REASON)" \
 	  --out signoff/hqs_slice_eco.frozen.toml

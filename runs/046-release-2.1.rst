@@ -48,9 +48,9 @@ What failed on the way
 A first release attempt from a fresh clone of ``7e12b8d`` in a folder beside the project was stopped
 after ``hqs_slice`` and ``hqs_slice_eco`` had passed:
 
-- ``lock`` was not applicable there (``there is no ../shared/lock``), since the clone did not stand beside
-  the lock, so the run judged less than release 2.0's had. The release run above stands where the lock
-  is found, and ``lock`` passed at all four configurations.
+- ``lock`` was not applicable there, because sign-off found no locked copy beside that clone to compare
+  with, so the run judged less than release 2.0's had. The release run above was made from a clone where
+  the locked copy is found, and ``lock`` passed at all four configurations.
 - ``make ci`` on a fresh clone of the same commit, with an empty home folder, failed: the commas inside
   a conditional of the ``ci`` target had cut the ECO configurations' check list to ``lock``, which judged
   nothing there (``SIGNOFF FAIL hqs_slice_eco (not signed off): 0 passed, and a run that judges nothing
