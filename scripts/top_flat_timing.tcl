@@ -31,9 +31,12 @@ foreach slice $slices {
 
 # CONSTRAINTS
 # The slices' SRAMs have a typical view only, so they keep the doubled derate of the slice's own
-# constraints.
+# constraints. FLAT_SDC_EXTRA adds constraints after the mode's own, for the fault cases.
 set ::clock_tree_built 1
 read_sdc constraints/hqs_top.$::env(FLAT_MODE).sdc
+if {[info exists ::env(FLAT_SDC_EXTRA)] && $::env(FLAT_SDC_EXTRA) ne ""} {
+  read_sdc $::env(FLAT_SDC_EXTRA)
+}
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
@@ -67,6 +70,13 @@ if {[llength $bare]} {
 # RESULTS
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+set misses {}
+if {$setup < 0.0} {
+  lappend misses [format "setup worst slack %.1f ps" $setup]
+}
+if {$hold < 0.0} {
+  lappend misses [format "hold worst slack %.1f ps" $hold]
+}
 set tns [total_negative_slack -max]
 puts [format "FLAT %-5s %-4s setup WNS %7.1f ps, TNS %9.1f ps, worst slack %7.1f ps; hold worst slack %6.1f ps" \
   $::env(FLAT_MODE) $::env(FLAT_CORNER) [expr {min($setup, 0.0)}] $tns $setup $hold]
@@ -95,4 +105,9 @@ if {$::env(FLAT_MODE) eq "shift"} {
   [expr {[tcl::mathfunc::min {*}[lmap path $hold { $path slack }]] * 1e12}]]
   report_checks -from $enable -path_delay max -digits 1
   report_checks -from $enable -path_delay min -digits 1
+}
+
+# VERDICT
+if {[llength $misses]} {
+  error "flat timing: $::env(FLAT_MODE) at $::env(FLAT_CORNER) misses, [join $misses {, }]"
 }

@@ -103,15 +103,16 @@ $(TOP)/routed_report.txt: $(TOP)/final.def flow/hqs_top/routed_report.tcl constr
 TOP_SLICE_NETLIST ?= $(SLICE)/final.v
 TOP_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 SLICE_SRAM_LIBS := $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
-flat_timing = ( for corner in slow fast; do \
+# Every mode and corner is timed before a miss fails the step, so that the report holds all four.
+flat_timing = ( status=0; for corner in slow fast; do \
 	  libs="$(SLOW_LIBS) $(SLICE_SRAM_LIBS)"; \
 	  [ $$corner = fast ] && libs="$(TOP_FAST_LIBS) $(SLICE_SRAM_LIBS)"; \
 	  for mode in func shift; do \
 	    FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    FLAT_SLICE_NETLIST=$(1) FLAT_SLICE_SPEF=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	      $(PNR_TOP_SCRIPT) scripts/top_flat_timing.tcl || exit 1; \
+	    FLAT_SLICE_NETLIST=$(1) FLAT_SLICE_SPEF=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC_EXTRA=$(3) \
+	      $(PNR_TOP_SCRIPT) scripts/top_flat_timing.tcl || status=1; \
 	  done; \
-	done )
+	done; exit $$status )
 
 top-flat: $(TOP)/flat_timing.txt
 $(TOP)/flat_timing.txt: $(TOP)/final.def $(SLICE)/final.def scripts/top_flat_timing.tcl constraints/hqs_top.func.sdc constraints/hqs_top.shift.sdc
@@ -119,12 +120,15 @@ $(TOP)/flat_timing.txt: $(TOP)/final.def $(SLICE)/final.def scripts/top_flat_tim
 	grep "^FLAT" $@.new
 	mv $@.new $@
 
-# The flat timing must fail when a slice's parasitics are missing, and when they hold no net.
+# The flat timing must fail when a slice's parasitics are missing, when they hold no net, and when a
+# mode and corner misses setup or hold. The last case plants the misses with clock uncertainties.
 top-flat-fault: $(TOP)/final.def
 	! $(call flat_timing,$(TOP_SLICE_NETLIST),$(TOP)/missing_slice.spef) > $(TOP)/flat_fault.txt 2>&1
 	grep -q "missing_slice.spef is missing" $(TOP)/flat_fault.txt
 	! $(call flat_timing,$(TOP_SLICE_NETLIST),tests/cases/slice_without_nets.spef) > $(TOP)/flat_fault.txt 2>&1
 	grep -q "loaded drivers have no parasitics" $(TOP)/flat_fault.txt
+	! $(call flat_timing,$(TOP_SLICE_NETLIST),$(TOP_SLICE_SPEF),tests/cases/flat_negative_slack.sdc) > $(TOP)/flat_fault.txt 2>&1
+	test $$(grep -c "flat timing: .* misses, setup worst slack -.* ps, hold worst slack -.* ps" $(TOP)/flat_fault.txt) -eq 4
 
 # Insertion delay and skew of each clock at both corners, and how far the port registers lie from
 # the mean arrival that the port budgets count from.
