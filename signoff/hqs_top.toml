@@ -77,13 +77,13 @@ reason = "the AHB reset pin is asynchronous and loads only the first stage of it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request", "u_ahb.request_write", "u_crossing.state_q"]
+from = ["u_ahb.request", "u_crossing.state_q"]
 reason = "request and acknowledge of the four-phase handshake between the AHB slave and the core side, each a level from one flop into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.request_addr", "u_ahb.request_wdata"]
-reason = "held by the AHB side from before its request rises until it sees the acknowledge; the core side uses them only once its synchronized request is high"
+from = ["u_ahb.request_addr", "u_ahb.request_write", "u_ahb.request_wdata"]
+reason = "address, direction and write data, held by the AHB side from before its request rises until it sees the acknowledge; the core side loads them only once its synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
