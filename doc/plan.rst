@@ -43,9 +43,9 @@ Throughput
 
 A minimum 200GbE frame occupies 84 bytes of wire time (64 bytes of frame, 8 of preamble and 12 of inter-frame gap). That is 672 bits, or 3.360 ns, so a port needs 297.62 Mpps. A slice issues one grant per frame of three cycles, and 3 x 1.1198 ns = 3.359 ns gives 297.67 Mpps. The margin is 0.018%, which means no decision frame may be lost in steady operation. Only configuration and a subscriber past the widest lap count may spend one (see Calendar lap count).
 
-The top's workload run measures a longest mean grant interval of 3.0 cycles over the eight saturated slices (run 026).
-
 Each packet costs one head-update message. At minimum frames the eight ports need 8 x 297.62 = 2,381 M messages/s. The three enqueue ports take one message each per cycle, which is 3 x 893.0 = 2,679 M/s, so they run at 89%.
+
+A slice installs one head update a frame, which is also its grant rate, because the queue store's three edges a frame are taken by the decision's read, the head update's read and the head update's write. A frame in which the slice's head-update FIFO is empty therefore costs one installed head for good, and once the slice's reserve of installed heads is spent, every such frame is a frame without a grant. The traffic manager may choose the enqueue port of each message freely, so the enqueue path must keep every FIFO from running dry under any choice, at random or by a hash of the queue among them. The FIFO depth below is set for that.
 
 Slice
 -----
@@ -298,7 +298,11 @@ The dispatcher keeps one credit count per slice FIFO. We count the loop from the
    * - 6
      - Dispatcher credit count, usable for a forward on edge 7
 
-A credit comes back 7 cycles after it was taken. The slice pops once per frame, so ceil(7 / 3) = 3 credits keep it fed when the dispatcher forwards on the first cycle that a credit is free. We give each FIFO 4 entries. The fourth covers a frame of delay in the dispatcher, which arbitrates three input buffers for the same credits, and it lets all three ports write one slice on the same edge while one message still waits there. A lane without the spine stage only shortens the loop.
+A credit comes back 7 cycles after it was taken. The slice pops once per frame, so ceil(7 / 3) = 3 credits keep it fed when the dispatcher forwards on the first cycle that a credit is free. That holds only while a message for the slice waits at the front of some input buffer. With the port chosen at random for each message, messages for one slice arrive in bursts and gaps, and each input buffer's four slots fill with messages for slices that have no credit left. With four entries a FIFO ran dry often enough that the top bench's saturated workload granted 0.90 to 0.92 of a grant a frame.
+
+We give each FIFO 12 entries and the dispatcher 12 credits a slice. The nine entries beyond the credit loop hold three frames of heads each, so a slice rides out a gap of up to 27 cycles in its messages, and a FIFO that has run low is refilled at up to one message a cycle while the slice pops one a frame. In a cycle model of the enqueue path (``scripts/enqueue_model.py``) with every slice saturated and a reserve of installed heads, a FIFO of 8 entries or more lost no grant over 24,000 cycles with the port chosen at random or by a hash of the queue, and one of 4 lost up to 22% of the grants of a 3,000-cycle window. The top bench's workload measures the design itself (*Verification*). A lane without the spine stage only shortens the loop.
+
+The slice's reserve of installed heads is not rebuilt while the slice grants every frame, because installs and grants both run at one a frame. The FIFO holds the heads that wait beyond the reserve. A slice that starts saturated with no reserve, for example when the traffic manager offers every head at once after a reset, keeps only the heads in flight installed, and its grants then follow the order in which heads arrive (*Interface and behaviour*, Tree and eligibility).
 
 Grant buffer
 ^^^^^^^^^^^^

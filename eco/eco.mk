@@ -2,9 +2,10 @@
 # A functional ECO on the routed layouts: its RTL and bench changes are patches in eco/NAME/, applied to
 # a copy, and eco/NAME/settings.mk sets what belongs to that change alone (the reference clock gate of
 # new flops, a clock gate master, the top's changed registers, the reasons of the frozen tables, the
-# flops whose links are reported). Release 2.1 is release 2.0 with the metal fix xoff_force, so that
-# is the ECO that make builds unless ECO_NAME names another, or none (ECO_NAME=).
-ECO_NAME ?= xoff_force
+# flops whose links are reported). No ECO is open, so make builds none unless ECO_NAME names one. The
+# folder eco/xoff_force holds the metal fix of release 2.1, whose patches are now part of rtl/ and tb/,
+# so it builds only at that release's commit.
+ECO_NAME ?=
 ifneq ($(ECO_NAME),)
 include eco/$(ECO_NAME)/settings.mk
 ECO := $(BUILD)/eco

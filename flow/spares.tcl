@@ -285,7 +285,8 @@ if {[llength $far] > 0} {
 
 # CHAINS
 # Each chain is followed from its scan input to the SI pin of each flop in turn, through the buffers
-# and inverter pairs that repair may have put on a link, and that it may share with the flop's own loads.
+# and inverter pairs that repair may have put on a link (clock inverters among them), and that it may
+# share with the flop's own loads.
 proc spare_next {net} {
   foreach term [$net getITerms] {
     set inst [$term getInst]
@@ -301,7 +302,7 @@ proc spare_next {net} {
   }
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [spare_next [$out getNet]]

@@ -57,3 +57,11 @@ load_ff = 10
 figure = "bench_grants_checked"
 min = 103
 max = 103
+
+# XOFF FORCE
+# The bench prints how many force checks it made: reads of the register, grants held to the bound after a
+# force or a release, and classes and slices left alone. Its runs are fixed by seed, so the count is exact.
+[[goal]]
+figure = "bench_force_checks"
+min = 205
+max = 205

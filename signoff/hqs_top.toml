@@ -118,3 +118,11 @@ reason = "the block decodes only ahb_haddr[19:0], answers single and burst beats
 figure = "bench_grants_checked"
 min = 240
 max = 240
+
+# XOFF FORCE
+# The bench prints how many force checks it made across the eight slices. Its runs are fixed by seed, so
+# the count is exact.
+[[goal]]
+figure = "bench_force_checks"
+min = 674
+max = 674

@@ -49,18 +49,19 @@ hint register_access [list $west_left [expr {$west_top - 40}] $west_right [expr 
 # SPINE
 # Each head-update FIFO sits in the half of the spine that faces its slice, in front of the slice's
 # head-update pins. The spine stages stay free, so the placer can put them midway to the west column.
-# The FIFO's cells filled the west third of a 40 um fence, and the grant stages and the
-# configuration bus piled up against it, where their wires cross the fence: 4 gcells one
-# track over. A 20 um fence leaves them the space in front of the pins.
+# A 40 um fence around a four-entry FIFO was filled only in its west third, and the grant stages and
+# the configuration bus piled up against it, where their wires cross the fence: 4 gcells one track
+# over. The twelve-entry FIFO takes about three times those cells, so its fence is 30 um wide, which
+# still leaves them the space in front of the pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach k {0 1 2 3 4 5 6 7} {
   set pin [[$block findInst u_slice$k] findITerm hu_valid]
   set x [expr {[lindex [$pin getAvgXY] 1] / double($dbu)}]
   if {$k < 4} {
-    set box [list [expr {$x - 10}] $centre [expr {$x + 10}] $spine_top]
+    set box [list [expr {$x - 15}] $centre [expr {$x + 15}] $spine_top]
   } else {
-    set box [list [expr {$x - 10}] $spine_bottom [expr {$x + 10}] $centre]
+    set box [list [expr {$x - 15}] $spine_bottom [expr {$x + 15}] $centre]
   }
   hint fifo_$k $box [list "g_spine\[$k\].u_hu_fifo."]
 }
