@@ -67,7 +67,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 11
      - An insertion into the slot under service, read but not yet written back, is released a full lap (64 P) late. The same happens when a decision counts from a service whose slot read falls between the decision and its insertion write, with d = 64.
      - Medium
-     - An insertion counts from the first service whose slot read edge is later than the insertion's write edge. A release then comes at most P plus two cycles after the eligibility time.
+     - An insertion counts from the first service whose slot read edge is later than the insertion's write edge. A release slot read then comes at most P plus six cycles after the eligibility time, because the insertion is written in the second frame after its decision's frame.
      - ``tb/hqs_tb.sv +test=calendar``
    * - 12
      - XOFF applied only in the queue choice. Subscribers whose only backlog is in the stopped class still win selection, each such decision finds no queue and spends its frame, and the port can stall.
@@ -97,7 +97,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 17
      - Quanta of 32 and 16 units with 1,500-byte packets on both queues. Every charge goes below zero and the clamp at 0 drops the debt, so the queues alternate 1:1 instead of 2:1. The clamp at 255 also skews quanta of 192 and 248 units by 15% with 2,047-byte packets.
      - Medium
-     - The deficit is a signed 8-bit number that keeps its debt down to -128 units and is limited to 127 above. Shares follow the quanta when every quantum lies between the largest wire length in 16-byte units and 127, which the specification states.
+     - The deficit is a signed 8-bit number that keeps its debt down to -128 units and is limited to 127 above. Shares follow the quanta when every quantum lies between the largest wire length in 16-byte units and 128 minus that length, which the specification states with what happens beyond it.
      - ``tb/hqs_slice_tb.sv +test=weights``
    * - 18
      - A decision's candidates are computed in C1 and C2 of the frame before its C0, so an XOFF sample taken in C0 cannot mask them. A subscriber whose only backlog is in the class stopped at that edge is chosen and has no queue.
@@ -130,9 +130,9 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - After ``core_rst_n`` the traffic manager treats every head as dropped and resends the head of each non-empty queue once ``enqN_ready`` rises. The reset table of the specification and the integration notes state it.
      - ``tb/hqs_tb.sv +test=reset_core``
    * - 24
-     - SLOT = 12, ``tau`` below P or a peak shift of 0, and a 1 Gb/s subscriber with 1,500-byte packets. Each release comes up to P + 2 cycles after the eligibility time and the bucket restarts from the release, so the subscriber gets as little as 72% of its rate.
+     - SLOT = 12, ``tau`` below P or a peak shift of 0, and a 1 Gb/s subscriber with 1,500-byte packets. Each release slot read comes up to P + 6 cycles after the eligibility time and the bucket restarts from the decision, so the subscriber gets as little as 72% of its rate.
      - Medium
-     - The specification states that the sustained rate is met only where ``tau`` is at least ``P``, and that the peak rate is an upper bound.
+     - The specification states that the sustained rate is met only where ``tau`` is larger than ``P``, and that the peak rate is an upper bound.
      - ``tb/hqs_slice_tb.sv +test=rate``
    * - 25
      - If a calendar release reaches the summary flops only at the next frame edge, the decision comes a frame later and the grant is sampled exactly 12 cycles after the slot read, so one more register on the grant path breaks the limit.

@@ -183,7 +183,9 @@ Each frame in which the port is eligible and some eligible group has a requestin
 
 XOFF is sampled once per frame. Each decision uses one sample, taken before its candidates are computed, and that sample masks both its selection and its queue choice. A queue under XOFF therefore never makes its subscriber, group or port look requesting, and a decision never finds its subscriber without a queue.
 
-A subscriber whose state changes (head installed, calendar release, grant) becomes visible to selection with a delay of up to two frames, so a decision can pass over a subscriber that became requesting within the two frames before it. Priority and round robin hold among subscribers that have been requesting for longer.
+A subscriber whose state changes (head installed, calendar release, grant) becomes visible to selection with a delay of up to two frames, so a decision can pass over a subscriber that became requesting within the two frames before it. Priority and round robin hold among subscribers that have been requesting for longer. This holds also for a subscriber that was requesting before the change, so a frame can pass without a decision when it is the only one requesting.
+
+At a saturated port a subscriber requests only while one of its heads is installed. A slice that holds a reserve of installed heads (see *Ordering at the enqueue ports*) shares the port among its groups and subscribers with backlog by priority and round robin. A slice without a reserve holds only the heads in flight, and its grants then follow the order in which those heads arrive.
 
 Subscriber shaper
 ^^^^^^^^^^^^^^^^^
@@ -200,9 +202,11 @@ With ``a_s = max(T_s, now)`` and ``a_p = max(T_p, now)`` after ageing, a decisio
 - on a grant writes ``tat_s = min(a_s + C, now + 2^23 - 1)`` and ``tat_p = min(a_p + (C >> p), now + 2^23 - 1)``, so stored times stay under 2^23 ahead of ``now``. ``C`` is the stored charge ``m << e`` of the granted queue;
 - then tests the new times the same way: if ``tat_s - now > tau`` or ``tat_p - now > 0``, the subscriber becomes ineligible and is inserted in the calendar at its eligibility time ``E = max(tat_s - tau, tat_p)``.
 
-The age bits of every subscriber advance by one, saturating at 3, in each cycle in which ``now[21:0]`` is 0, and clear when the subscriber word is written by a decision or by configuration. A write and an advance at one edge leave the age at 0. A non-conforming decision happens only for a subscriber released by a saturated lap count (see calendar). It does not write the word and leaves the age bits as they are.
+The age bits of every subscriber advance by one, saturating at 3, in each cycle in which ``now[21:0]`` is 0, and clear when the subscriber word is written by a decision or by configuration. A write and an advance at one edge leave the age at 0. A non-conforming decision happens only for a subscriber released by a saturated lap count (see calendar), or for one whose ``tau`` a later head update lowered. It does not write the word and leaves the age bits as they are.
 
-Because a release can come up to ``P`` plus two cycles after the eligibility time, and the bucket then counts from the release, the sustained rate is met only where ``tau`` is at least ``P``. With a smaller ``tau`` the achieved rate is lower. The peak rate is an upper bound, never exceeded.
+A decision uses the ``tau`` and peak shift read by the subscriber's latest head update, of any of its queues, so a ``SUB`` or ``PROFILE`` change reaches the subscriber's decisions at its next head update.
+
+Because a release slot read can come up to ``P`` plus six cycles after the eligibility time, its grant up to 12 cycles after that read, and the bucket then counts from the decision, the sustained rate is met only where ``tau`` is larger than ``P``. Both are powers of two, so ``tau`` then exceeds ``P`` by at least 18 cycles. With a smaller ``tau`` the achieved rate is lower. The peak rate is an upper bound, never exceeded.
 
 Group and port shapers
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -214,7 +218,7 @@ Calendar
 
 The calendar has 64 slots. The slot period is ``P = 2^SLOT`` cycles (``SLOT`` from 3 to 15). Slot service ``k`` (counted from 0 after reset) is due at ``now = k*P``. It reads slot ``k mod 64`` at the end (E0 edge) of the first C2 cycle whose ``now`` (unwrapped) is at least ``k*P``, and that edge is the *slot read* of the service. The read releases every subscriber in the slot's bitmap whose lap count is 0, decrements the lap count of the others, and writes the word back in the next frame with only those left, merged with any insertion made in between.
 
-An insertion is read at E1 and written at E2 of the frame after its decision. It counts from the next service still to come, which is the first service whose slot read edge is later than the insertion's write edge, due at ``T_next``. For eligibility time ``E`` it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and at most one slot period and two cycles after it. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``. ``SLOT`` must be written only while no subscriber waits in the calendar (after the store clear, before traffic). The service already due under the old value comes first, and the new period counts from it, so traffic that is shaped should start only after that service (4,096 cycles after the clear at the reset value). Release times after a write at another time are not specified.
+An insertion is read at E1 and written at E2 of the second frame after its decision's frame. It counts from the next service still to come, which is the first service whose slot read edge is later than the insertion's write edge, due at ``T_next``. For eligibility time ``E`` it goes into slot ``(k_next + d) mod 64`` with lap count ``d >> 6``, where ``d = 0`` if ``E <= T_next`` and ``d = ceil((E - T_next) / P)`` otherwise. A subscriber is therefore never released before its eligibility time, and its release slot read ends at most one slot period and six cycles after it. The worst case is a decision whose C0 has ``now`` = t, with E = t + 1 and a service due at t + 5, whose slot read at the end of the C2 cycle of ``now`` t + 5 comes before the insertion's write at the end of ``now`` t + 7. The subscriber then waits for the next service, due at t + 5 + P, whose slot read ends the C2 cycle whose ``now`` is E + P + 6 when P mod 3 is 1. The lap count is four bits. Where ``d >> 6`` exceeds 15, the lap count is set to 15, and the subscriber is released early, found non-conforming by its next decision (one frame spent) and inserted again. The calendar horizon is ``64 * 16 * P`` cycles, which is 4.2 M cycles (4.7 ms) at the reset value ``SLOT = 12``. ``SLOT`` must be written only while no subscriber waits in the calendar (after the store clear, before traffic). The service already due under the old value comes first, and the new period counts from it, so traffic that is shaped should start only after that service (4,096 cycles after the clear at the reset value). Release times after a write at another time are not specified.
 
 A released subscriber with backlog is granted within 12 cycles of its slot read, measured from the slot read edge to the first ``core_clk`` edge at which ``gntK_valid`` is sampled high at the top, when nothing else in the slice requests, ``gntK_ready`` is high and no credit is missing.
 
@@ -228,7 +232,7 @@ The head-charge unit takes one head update per frame. For queue *q* of subscribe
 - the charge ``C = floor(W * increment / 256)`` cycles, where ``increment`` is the profile's 20-bit cycles per byte in units of 1/256;
 - the stored charge ``(m, e)`` with ``C`` rounded up: ``e`` is the smallest exponent with ``ceil(C / 2^e) < 512``, ``m = ceil(C / 2^e)``. The decision uses ``m << e``, which is ``C`` for ``C < 512`` and at most ``2^e - 1`` above it otherwise. Charges beyond 511 x 2^15 are stored as ``(511, 15)``.
 
-It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = max(D - ceil(W_old / 16), -128)``. The deficit is a signed 8-bit number in 16-byte units, so a queue keeps its debt. If the result is negative, a new round starts: ``QUANTUM[i]`` is added to the deficit of every queue *i* of the subscriber (the charged one included), each result is limited to 127, and all four queue words are written back with their heads unchanged. Without the new round, only queue *q*'s word is written. The byte shares of backlogged queues of one priority follow their quanta when every quantum lies between the largest wire length in 16-byte units and 127. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
+It writes the queue word with the new head and charges the deficit of the old head, whose wire length is still in the word: ``D = max(D - ceil(W_old / 16), -128)``. The deficit is a signed 8-bit number in 16-byte units, so a queue keeps its debt. If the result is negative, a new round starts: ``QUANTUM[i]`` is added to the deficit of every queue *i* of the subscriber (the charged one included), each result is limited to 127, and all four queue words are written back with their heads unchanged. Without the new round, only queue *q*'s word is written. The byte shares of backlogged queues of one priority follow their quanta when every quantum lies between the largest wire length in 16-byte units and 128 minus that length. Beyond that range the queue with the smaller packets gets less than its share, because a new round limits each deficit to 127 and a queue of small packets that still holds credit loses what passes 127. For example, with 1,500-byte packets (94 units) on one queue, 64-byte packets (4 units) on the other and both quanta at 127, the queue of large packets takes 60% to 61% of the bytes. The queue's backlog bit and its priority bit, copied from the subscriber's priority mask, are set at the same edge. The new head can be granted by decisions from the second frame after that edge.
 
 Configuration races
 ^^^^^^^^^^^^^^^^^^^
@@ -307,7 +311,7 @@ Slice registers (offset within the slice's 64 KiB window):
      - ``SUB[s]``
      - RW
      - 0
-     - write: [11:8] priority mask, [7:0] profile; read: [15:12] backlog mask as last written to the store, [11:8] priority mask, [7:0] profile
+     - write: [11:8] priority mask, [7:0] profile; read: [15:12] backlog mask stored by the last decision or ``SUB`` write of *s* (head updates do not update it), [11:8] priority mask, [7:0] profile
    * - 0x8000 + 4i
      - ``PROFILE[i]``
      - RW

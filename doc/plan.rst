@@ -347,7 +347,7 @@ We size the lap count from the slowest rate that a profile can set:
 
 A fifth bit would remove even this at SLOT = 12, at 256 more flops per slice, so we keep four bits. A SLOT below 12 shortens the horizon and multiplies the re-checks (at SLOT = 3 a slow subscriber is re-checked every 8,192 cycles), so configurations should keep SLOT at 12 or above.
 
-A release comes up to one slot period and two cycles after the eligibility time, and the bucket restarts from the later of its stored time and ``now``. A profile with ``tau`` of at least P and a peak shift of at least 1 absorbs that delay. With a smaller ``tau``, or a peak shift of 0 (the peak bucket has no tolerance), the delay is lost on every packet. For a 1 Gb/s subscriber with 1,500-byte packets (10,716 cycles each) at SLOT = 12 that can cost up to 28% of its rate.
+A release slot read comes up to one slot period and six cycles after the eligibility time, its grant up to 12 cycles later, and the bucket restarts from the later of its stored time and ``now``. A profile with ``tau`` larger than P and a peak shift of at least 1 absorbs that delay. With a smaller ``tau``, or a peak shift of 0 (the peak bucket has no tolerance), the delay is lost on every packet. For a 1 Gb/s subscriber with 1,500-byte packets (10,716 cycles each) at SLOT = 12 that can cost up to 28% of its rate.
 
 Grant latency
 -------------

@@ -96,7 +96,7 @@ Slice bench
    * - ``+test=horizon``
      - ``SLOT`` = 3 from ``now`` = 4,152, 32 subscribers 62 to 64 slots ahead and six past the horizon, two of them held only by their peak buckets under a wide ``tau``, with a saturating filler: release bounds and counts against the model. The peak excess of subscriber 225 is about 6,100 cycles at each re-check. Over the window of 56,500 cycles every frame without a grant must come at most 600 cycles after a re-check of the model, and their number must equal the model's 31, as in the top's ``calendar`` run.
    * - ``+test=weights``
-     - Five subscribers in the modelled queue order: quanta of 48 and 127 units with heads below them (byte shares follow the quanta), 32 and 16 units against 1,500-byte heads (debt kept, 2 to 1), random lengths, a priority queue, and mixed sizes.
+     - Five subscribers in the modelled queue order: quanta of 48 and 127 units with heads below them, 32 and 16 units against 1,500-byte heads (debt kept, 2 to 1), random lengths, a priority queue, and mixed sizes.
    * - ``+test=rate``
      - At ``SLOT`` = 12 a 1 Gb/s subscriber with ``tau`` = P and peak shift 1 holds its sustained rate, one with ``tau`` = 0 is only bounded, and the peak rate is never exceeded.
    * - ``+test=charge``
