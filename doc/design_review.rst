@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +294,58 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - Low
      - ``make eco-taps`` writes one table for each level from every net whose wires changed, and the plan cites those files.
      - ``doc/generated`` tap tables
+   * - 57
+     - Enqueue path: 64 new heads for slice 0 at once in mid-saturation, port chosen at random, twelve-entry FIFOs. The input buffers fill with slice 0's messages, the other slices' FIFOs run dry, and each dry frame costs an installed head. All eight reserves are spent within about 20,000 cycles and the block stays at 0.74 to 0.95 of a grant a frame. A deeper FIFO only shrinks the loss.
+     - High
+     - The spine stage keeps up to two of a slice's returned grant credits while its FIFO is backlogged, so the slice installs more heads than it grants until the waiting heads are installed, and the reserves are rebuilt. In the cycle model the burst case ends at 1,000 grants a window with 180 to 244 heads installed.
+     - ``scripts/enqueue_model.py --burst 64``; top bench ``workload``
+   * - 58
+     - Enqueue path: after a core reset under full load the traffic manager resends every head, installs equal grants, and the reserve stays at 0. With the port chosen at random the block stays at 0.93 a frame, and grants follow the arrival order of heads.
+     - High
+     - The credit hold of row 57 rebuilds the reserve after the reset (model: last window 1,000, 180 to 183 heads installed). The specification states the hold, its marks and its effect on the grant rate while it lasts.
+     - ``scripts/enqueue_model.py --reserve 0``
+   * - 59
+     - A configuration write that finds no free bank edge for four frames holds a head update (row 14), which costs an installed head for good. One such hold every 30 frames on a saturated slice spends its reserve.
+     - Medium
+     - A held head update leaves its message in the FIFO. Once the FIFO is backlogged the credit hold of row 57 rebuilds the reserve. Not modelled.
+     - Open: no bench or model run holds head updates on a saturated slice
+   * - 60
+     - Port chosen by slice modulo 3 puts slices 0, 3 and 6 on port 0, one message a cycle, so that port runs at 100% with no slack, and the specification named that choice as safe.
+     - Medium
+     - The specification gives the ports' load and says that a choice that puts more than one message a cycle on one port leaves it no slack. Choice by slice is no longer named.
+     - Specification, Ordering at the enqueue ports
+   * - 61
+     - The cycle model starts with full reserves and an empty traffic manager, times a head as grantable 6 cycles after its pop (about 12 in the RTL), and left out bursts, holds and the dry frames that a full reserve hides.
+     - Medium
+     - The model reports the last window and the installed heads at the end, and runs the cases of rows 57 and 58. The plan states its timing assumptions, and the figure of the design comes from the top bench.
+     - ``scripts/enqueue_model.py``; top bench ``workload``
+   * - 62
+     - Ordering at the enqueue ports said that no port waits for another for more than two of its messages. The dispatcher forwards each slice's messages in order of acceptance, so a message can wait for four from each other port.
+     - Low
+     - The specification says that a message waits only for those accepted before it, at most four from each other port.
+     - ``tb/hqs_tb.sv +test=backpressure``
+   * - 63
+     - The twelve-entry FIFOs add about 1,600 flops to the top. With 32 top flops after each slice chain, chain 32 would grow from 2,008 to about 3,600 flops, and the shift time of every pattern with it.
+     - Medium
+     - 80 of the top's flops follow each slice chain, so the 33 core chains stay near 2,100 flops.
+     - ``make top-scan-sim``
+   * - 64
+     - The reference model's dispatcher had eight-entry FIFOs and kept order per port, which is neither the RTL's depth nor its order rule.
+     - Low
+     - Open: the reference model is not used for the enqueue path's figures, which come from the bench and the cycle model.
+     - None
+   * - 65
+     - AHB slave: a flop without reset that follows the data phase would, on a single-slave bus, keep a power-up or scan value of 1 through the reset and answer an idle bus with ERROR after it.
+     - Medium
+     - The flop is gone. In reset the slave answers each transfer with the two-cycle ERROR at once, gives idle cycles a zero-wait OKAY, and ends a transfer that the reset cuts off with ERROR.
+     - ``tb/hqs_tb.sv +test=reset_ahb`` and ``+test=reset_both``
+   * - 66
+     - AHB slave: a reset that takes effect in the first cycle of an ERROR response dropped ``ahb_hresp`` back to OKAY with ``ahb_hreadyout`` low, and gave a fresh ERROR after the reset.
+     - Low
+     - The ERROR response runs on through the reset, so it always takes two cycles.
+     - ``tb/hqs_tb.sv +test=reset_ahb``
+   * - 67
+     - AHB slave: on a bus with other slaves, an address phase to the block during ``ahb_rst_n`` stalled the whole bus until the reset ended, so a block held in reset hung the bus.
+     - Low
+     - The slave answers in reset (row 65), so no transfer waits for the reset to end.
+     - ``tb/hqs_tb.sv +test=reset_ahb``

@@ -149,15 +149,15 @@ Flow control
 ------------
 
 - ``enqN_ready`` is high when input buffer *N* can take one more message. A message offered while ready is low is not taken and must be held.
-- Each grant port has a four-entry buffer. The slice holds four credits for it and never decides a grant without a credit, so no grant is dropped. While ``gntK_ready`` is low, port *K* stops after four grants are waiting, and resumes when the buffer drains.
+- Each grant port has a four-entry buffer. The slice holds four credits for it and never decides a grant without a credit, so no grant is dropped. While the slice's head-update FIFO is backlogged (see *Ordering at the enqueue ports*), the top keeps up to two returned credits and hands them back once the backlog is gone. While ``gntK_ready`` is low, port *K* stops after four grants are waiting, less the credits kept, and resumes when the buffer drains.
 - Grants leave port *K* in the order in which the slice decided them, and the sequence field counts up by one from grant to grant.
 
 Ordering at the enqueue ports
 -----------------------------
 
-Messages from one port for one slice are delivered in the order of acceptance. A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When a slice has fewer free FIFO entries than messages waiting for it, the ports take turns, so no port waits for another for more than two of its messages. The order between ports is otherwise free. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``. No message is lost.
+Messages from one port for one slice are delivered in the order of acceptance. A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When messages for one slice wait in several input buffers, they leave in the order in which they were accepted, so a message waits only for those accepted before it, at most four from each other port. The order between ports is otherwise free. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``. No message is lost.
 
-Each slice has a head-update FIFO of 12 messages ahead of it. A saturated slice installs one head a frame and grants one a frame, so the heads that it holds installed (its reserve) stay as many as when it became saturated. While every slice holds a reserve, the enqueue path keeps every slice granting once a frame at minimum frames, whether the traffic manager chooses the port by slice, by a hash of the queue or at random for each message. A saturated slice without a reserve, whose next heads all wait at the traffic manager, can lose frames under random or hashed port choice, and its reserve is not rebuilt while it stays saturated.
+Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. When more heads wait for a slice than it installs, for example after a core reset or when many of its queues get a head at once, its FIFO fills. From 10 messages until it drains to 4, the slice grants in at most two frames of three (see Flow control) while it still installs a head every frame, so its reserve of installed heads grows by one every three frames until the waiting heads are installed. With that reserve, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or at random for each message. At minimum frames the eight slices need 2.67 messages a cycle of the ports' 3, so a choice that puts more than one message a cycle on one port on average, for example three saturated slices always on the same port, leaves that port no slack.
 
 Clocks, frames and time
 -----------------------
@@ -441,9 +441,9 @@ Both clocks must run during either reset. Each reset passes a three-flop synchro
      - Clears every core register, the head-update FIFOs, the grant buffers (grants waiting there are lost) and the grant sequence counters, then clears the stores. All heads are forgotten, so the traffic manager must send the head of every non-empty queue again after ``enqN_ready`` rises. ``enqN_ready`` and ``gntK_valid`` are low from the fourth edge after ``core_rst_n`` falls until all slices are ready, and no grant is issued until then. Configuration registers return to their reset values. An AHB transfer that has not reached the core when the reset takes effect is held and completes after the clear, and such a write may be performed twice. A write whose OKAY comes after the reset took effect may have been performed before the reset, after the clear, or both, because the crossing repeats a request whose acknowledge the reset cut off. The register that it names then holds either its reset value or the written value, so software configures the block again after every core reset.
    * - ``ahb_rst_n``
      - 8 ``ahb_clk`` cycles
-     - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. ``ahb_hreadyout`` is held low from the fourth ``ahb_clk`` edge after the fall to the fourth edge after the rise, and the slave performs no transfer in that time. On a bus with other slaves, ``ahb_hready`` can still complete address phases to the block then. Each such transfer, and each transfer whose data phase the reset cuts off, ends with the two-cycle ERROR response when the reset ends. A write cut off this way is still performed if the core side had already taken it, and a read cut off this way returns no data. The first transfer after the reset waits until the core side has finished any earlier access.
+     - Clears the AHB slave and the AHB side of the crossing. Traffic is not disturbed. From the fourth ``ahb_clk`` edge after the fall to the fourth edge after the rise the slave performs no transfer. It answers each transfer whose address phase completes in that time with the two-cycle ERROR response, gives idle cycles a zero-wait OKAY, and ends a transfer that the reset cuts off with the two-cycle ERROR at once. A write cut off this way is still performed if the core side had already taken it. The first transfer after the reset waits until the core side has finished any earlier access.
 
-With both resets at their minimum length, together or in any order, the block reaches the same state as after a long reset, whatever its state before. An access whose address phase completes at the fourth ``ahb_clk`` edge after ``ahb_rst_n`` rises or later is performed. On a single-slave bus, whose ``ahb_hready`` is the block's ``ahb_hreadyout``, an access offered from the first cycle after the rise therefore waits and is performed. An access in the first cycle after ``core_rst_n`` rises waits for the store clear. ``enqN_ready`` rises within 300 cycles of ``core_rst_n`` rising.
+With both resets at their minimum length, together or in any order, the block reaches the same state as after a long reset, whatever its state before. An access whose address phase completes at the fourth ``ahb_clk`` edge after ``ahb_rst_n`` rises or later is performed, and one that completes at an earlier edge of the reset ends with ERROR. An access in the first cycle after ``core_rst_n`` rises waits for the store clear. ``enqN_ready`` rises within 300 cycles of ``core_rst_n`` rising.
 
 Scan
 ----

@@ -45,7 +45,7 @@ A minimum 200GbE frame occupies 84 bytes of wire time (64 bytes of frame, 8 of p
 
 Each packet costs one head-update message. At minimum frames the eight ports need 8 x 297.62 = 2,381 M messages/s. The three enqueue ports take one message each per cycle, which is 3 x 893.0 = 2,679 M/s, so they run at 89%.
 
-A slice installs one head update a frame, which is also its grant rate, because the queue store's three edges a frame are taken by the decision's read, the head update's read and the head update's write. A frame in which the slice's head-update FIFO is empty therefore costs one installed head for good, and once the slice's reserve of installed heads is spent, every such frame is a frame without a grant. The traffic manager may choose the enqueue port of each message freely, so the enqueue path must keep every FIFO from running dry under any choice, at random or by a hash of the queue among them. The FIFO depth below is set for that.
+A slice installs one head update a frame, which is also its grant rate, because the queue store's three edges a frame are taken by the decision's read, the head update's read and the head update's write. A frame in which the slice's head-update FIFO is empty therefore costs one installed head for good, and once the slice's reserve of installed heads is spent, every such frame is a frame without a grant. The traffic manager may choose the enqueue port of each message freely, so the enqueue path must keep every FIFO from running dry under any choice, at random or by a hash of the queue among them, and a slice must be able to rebuild its reserve while it is saturated. The FIFO depth and the credit hold below serve those two ends.
 
 Slice
 -----
@@ -298,11 +298,31 @@ The dispatcher keeps one credit count per slice FIFO. We count the loop from the
    * - 6
      - Dispatcher credit count, usable for a forward on edge 7
 
-A credit comes back 7 cycles after it was taken. The slice pops once per frame, so ceil(7 / 3) = 3 credits keep it fed when the dispatcher forwards on the first cycle that a credit is free. That holds only while a message for the slice waits at the front of some input buffer. With the port chosen at random for each message, messages for one slice arrive in bursts and gaps, and each input buffer's four slots fill with messages for slices that have no credit left. With four entries a FIFO ran dry often enough that the top bench's saturated workload granted 0.90 to 0.92 of a grant a frame.
+A credit comes back 7 cycles after it was taken. The slice pops once per frame, so ceil(7 / 3) = 3 credits keep it fed when the dispatcher forwards on the first cycle that a credit is free. That holds only while a message for the slice waits at the front of some input buffer. With the port chosen at random for each message, messages for one slice arrive in bursts and gaps, and each input buffer's four slots fill with messages for slices that have no credit left. With four entries a FIFO ran dry often enough that the model below granted 0.85 of a grant a frame at random choice.
 
-We give each FIFO 12 entries and the dispatcher 12 credits a slice. The nine entries beyond the credit loop hold three frames of heads each, so a slice rides out a gap of up to 27 cycles in its messages, and a FIFO that has run low is refilled at up to one message a cycle while the slice pops one a frame. In a cycle model of the enqueue path (``scripts/enqueue_model.py``) with every slice saturated and a reserve of installed heads, a FIFO of 8 entries or more lost no grant over 24,000 cycles with the port chosen at random or by a hash of the queue, and one of 4 lost up to 22% of the grants of a 3,000-cycle window. The top bench's workload measures the design itself (*Verification*). A lane without the spine stage only shortens the loop.
+We give each FIFO 12 entries and the dispatcher 12 credits a slice. The nine entries beyond the credit loop hold three frames of heads each, so a slice rides out a gap of up to 27 cycles in its messages, and a FIFO that has run low is refilled at up to one message a cycle while the slice pops one a frame. A lane without the spine stage only shortens the loop.
 
-The slice's reserve of installed heads is not rebuilt while the slice grants every frame, because installs and grants both run at one a frame. The FIFO holds the heads that wait beyond the reserve. A slice that starts saturated with no reserve, for example when the traffic manager offers every head at once after a reset, keeps only the heads in flight installed, and its grants then follow the order in which heads arrive (*Interface and behaviour*, Tree and eligibility).
+A full FIFO means that more heads wait for the slice than it installs. Because installs and grants both run at one a frame, the reserve of installed heads could then never grow, and a slice whose reserve is spent stays in a state where its heads wait at the traffic manager, the input buffers fill with messages for slices without credit, and FIFOs run dry. The spine stage beside each slice therefore keeps up to two of the slice's returned grant credits while its FIFO is backlogged, from 10 entries until it drains to 4, and hands them back afterwards. With two credits fewer the slice decides in at most two frames of three (the grant credit loop is three frames), while it still installs one head every frame, so the reserve grows by one every three frames until the waiting heads are installed. Each queue has at most one head outstanding, so the hold ends at the latest when every backlogged queue of the slice has its head installed.
+
+A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), with every slice saturated, 192 backlogged queues a slice and 3,000-cycle windows (1,000 grants a window at full rate), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Without the hold
+     - With the hold
+   * - Reserve of 192 heads, port at random or by hash, 27,000 cycles
+     - 1,000 in every window (4 entries at random: 778 worst, 0.85 a frame)
+     - 1,000 in every window, no credit kept
+   * - No reserve (every head waits at the traffic manager, as after a core reset), port at random, 45,000 cycles
+     - 0.94 a frame, last window 876, 1 or 2 heads installed
+     - worst window 816, last window 1,000, 180 to 183 heads installed
+   * - 64 new heads for slice 0 at once, port at random, 45,000 cycles
+     - every slice's reserve spent, 0.94 a frame, last window 785
+     - worst window 923, last window 1,000, 180 to 244 heads installed
+
+The model times a head as grantable 6 cycles after its pop, where the RTL takes about 12, and its credit loop of 7 cycles is longer than the RTL's. The top bench's workload measures the design itself (*Verification*).
 
 Grant buffer
 ^^^^^^^^^^^^
