@@ -51,17 +51,20 @@ hint register_access [list $west_left [expr {$west_top - 40}] $west_right [expr 
 # head-update pins. The spine stages stay free, so the placer can put them midway to the west column.
 # A 40 um fence around a four-entry FIFO was filled only in its west third, and the grant stages and
 # the configuration bus piled up against it, where their wires cross the fence: 4 gcells one track
-# over. The twelve-entry FIFO takes about three times those cells, so its fence is 30 um wide, which
-# still leaves them the space in front of the pins.
+# over. A 20 um fence leaves them the space in front of the pins. The twelve-entry FIFO has three times
+# the cells: in a 20 um fence the spine's horizontal tracks there ran up to 2 over, and fences of 30
+# and 45 um across the half's height overflowed at their west edges, where the spine's other cells
+# and the repair buffers of its long wires piled up. So the fence is 30 um long but leaves the middle
+# 8 um of the spine free, where those cells can pass it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach k {0 1 2 3 4 5 6 7} {
   set pin [[$block findInst u_slice$k] findITerm hu_valid]
   set x [expr {[lindex [$pin getAvgXY] 1] / double($dbu)}]
   if {$k < 4} {
-    set box [list [expr {$x - 15}] $centre [expr {$x + 15}] $spine_top]
+    set box [list [expr {$x - 15}] [expr {$centre + 4}] [expr {$x + 15}] $spine_top]
   } else {
-    set box [list [expr {$x - 15}] $spine_bottom [expr {$x + 15}] $centre]
+    set box [list [expr {$x - 15}] $spine_bottom [expr {$x + 15}] [expr {$centre - 4}]]
   }
   hint fifo_$k $box [list "g_spine\[$k\].u_hu_fifo."]
 }
