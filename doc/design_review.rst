@@ -349,3 +349,8 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - Low
      - The slave answers in reset (row 65), so no transfer waits for the reset to end.
      - ``tb/hqs_tb.sv +test=reset_ahb``
+   * - 68
+     - Credit hold: it acts on the FIFO's fill alone, so a slice that still holds its reserve also loses up to one frame in three while a burst of heads drains, for example the catch-up after every class of ports 0 to 3 was held by XOFF (15 or 16 frames lost in 240 cycles in a trial of the top bench).
+     - Medium
+     - Open. The specification states the cost. Holding only while the slice's installed heads are few would need a count of installs and grants at the spine, which this revision does not have.
+     - None (the trial is not part of the bench)

@@ -157,7 +157,7 @@ Ordering at the enqueue ports
 
 Messages from one port for one slice are delivered in the order of acceptance. A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When messages for one slice wait in several input buffers, they leave in the order in which they were accepted, so a message waits only for those accepted before it, at most four from each other port. The order between ports is otherwise free. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``. No message is lost.
 
-Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. When more heads wait for a slice than it installs, for example after a core reset or when many of its queues get a head at once, its FIFO fills. From 10 messages until it drains to 4, the slice grants in at most two frames of three (see Flow control) while it still installs a head every frame, so its reserve of installed heads grows by one every three frames until the waiting heads are installed. With that reserve, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or at random for each message. At minimum frames the eight slices need 2.67 messages a cycle of the ports' 3, so a choice that puts more than one message a cycle on one port on average, for example three saturated slices always on the same port, leaves that port no slack.
+Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. When more heads wait for a slice than it installs, for example after a core reset or when many of its queues get a head at once, its FIFO fills. From 10 messages until it drains to 4, the slice grants in at most two frames of three (see Flow control) while it still installs a head every frame, so its reserve of installed heads grows by one every three frames until the waiting heads are installed. With that reserve, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or at random for each message. The hold acts on the FIFO's fill alone, so a burst of heads for a slice that still holds a reserve, such as the catch-up after a long XOFF, also costs that slice up to one frame in three until its FIFO drains to 4. At minimum frames the eight slices need 2.67 messages a cycle of the ports' 3, so a choice that puts more than one message a cycle on one port on average, for example three saturated slices always on the same port, leaves that port no slack.
 
 Clocks, frames and time
 -----------------------

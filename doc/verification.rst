@@ -59,17 +59,17 @@ Top bench
    * - Run
      - What it checks
    * - ``+test=workload``
-     - All eight slices saturated by 48 queues each, one packet per queue at a time, while AHB writes and reads run. Egress holds the grant ports for the first 250 cycles, so that each slice has heads installed. Prints ``FIGURE grant_interval_cycles``, the longest mean interval of any slice over its saturated window, which must be 3.0, and ``saturated_from_ns`` and ``saturated_to_ns``, the window in which all eight are saturated, for the power activity. Frames lost while mature heads waited fail the run.
+     - Two phases. First all eight slices saturated by 48 queues each, one packet per queue at a time, with each head offered to the slice with the fewest heads in the block, while AHB writes and reads run; it prints ``FIGURE balanced_grant_interval_cycles`` and ``saturated_from_ns`` and ``saturated_to_ns``, the window in which all eight are saturated, for the power activity. Then, after a core reset, 48 subscribers a slice with all four queues backlogged, packets of 60 to 84 bytes, a reserve of 192 heads a slice built under XOFF and released, and the traffic manager sending each queue's next head one cycle after it takes the grant, on a port drawn at random for each message for 24,000 cycles and by the hash (slice + subscriber + queue) mod 3 for 12,000 cycles, with no balancing. Grants are counted per slice in 3,000-cycle windows, any frame lost while every queue has backlog fails the run, and ``FIGURE grant_interval_cycles`` (at most 3.0) is the longest mean interval of any slice in this phase.
    * - ``+test=latency``
      - Uncontended. One shaped subscriber on each slice is released by the calendar at ``SLOT`` = 12, with its eligibility placed mid-slot. The slot read edge follows from the reset rule for ``now``. Prints ``FIGURE grant_latency_cycles``, the largest count from the slot read edge to the first edge with ``gntK_valid`` high, which must lie between 1 and 12. Also message to grant on idle slices, at most 30.
    * - ``+test=reset_core``
      - ``core_rst_n`` alone, 8 cycles, in mid-traffic, once in each core cycle of a write's crossing (offsets 0 to 29). That write must end with OKAY. Answered before the reset took effect, it must read back as the reset value. Answered later, it may read back either way, because the bench cannot see whether it reached the core before the reset. A store write is presented in the first AHB cycle after the pin rises and must read back after the clear. Ready and grant valid low from the fourth edge, ready within 300 cycles, sequence restart, register reset values, lost heads sent again. ``TOP_STATUS`` answers during the clear.
    * - ``+test=reset_ahb``
-     - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. The next access comes in the first AHB cycle after the pin rises, or after the reset ends. Traffic goes on without a lost grant or a sequence restart.
+     - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. ``ahb_hready`` comes from a model of an interconnect, with transfers to other slaves and random waits of theirs between the block's. A write at the first edge after a fabric reset with a read behind it, a write eight edges into the block's reset behind another slave's transfer, writes and reads at each of edges 1 to 5 after the rise and at random edges of the block's reset with the master running, an idle cycle in the reset, and resets 0 to 13 cycles into a read's and a write's data phase. Every address phase in the slave's reset and every transfer cut off by it must end with the two-cycle ERROR, a write in the reset must leave the register as it was, an OKAY write must show its value and an OKAY read must return the register. Traffic goes on without a lost grant or a sequence restart.
    * - ``+test=reset_both``
      - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,034 flops, so the first 4,096 cycles fill every chain of the netlist.
    * - ``+test=backpressure``
-     - Grant port 0 held long enough for its credits to run out, eight times, with exactly four grants waiting. Slice 0 flooded with 192 heads on all three ports while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low.
+     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low.
    * - ``+test=xoff``
      - The high class stopped on ports 0 to 3 while the other classes keep the port at full rate, every class stopped, and the high class released alone (first grant within 16 cycles). Random XOFF on ports 4 to 7. No grant of a stopped class later than 16 cycles.
    * - ``+test=config_race``
@@ -247,7 +247,9 @@ What is not checked
 - The data shifted through the scan chains of the top. The chain holds one register in the RTL and thousands after stitching, so the top bench only checks that every scan output follows its input both ways within the bound. The slice's own scan bench compares the shifted pattern on the slice's netlist.
 - Whether the top's ``calendar`` run keeps catching a group member left in its own candidates. The charge of subscriber 240 of slice 0 was chosen from the release times of the slice's other high-priority subscribers, so that its re-check falls between their bursts. An RTL change that moves those releases still passes the run, but can hide that fault again.
 - A random start state in Verilator depends on its build options. The four-state run starts from X instead.
-- The top's enqueue path under random traffic. When heads are offered in random order the ports take about 2.5 messages a cycle and slices lose about one frame in ten, because a slice installs one head per frame, exactly its grant rate, and cannot build a reserve while it is saturated. The workload and the top's shaper run therefore offer each head to the slice with the fewest heads in the block.
+- The enqueue path under free port choice is measured only from a full reserve. The recovery after a core reset or a burst, in which the credit hold takes up to a third of a slice's grants, is not bounded by a bench check (the cycle model gives its figures), and the frames lost while a reserve is rebuilt are waited past. The top's shaper run still offers each head to the slice with the fewest heads in the block.
+- The credit hold acts on the FIFO's fill alone. In a trial of ``xoff`` with every class of ports 0 to 3 held at the start, the catch-up burst filled the FIFOs to 10 and the slices lost one frame in three for a while, with all their heads installed. That trial is not part of the bench.
+- The ordering bound of four messages from each other port is not checked, and other slaves on the modelled bus always answer OKAY.
 
 Mutants and coverage
 --------------------

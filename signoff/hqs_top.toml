@@ -116,8 +116,8 @@ reason = "the block decodes only ahb_haddr[19:0], answers single and burst beats
 # the count is exact.
 [[goal]]
 figure = "bench_grants_checked"
-min = 240
-max = 240
+min = 244
+max = 244
 
 # XOFF FORCE
 # The bench prints how many force checks it made across the eight slices. Its runs are fixed by seed, so
