@@ -134,7 +134,7 @@ Resets
 - The minimum low time is 8 ``core_clk`` cycles (8.96 ns) for ``core_rst_n`` and 8 ``ahb_clk`` cycles (20 ns) for ``ahb_rst_n``. At these lengths, together or in any order, the block reaches the same state as after a long reset.
 - The resets need no order. The chip may release them together or one before the other, and may assert either one alone.
 - After ``core_rst_n`` rises the slices clear their stores. ``enqN_ready`` rises within 300 core cycles, and AHB transfers to the core wait until the clear is done.
-- ``ahb_rst_n`` alone does not disturb traffic.
+- ``ahb_rst_n`` alone does not disturb traffic. During it the AHB slave answers each transfer with ERROR and idle cycles with OKAY.
 - A core reset alone drops every head message and grant inside the block. The traffic manager must then treat every head as dropped and send the head of each non-empty queue again once ``enqN_ready`` rises, because it never resends a head that was not granted. Where the chip cannot do that, it must reset the traffic manager together with the block.
 
 The edges at which each reset takes effect and ends, and what each reset alone does, are specified in *Interface and behaviour*, section Resets.
@@ -149,26 +149,26 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
 
    * - Chains
      - Clock
-     - Flops in each, revision 2.0
+     - Flops in each, revision 3.0
+     - Revision 2.0
      - Release 1.1
-     - Release 1.0
-   * - 0 to 31, chain *j* of slice *k* on ``scan_in[4k+j]`` and ``scan_out[4k+j]``, then 32 of the top's flops (30 in the releases)
+   * - 0 to 31, chain *j* of slice *k* on ``scan_in[4k+j]`` and ``scan_out[4k+j]``, then 80 of the top's flops (32 in revision 2.0, 30 in the releases before)
      - ``core_clk``
-     - 2,055, 2,054, 2,053 and 2,054 for *j* = 0 to 3
+     - 2,102, 2,103, 2,102 and 2,103 for *j* = 0 to 3
+     - 2,053 to 2,055
      - 2,041 or 2,042
-     - 2,033 or 2,034
    * - 32, the top
      - ``core_clk``
+     - 2,098
      - 2,008
-     - 2,014
      - 2,014
    * - 33, the top
      - ``ahb_clk``
      - 97
-     - 95
+     - 97
      - 95
 
-The flop counts come from the scan shift simulations of run 038 (revision 2.0), run 034 (release 1.1) and run 029 (release 1.0), in which every chain shifted a random pattern. In revision 2.0 the slice chains hold 12, 10, 10 and 10 spare flops, chain 32 holds the top's 58 spare flops on ``core_clk`` and chain 33 its 2 on ``ahb_clk`` (see Spare cells below). Each of chains 0 to 31 takes 32 of the top's flops, and the chain's flops under one clock gate follow one another, so the order of the top's flops in every chain differs from the releases'. Chains 0 to 31 gain 12 or 14 flops over release 1.1, an even number, so each ``scan_out`` gives the pattern as shifted in or its complement as in the releases. A pattern takes 2,055 shift cycles, 20.6 us at 100 MHz, against 2,042 in release 1.1 and 2,034 in release 1.0.
+The flop counts come from the scan shift simulations of run 049 (revision 3.0), run 038 (revision 2.0) and run 034 (release 1.1), in which every chain shifted a random pattern. Revision 3.0's top holds about 1,600 more flops, most of them in the twelve-entry head-update FIFOs, so each of chains 0 to 31 takes 80 of them and a pattern takes 2,103 shift cycles, 21.0 us at 100 MHz. The rest of this paragraph describes revision 2.0. In revision 2.0 the slice chains hold 12, 10, 10 and 10 spare flops, chain 32 holds the top's 58 spare flops on ``core_clk`` and chain 33 its 2 on ``ahb_clk`` (see Spare cells below). Each of chains 0 to 31 takes 32 of the top's flops, and the chain's flops under one clock gate follow one another, so the order of the top's flops in every chain differs from the releases'. Chains 0 to 31 gain 12 or 14 flops over release 1.1, an even number, so each ``scan_out`` gives the pattern as shifted in or its complement as in the releases. A pattern takes 2,055 shift cycles, 20.6 us at 100 MHz, against 2,042 in release 1.1 and 2,034 in release 1.0.
 
 To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz, rising together at their pins. A capture is one pulse of ``core_clk`` or of ``ahb_clk`` alone, with ``scan_en`` low, because the paths between the clocks are bounded to 1 ns but not timed against each other. The scan pins lie on the south edge.
 
@@ -391,6 +391,17 @@ The fix changes only M1 to M4 and V1 to V3, at both levels, so a chip that has t
    * - SDC of the slice, both modes
      - Take again
      - Port delays unchanged; 306 commands count from another reference register
+
+Revision 3.0: what changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3.0 is laid out again from RTL at both levels, so chip integration takes every view again. The outline, the pins and their places, the M7 bands and the supply pins are those of revision 2.0. Three behaviours change at the ports:
+
+- The AHB slave answers during its reset. From the fourth ``ahb_clk`` edge after ``ahb_rst_n`` falls to the fourth after it rises, a transfer to the block ends with the two-cycle ERROR, a transfer that the reset cuts off ends the same way, and idle cycles get a zero-wait OKAY, so a block held in reset no longer stalls a bus with other slaves. Software that writes the block around its reset must retry a write that ended with ERROR.
+- ``XOFF_FORCE`` is in the RTL at offset 0x001C of every slice window, as in release 2.1.
+- Each slice's head-update FIFO holds 12 messages. While one holds 10 or more, until it drains to 4, the top keeps up to two of that slice's grant credits, so the slice grants in at most two frames of three and rebuilds its reserve of installed heads, and its grant port stops after two to four waiting grants while ``gntK_ready`` is low. After a core reset, when the traffic manager resends every head, the slices therefore grant below full rate until the heads are installed. The traffic manager may choose the enqueue port freely, but a choice that loads one port with more than one message a cycle leaves that port no slack (*Interface and behaviour*, Ordering at the enqueue ports).
+
+No view of revision 3.0 was compared with release 2.1's by ``make views-compare``, because that needs release 2.1's hand-off built from its own commit, which was not run.
 
 SRAM views
 ~~~~~~~~~~

@@ -65,12 +65,13 @@ export POST_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/hqs_slice/check_place.tcl
 # SPARE CELLS
 # Every cell must lie within 38 um of an island (see the plan's Spare cells). The hook places for 34 um,
 # since the tree and repair add cells after it. Grid islands stand at most 33 um apart, and one more
-# stands among the configuration registers. Spare flops share out over the four chains.
+# stood among the configuration registers of release 2.0. Revision 3.0's placement, with the XOFF force
+# register in the RTL, needs 20. Spare flops share out over the four chains.
 export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
 export SPARE_PITCH = 33
 export SPARE_REACH = 34
 export SPARE_LIMIT = 38
-export SPARE_ISLANDS = 21
+export SPARE_ISLANDS = 20
 export SPARE_KEEPOFF = 5
 export SPARE_MERGE = 15
 export SPARE_GRID = full
