@@ -74,7 +74,7 @@ Clocks
 
 The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz, and ``scan_en`` is also the test enable of every clock gate. The scan chains are given under Scan below.
 
-Revision 2.0 changes these arrivals, so the chip's tree must be balanced again for it. On its routed layouts (run 038) ``core_clk`` reaches the top's 3,032 registers (its 58 spare flops among them) 453.5 ps, 345.9 ps and 284.1 ps after the pin at SS, TT and FF, with 47.7 ps, 35.2 ps and 28.0 ps of skew, every port register within the report's bar. The slices' registers lie 241.7 ps, 180.0 ps and 145.2 ps after their own pins. ``ahb_clk`` reaches its 97 registers 117.4 ps, 83.9 ps and 64.6 ps after the pin, with at most 4.5 ps of skew. The table below gives release 1.0's arrivals, which release 1.1 kept.
+Revision 3.0 changes these arrivals again. On its routed layouts (run 049, ``make top-clock-routed``) ``core_clk`` reaches the top's 4,658 registers 428.5 ps, 325.3 ps and 266.5 ps after the pin at SS, TT and FF, with 54.6 ps, 35.3 ps and 25.6 ps of skew, every port register within the report's bar (the farthest 30.9 ps from the mean at SS). The slices' registers lie 4.1 to 7.7 ps before the top's mean at SS and 1.3 to 11.1 ps after it at TT and FF. ``ahb_clk`` reaches its 97 registers 128.2 ps, 92.0 ps and 71.1 ps after the pin, with at most 5.2 ps of skew. Revision 2.0 had changed them too, so the chip's tree must be balanced again for each revision. On its routed layouts (run 038) ``core_clk`` reaches the top's 3,032 registers (its 58 spare flops among them) 453.5 ps, 345.9 ps and 284.1 ps after the pin at SS, TT and FF, with 47.7 ps, 35.2 ps and 28.0 ps of skew, every port register within the report's bar. The slices' registers lie 241.7 ps, 180.0 ps and 145.2 ps after their own pins. ``ahb_clk`` reaches its 97 registers 117.4 ps, 83.9 ps and 64.6 ps after the pin, with at most 4.5 ps of skew. The table below gives release 1.0's arrivals, which release 1.1 kept.
 
 The arrivals below are measured on the routed layouts of run 029 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
 
@@ -124,7 +124,7 @@ The arrivals below are measured on the routed layouts of run 029 with extracted 
 
 Every port register of either clock lies within the report's bar of 56.0 ps (``core_clk``) and 125.0 ps (``ahb_clk``) of its clock's mean at all three corners. Sign-off's clocks check of run 029 judged the same at SS and FF.
 
-The chip's tree must balance against the mean arrival at the port registers, because the port budgets count from it. Each clock pin is therefore a sink whose registers switch 432.8 ps (SS), 327.2 ps (TT) and 266.6 ps (FF) after the edge at ``core_clk``, and 111.6 ps, 78.9 ps and 60.7 ps after it at ``ahb_clk``. The chip's registers that talk to the block's ports should be clocked at that time, within their share of the port budgets. The spread inside the block, the slices' registers included, is timed by the block's own flat timing (run 029) and needs nothing from the chip.
+The chip's tree must balance against the mean arrival at the port registers, because the port budgets count from it. Each clock pin is therefore a sink whose registers switch, in revision 3.0, 428.5 ps (SS), 325.3 ps (TT) and 266.5 ps (FF) after the edge at ``core_clk``, and 128.2 ps, 92.0 ps and 71.1 ps after it at ``ahb_clk``. The chip's registers that talk to the block's ports should be clocked at that time, within their share of the port budgets. The spread inside the block, the slices' registers included, is timed by the block's own flat timing (run 029) and needs nothing from the chip.
 
 Resets
 ------

@@ -458,7 +458,7 @@ In the RTL every ``scan_out`` bit is low, ``scan_in`` has no load, and ``scan_en
      - Flops
    * - 0 to 31 (``scan_in[4k+j]`` to ``scan_out[4k+j]``)
      - ``core_clk``
-     - Chain *j* of slice *k*, then 30 of the top's flops near that slice's scan output
+     - Chain *j* of slice *k*, then 80 of the top's flops near that slice's scan output
    * - 32
      - ``core_clk``
      - The rest of the top's flops on ``core_clk``
