@@ -487,7 +487,7 @@ A fix takes a signal from where it is to an island and back to its load, so the 
 
 A deeper fix needs more than the 112 ps. The four-bit compare is about 110 ps deep at SS inside the island, so it needs about 220 ps of slack with its legs, or it registers its result in the island's flops. A fix also loads its source's other paths with the first leg (up to 7 fF and 35 ps from an ``x1``), so the ECO stage times every path through a tapped net and not only the changed one. The top's repair leaves some ``xp33`` and ``xp67`` inverters and NOR and OAI gates, which the slice has none of. A fix whose source is one of them takes its signal from the gate ahead, or accepts a first leg of about 20 um.
 
-The slice has 21 islands, 609 cells, 1.2% of its standard cells. The top has 30 islands, 870 cells, 6.1% of its own cells. The top's logic is a long thin spine and a narrow west column, so the spread, not the mix, sets its share, and its rows are only 8% full. Each island's figures are in the spare-cell report of its level (see Spare-cell report below).
+In revision 3.0 the slice has 20 islands, 580 cells, 1.1% of its standard cells, and the top 31 islands, 899 cells, 5.2% of its own cells (run 049; revision 2.0 had 21 and 609, and 30 and 870). The top's logic is a long thin spine and a narrow west column, so the spread, not the mix, sets its share, and its rows are only 8% full. Each island's figures are in the spare-cell report of its level (see Spare-cell report below).
 
 Placement and connection
 ^^^^^^^^^^^^^^^^^^^^^^^^
