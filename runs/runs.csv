@@ -90,3 +90,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 046,2026-12-25,2c6f0fd,hqs_top,release,0,0,12.1,1,0,2206.5,14225,SIGNOFF PASS with 30 checks including drc and levels; same routed DEF 6c117b2a
 046,2026-12-25,2c6f0fd,hqs_slice_eco,release,0,0,13.7,0,0,7218.7,51277,SIGNOFF PASS with 30 checks: lock frozen equiv drc goals (force checks 205) record; same routed DEF 2aa662bb
 046,2026-12-25,2c6f0fd,hqs_top_eco,release,0,0,12.1,1,0,2206.5,14225,SIGNOFF PASS with 31 checks including drc levels goals (force checks 674) record; same routed DEF d0b4cf3b
+047,2026-12-26,e0f0951,hqs_top,model,,,,,,,,enqueue path cycle model: 12-entry FIFOs hold a full reserve at random and hashed port choice; the credit hold returns a block without reserve or after a 64-head burst to 1000 grants a window
+048,2026-12-26,e0f0951,hqs_slice,signoff,0,0,11.7,0,0,7236.9,51131,signoff --record: SIGNOFF PASS with 28 checks; setup +32.5 ps SS; IR 0.574%; mutants 29 of 30
+048,2026-12-26,6914de6,hqs_top,signoff,0,0,12.2,1,0,3047.0,17399,signoff --record: SIGNOFF PASS with 29 checks incl drc levels goals; setup +106.9 ps SS; workload 3.0 with random and hashed ports; mutants 26 of 30
+049,2026-12-26,6914de6,hqs_top,own checks,25.2,0,13.5,1,,,,flat func +25.2 ps SS hold +13.5 ps FF; 34 chains shift; floorplan and spare checks; bench cases seen failing on release 2.1's RTL; flat fault case fails

@@ -1,17 +1,18 @@
 name,figure,value
+hqs_slice,bench_force_checks,205
 hqs_slice,bench_grants_checked,103
-hqs_slice,cell_area_um2,7218.72
+hqs_slice,cell_area_um2,7236.87
 hqs_slice,core_area_um2,21143.6
 hqs_slice,die_area_um2,21780
 hqs_slice,excepted_endpoints,0
 hqs_slice,exceptions,1
-hqs_slice,hold_slack_ns,0.013727
+hqs_slice,hold_slack_ns,0.0117
 hqs_slice,period_ns,1.1198
-hqs_slice,power_mw,47.1674
-hqs_slice,setup_slack_ns,0.038991
-hqs_slice,synth_cells,44403
-hqs_slice,timed_endpoints,41767
-hqs_slice,wire_length_um,375636
+hqs_slice,power_mw,47.3178
+hqs_slice,setup_slack_ns,0.032518
+hqs_slice,synth_cells,44513
+hqs_slice,timed_endpoints,41781
+hqs_slice,wire_length_um,378329
 hqs_slice_eco,bench_force_checks,205
 hqs_slice_eco,bench_grants_checked,103
 hqs_slice_eco,cell_area_um2,7218.72
@@ -26,24 +27,26 @@ hqs_slice_eco,setup_slack_ns,0.0389
 hqs_slice_eco,synth_cells,44513
 hqs_slice_eco,timed_endpoints,41775
 hqs_slice_eco,wire_length_um,376560
+hqs_top,bench_balanced_grant_interval_cycles,3
+hqs_top,bench_force_checks,674
 hqs_top,bench_grant_interval_cycles,3
 hqs_top,bench_grant_latency_cycles,9
-hqs_top,bench_grants_checked,240
+hqs_top,bench_grants_checked,244
 hqs_top,bench_saturated_from_ns,5016.1
-hqs_top,bench_saturated_to_ns,10209.8
-hqs_top,cell_area_um2,2206.51
+hqs_top,bench_saturated_to_ns,10189.6
+hqs_top,cell_area_um2,3046.97
 hqs_top,core_area_um2,203219
 hqs_top,die_area_um2,205231
-hqs_top,excepted_endpoints,3594
+hqs_top,excepted_endpoints,5284
 hqs_top,exceptions,13
-hqs_top,hold_slack_ns,0.012148
+hqs_top,hold_slack_ns,0.012247
 hqs_top,max_delays_ns,1
 hqs_top,period_ns,1.1198
-hqs_top,power_mw,383.531
-hqs_top,setup_slack_ns,0.124772
-hqs_top,synth_cells,7788
-hqs_top,timed_endpoints,17702
-hqs_top,wire_length_um,349143
+hqs_top,power_mw,385.936
+hqs_top,setup_slack_ns,0.106857
+hqs_top,synth_cells,10886
+hqs_top,timed_endpoints,26020
+hqs_top,wire_length_um,371756
 hqs_top_eco,bench_force_checks,674
 hqs_top_eco,bench_grant_interval_cycles,3
 hqs_top_eco,bench_grant_latency_cycles,9
