@@ -67,7 +67,7 @@ Top bench
    * - ``+test=reset_ahb``
      - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. ``ahb_hready`` comes from a model of an interconnect, with transfers to other slaves and random waits of theirs between the block's. A write at the first edge after a fabric reset with a read behind it, a write eight edges into the block's reset behind another slave's transfer, writes and reads at each of edges 1 to 5 after the rise and at random edges of the block's reset with the master running, an idle cycle in the reset, and resets 0 to 13 cycles into a read's and a write's data phase. Every address phase in the slave's reset and every transfer cut off by it must end with the two-cycle ERROR, a write in the reset must leave the register as it was, an OKAY write must show its value and an OKAY read must return the register. Traffic goes on without a lost grant or a sequence restart.
    * - ``+test=reset_both``
-     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,034 flops, so the first 4,096 cycles fill every chain of the netlist.
+     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,103 flops (run 049), so the first 4,096 cycles fill every chain of the netlist.
    * - ``+test=backpressure``
      - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low.
    * - ``+test=xoff``
