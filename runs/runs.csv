@@ -94,3 +94,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 048,2026-12-26,e0f0951,hqs_slice,signoff,0,0,11.7,0,0,7236.9,51131,signoff --record: SIGNOFF PASS with 28 checks; setup +32.5 ps SS; IR 0.574%; mutants 29 of 30
 048,2026-12-26,6914de6,hqs_top,signoff,0,0,12.2,1,0,3047.0,17399,signoff --record: SIGNOFF PASS with 29 checks incl drc levels goals; setup +106.9 ps SS; workload 3.0 with random and hashed ports; mutants 26 of 30
 049,2026-12-26,6914de6,hqs_top,own checks,25.2,0,13.5,1,,,,flat func +25.2 ps SS hold +13.5 ps FF; 34 chains shift; floorplan and spare checks; bench cases seen failing on release 2.1's RTL; flat fault case fails
+050,2026-12-26,36a93fa,hqs_slice,release,0,0,11.7,0,0,7236.9,51131,signoff --release from a fresh clone: SIGNOFF PASS with 29 checks; record equal to run 048; same routed DEF b02532a5
+050,2026-12-26,36a93fa,hqs_top,release,0,0,12.2,1,0,3047.0,17399,signoff --release beside the slice's run: SIGNOFF FAIL on levels and record (slice report not yet written; power 7.4 mW without slices); 28 passed incl drc; same routed DEF 80842e8a
