@@ -96,8 +96,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 049,2026-12-26,6914de6,hqs_top,own checks,25.2,0,13.5,1,,,,flat func +25.2 ps SS hold +13.5 ps FF; 34 chains shift; floorplan and spare checks; bench cases seen failing on release 2.1's RTL; flat fault case fails
 050,2026-12-26,36a93fa,hqs_slice,release,0,0,11.7,0,0,7236.9,51131,signoff --release from a fresh clone: SIGNOFF PASS with 29 checks; record equal to run 048; same routed DEF b02532a5
 050,2026-12-26,36a93fa,hqs_top,release,0,0,12.2,1,0,3047.0,17399,signoff --release beside the slice's run: SIGNOFF FAIL on levels and record (slice report not yet written; power 7.4 mW without slices); 28 passed incl drc; same routed DEF 80842e8a
-049,2026-12-26,e0f0951,hqs_top,global route,,,,943,,,,30 um FIFO fences across the half-spine: GRT-0116 congestion at the fences' west edges; stopped
-049,2026-12-26,e0f0951,hqs_top,global route,,,,3300,,,,45 um FIFO fences: worse congestion at the west edges; stopped
-049,2026-12-26,e0f0951,hqs_top,global route,,,,907,,,,20 um FIFO fences as in release 2.0: still over; the 30 um fences with an 8 um lane through the spine then ended 1 track over on 1 gcell
+049,2026-12-26,cd953c5,hqs_top,global route,,,,943,,,,working tree with uncommitted fence edits; 30 um FIFO fences across the half-spine: GRT-0116 congestion at the fences' west edges; stopped
+049,2026-12-26,e0f0951,hqs_top,global route,,,,3300,,,,working tree with uncommitted fence edits; 45 um FIFO fences: worse congestion at the west edges; stopped
+049,2026-12-26,e0f0951,hqs_top,global route,,,,907,,,,working tree with uncommitted fence edits; 20 um FIFO fences as in release 2.0: still over; the 30 um fences with an 8 um lane through the spine then ended 1 track over on 1 gcell
 048,2026-12-26,e0f0951,hqs_top,signoff,0,0,,1,,,,first top sign-off begun while the bench was being written: gatesim FAIL on an unfinished xoff trial; stopped during drc; not a sign-off
 048,2026-12-26,6914de6,hqs_top,signoff,0,0,,1,,,,record run without drc mutants gatesim coverage; stopped for the whole run
