@@ -10,6 +10,7 @@ WINDOW = 3000
 GRANT_CREDITS = 4
 GRANT_LOOP = 9
 HELD_MAX = 2
+RECOVERY_QUIET = 128
 
 
 def choose_port(policy, rng, slice_index, token):
@@ -18,12 +19,18 @@ def choose_port(policy, rng, slice_index, token):
         return rng.randrange(PORTS)
     if policy == "hash":
         return (slice_index + subscriber + queue) % PORTS
+    if policy == "subscriber":
+        return (7 * slice_index + 13 * subscriber) % PORTS
+    if policy == "free":
+        return None
     return slice_index % PORTS
 
 
-def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, burst):
+def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, burst, reserve_mark, jitter, queues,
+        install_hold):
     rng = random.Random(seed)
     manager = [collections.deque() for _ in range(PORTS)]
+    shared = collections.deque()
     buffers = [[] for _ in range(PORTS)]
     ready = [True] * PORTS
     credits = [fifo_depth] * SLICES
@@ -34,25 +41,39 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
     grant_credits = [GRANT_CREDITS] * SLICES
     held = [0] * SLICES
     backlog = [False] * SLICES
+    armed = [False] * SLICES
+    heads = [0] * SLICES
+    recovery = False
+    quiet = 0
+    missed = [False] * SLICES
+    last_grant = [-WINDOW] * SLICES
     age = 0
+
+    def send(s, token):
+        port = choose_port(policy, rng, s, token)
+        if port is None:
+            shared.append((s, token))
+        else:
+            manager[port].append((s, token))
 
     # RESERVE
     # Heads beyond the reserve wait at the traffic manager, as after an XOFF hold that ended early.
     for s in range(SLICES):
-        for token in range(QUEUES_PER_SLICE):
+        for token in range(queues):
             if token < reserve:
                 installed[s].append((0, token))
+                heads[s] += 1
             else:
-                manager[choose_port(policy, rng, s, token)].append((s, token))
+                send(s, token)
 
     for cycle in range(cycles):
         for kind, s, token in events.pop(cycle, []):
             if kind == "message":
-                manager[choose_port(policy, rng, s, token)].append((s, token))
+                send(s, token)
             elif kind == "credit":
                 credits[s] += 1
             elif kind == "grant credit":
-                if backlog[s] and held[s] < HELD_MAX:
+                if armed[s] and held[s] < HELD_MAX:
                     held[s] += 1
                 else:
                     grant_credits[s] += 1
@@ -60,40 +81,64 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                 fifos[s].append(token)
 
         # CREDIT HOLD
-        # A backlogged FIFO keeps up to two grant credits at the top, until it drains to its low mark.
-        for s in range(SLICES):
-            if backlog_marks:
-                high, low = backlog_marks
+        # A FIFO that backs up while its slice holds fewer heads than the reserve mark keeps up to two grant
+        # credits at the top, until it drains to its low mark. It also starts a recovery, as does a slice
+        # that misses a frame with an empty FIFO while another FIFO is backed up. In a recovery every FIFO
+        # that backs up is held, until none has been backed up for 128 cycles. Without a mark the fill alone
+        # decides.
+        if backlog_marks:
+            high, low = backlog_marks
+            for s in range(SLICES):
                 if len(fifos[s]) >= high:
                     backlog[s] = True
                 elif len(fifos[s]) <= low:
                     backlog[s] = False
-            if held[s] and not backlog[s]:
+        if reserve_mark is not None:
+            quiet = 0 if any(backlog) else quiet + 1
+            short = any(backlog[s] and heads[s] < reserve_mark for s in range(SLICES))
+            hungry = any(missed[s] and not fifos[s] and cycle - last_grant[s] < 32 for s in range(SLICES))
+            if short or (hungry and any(backlog)):
+                recovery = True
+            elif quiet >= RECOVERY_QUIET:
+                recovery = False
+        for s in range(SLICES):
+            if not backlog[s]:
+                armed[s] = False
+            elif reserve_mark is None or heads[s] < reserve_mark or recovery:
+                armed[s] = True
+            if held[s] and not armed[s]:
                 held[s] -= 1
                 grant_credits[s] += 1
 
         # BURST
         # New heads for queues of slice 0 that had none, all at once.
         if burst and cycle == 2 * WINDOW:
-            for token in range(QUEUES_PER_SLICE, QUEUES_PER_SLICE + burst):
-                manager[choose_port(policy, rng, 0, token)].append((0, token))
+            for token in range(queues, queues + burst):
+                send(0, token)
 
         # SLICES
         # One pop and one decision a frame. A head is grantable two frames after its install, and the
         # traffic manager sends the queue's next head one cycle after it takes the grant.
         if cycle % 3 == 0:
             for s in range(SLICES):
-                if fifos[s]:
+                skip = install_hold and s == 0 and (cycle // 3) % install_hold == 0
+                if fifos[s] and not skip:
                     installed[s].append((cycle + 6, fifos[s].popleft()))
+                    heads[s] += 1
                     events[cycle + 4].append(("credit", s, None))
+                missed[s] = grant_credits[s] > 0
                 for index, (visible, token) in enumerate(installed[s]):
                     if visible <= cycle and grant_credits[s]:
+                        missed[s] = False
                         del installed[s][index]
+                        heads[s] -= 1
                         grant_credits[s] -= 1
                         events[cycle + GRANT_LOOP].append(("grant credit", s, None))
                         if cycle // WINDOW < len(grants[s]):
                             grants[s][cycle // WINDOW] += 1
-                        events[cycle + 7].append(("message", s, token))
+                        last_grant[s] = cycle
+                        delay = 7 + (rng.randrange(2) if jitter else 0)
+                        events[cycle + delay].append(("message", s, token))
                         break
 
         # DISPATCHER
@@ -110,9 +155,12 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                 buffers[p].remove(entry[:3])
 
         # PORTS
+        # A message waits in order at its port, or with the free choice in one queue for the first port
+        # that can take it.
         for p in range(PORTS):
-            if ready[p] and manager[p]:
-                s, token = manager[p].popleft()
+            waiting = manager[p] or shared
+            if ready[p] and waiting:
+                s, token = waiting.popleft()
                 buffers[p].append((age, s, token))
                 age += 1
             ready[p] = len(buffers[p]) < buffer_slots
@@ -121,30 +169,45 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--policy", choices=["random", "hash", "slice"], default="random")
+    parser.add_argument("--policy", choices=["random", "hash", "subscriber", "free", "slice"], default="random")
     parser.add_argument("--fifo-depth", type=int, default=12)
     parser.add_argument("--buffer-slots", type=int, default=4)
-    parser.add_argument("--reserve", type=int, default=QUEUES_PER_SLICE)
+    parser.add_argument("--reserve", type=int, default=QUEUES_PER_SLICE, help="heads installed at the start")
     parser.add_argument("--cycles", type=int, default=27000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--backlog", type=int, nargs=2, default=[10, 4], metavar=("HIGH", "LOW"),
                         help="FIFO fill that raises and clears the credit hold")
     parser.add_argument("--no-hold", action="store_true", help="model the path without the credit hold")
+    parser.add_argument("--reserve-mark", type=int, default=32,
+                        help="heads held by a slice below which a backed-up FIFO arms the hold")
+    parser.add_argument("--fill-only", action="store_true", help="arm the hold on the FIFO's fill alone")
+    parser.add_argument("--jitter", action="store_true", help="send each next head one or two cycles after its grant")
+    parser.add_argument("--queues", type=int, default=QUEUES_PER_SLICE, help="backlogged queues a slice")
+    parser.add_argument("--install-hold", type=int, default=0, metavar="FRAMES",
+                        help="slice 0 skips one install every so many frames, as for configuration")
     parser.add_argument("--burst", type=int, default=0, help="new heads for slice 0 at cycle 6,000")
     args = parser.parse_args()
     marks = None if args.no_hold else args.backlog
+    mark = None if args.fill_only else args.reserve_mark
     grants, reserves = run(args.policy, args.fifo_depth, args.buffer_slots, args.reserve, args.cycles, args.seed,
-                           marks, args.burst)
+                           marks, args.burst, mark, args.jitter, args.queues, args.install_hold)
 
-    # The first window holds the start, so the figures are taken from the second window on.
+    # The first window holds the start, so the figures are taken from the second window on, and the first
+    # is given apart.
+    first = min(row[0] for row in grants)
     measured = [row[1:] for row in grants]
     worst = min(min(row) for row in measured)
     share = sum(map(sum, measured)) / (SLICES * len(measured[0]) * WINDOW / 3)
     last = min(row[-1] for row in grants)
-    print(f"policy {args.policy} fifo {args.fifo_depth} slots {args.buffer_slots} reserve {args.reserve} "
-          f"burst {args.burst} hold {'off' if marks is None else marks}, seed {args.seed}: worst window {worst} "
-          f"of {WINDOW // 3}, last window {last}, {share:.3f} of a grant a frame, installed heads at the end "
-          f"{min(reserves)} to {max(reserves)}")
+    short = [w + 1 for w in range(1, len(grants[0])) if min(row[w] for row in grants) < WINDOW // 3]
+    settled = f"last short window ends at cycle {short[-1] * WINDOW}" if short else "no short window"
+    hold = "off" if marks is None else f"{marks} {'fill only' if mark is None else f'mark {mark}'}"
+    lost = SLICES * len(measured[0]) * WINDOW // 3 - sum(map(sum, measured))
+    print(f"policy {args.policy} queues {args.queues} fifo {args.fifo_depth} slots {args.buffer_slots} reserve {args.reserve} "
+          f"burst {args.burst}{f' install hold {args.install_hold}' if args.install_hold else ''} hold {hold}, "
+          f"seed {args.seed}: first window {first}, frames lost {lost}, worst window {worst} "
+          f"of {WINDOW // 3}, last window {last}, {share:.3f} of a grant a frame, {settled}, installed heads at "
+          f"the end {min(reserves)} to {max(reserves)}")
 
 
 if __name__ == "__main__":
