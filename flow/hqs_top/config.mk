@@ -33,14 +33,16 @@ export PDN_TCL = $(HQS_ROOT)/flow/hqs_top/pdn.tcl
 # SCAN
 # Every flop of the top becomes its scan twin after the floorplan, as in the slice, and the chains are
 # stitched by place after the first global placement. A slice chain holds 2,021 to 2,023 flops with its
-# spares, and the top about 4,600 on core_clk with its spares, most of them in the twelve-entry head-update
-# FIFOs. So 80 of the top's flops after each slice chain give 33 core_clk chains of about 2,100 flops.
+# spares, and the top about 4,870 on core_clk with its spares, most of them in the twelve-entry head-update
+# FIFOs. 82 of the top's flops follow each slice chain, and chain 32 takes the rest, about 2,250. With 84
+# the walks from slice 0's outputs reach into the west column, and the gcell at its corner with slice 0
+# stood two tracks over in global route.
 # The segment stays even:
 # with the slices from RTL, whose scan outputs are tied low, the functional bench expects chains 0 to 31
 # to stay low, and an odd segment of inverting scan flops would hold them high.
 export POST_FLOORPLAN_TCL = $(HQS_ROOT)/flow/hqs_slice/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/scan_stitch.tcl
-export TOP_SCAN_SEGMENT = 80
+export TOP_SCAN_SEGMENT = 82
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HQS_ROOT)/flow/hqs_top/place_hints.tcl
@@ -54,12 +56,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair add cells after it. The spine's cells lie at most 12 um off its centre line, so a pitch of 48 um
 # keeps them within 36 um, and the column's at most 16 um off its centre (its rows reach under the
 # slices' halo), so a pitch of 40 um does. Other rows get an island only where a cell is out of reach
-# (see the plan's Spare cells). Revision 3.0's spine takes one such island, 31 in all.
+# (see the plan's Spare cells). The count follows the placement, 29 in all.
 export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
 export SPARE_PITCH = 33
 export SPARE_REACH = 36
 export SPARE_LIMIT = 38
-export SPARE_ISLANDS = 31
+export SPARE_ISLANDS = 29
 # An island stands 8 um clear of a slice and of the rows' ends, so that its cells fit beside it.
 export SPARE_KEEPOFF = 8
 export SPARE_MERGE = 15
