@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing. Rows 69 to 79 come from a review of revision 3.1's credit hold, which spares a slice that holds a reserve, by a reviewer who had no part in it, worked through with the cycle model, a variant of it with per-slice queue counts, heads that cannot be granted and held installs, and a directed simulation of the spine stage.
 
 .. list-table::
    :header-rows: 1
@@ -297,18 +297,18 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 57
      - Enqueue path: 64 new heads for slice 0 at once in mid-saturation, port chosen at random, twelve-entry FIFOs. The input buffers fill with slice 0's messages, the other slices' FIFOs run dry, and each dry frame costs an installed head. All eight reserves are spent within about 20,000 cycles and the block stays at 0.74 to 0.95 of a grant a frame. A deeper FIFO only shrinks the loss.
      - High
-     - The spine stage keeps up to two of a slice's returned grant credits while its FIFO is backlogged, so the slice installs more heads than it grants until the waiting heads are installed, and the reserves are rebuilt. In the cycle model the burst case ends at 1,000 grants a window with 180 to 244 heads installed.
+     - The spine stage keeps up to two of a slice's returned grant credits while its FIFO is backed up, so the slice installs more heads than it grants until the waiting heads are installed. From revision 3.1 it does so only for a slice with a short reserve or during a recovery (rows 69 to 79). In the cycle model the burst case ends at 1,000 grants a window with 175 to 247 heads installed.
      - ``scripts/enqueue_model.py --burst 64``; top bench ``workload``
    * - 58
      - Enqueue path: after a core reset under full load the traffic manager resends every head, installs equal grants, and the reserve stays at 0. With the port chosen at random the block stays at 0.93 a frame, and grants follow the arrival order of heads.
      - High
-     - The credit hold of row 57 rebuilds the reserve after the reset (model: last window 1,000, 180 to 183 heads installed). The specification states the hold, its marks and its effect on the grant rate while it lasts.
+     - The credit hold of row 57 rebuilds the reserve after the reset (model: last window 1,000, 180 to 183 heads installed). The specification states the hold, its marks and its effect on the grant rate while it lasts, with the model's figures.
      - ``scripts/enqueue_model.py --reserve 0``
    * - 59
      - A configuration write that finds no free bank edge for four frames holds a head update (row 14), which costs an installed head for good. One such hold every 30 frames on a saturated slice spends its reserve.
      - Medium
-     - A held head update leaves its message in the FIFO. Once the FIFO is backlogged the credit hold of row 57 rebuilds the reserve. Not modelled.
-     - Open: no bench or model run holds head updates on a saturated slice
+     - A held head update leaves its message in the FIFO. From revision 3.1 a slice that keeps a reserve is not held for it, and the heads so delayed wait until another slice misses a frame and a recovery drains them (row 72).
+     - ``scripts/enqueue_model.py --install-hold 30``; open: no bench run holds head updates on a saturated slice
    * - 60
      - Port chosen by slice modulo 3 puts slices 0, 3 and 6 on port 0, one message a cycle, so that port runs at 100% with no slack, and the specification named that choice as safe.
      - Medium
@@ -352,5 +352,60 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 68
      - Credit hold: it acts on the FIFO's fill alone, so a slice that still holds its reserve also loses up to one frame in three while a burst of heads drains, for example the catch-up after every class of ports 0 to 3 was held by XOFF (15 or 16 frames lost in 240 cycles in a trial of the top bench).
      - Medium
-     - Open. The specification states the cost. Holding only while the slice's installed heads are few would need a count of installs and grants at the spine, which this revision does not have.
-     - None (the trial is not part of the bench)
+     - Revision 3.1 counts each slice's heads in its spine stage and holds a slice with 32 heads or more only during a recovery. A burst or a bunching of messages no longer costs a slice with a reserve a frame unless another slice misses one.
+     - Top bench ``workload`` (see *Verification*)
+   * - 69
+     - Credit hold of revision 3.1 as first drafted (only a short slice with a backed-up FIFO starts the recovery): 48 queues a slice, 64 new heads for slice 0 by hash. Slice 0 keeps 44 heads and is never held, its waiting heads never drain, and the other slices' heads queue behind them at the ports. Their FIFOs stay nearly empty, so none backs up and no recovery starts: 12,959 frames lost over 45,000 cycles, last window 857, for good. The hold on fill alone lost 394.
+     - High
+     - A slice that lets a frame pass with a grant credit, an empty FIFO and a grant within the last 32 cycles, while another FIFO holds 10 messages, also starts a recovery. Model: 411 to 498 frames lost at hash, first port free or random, full rate from cycle 9,000.
+     - ``scripts/enqueue_model.py --queues 48 --burst 64``; not in the top bench, whose cases have 192 queues a slice
+   * - 70
+     - The count includes heads that cannot be granted (a class under XOFF or ``XOFF_FORCE``, subscribers waiting in the calendar). With 40 such heads in every slice and 64 new heads for slice 0 at a random port, every count stays at 40 or more, no slice is short, and the block loses 6,761 frames for good.
+     - High
+     - The missed-frame start of row 69 covers it: the review's variant of the model then loses 2,587 frames and returns to full rate. The hold on fill alone lost 463.
+     - The review's variant of the model only; the committed model has no heads that cannot be granted
+   * - 71
+     - 64 new heads for slice 0 at a random port: the hold loses 1,714 to 2,103 frames, spread over the slices, until a recovery has drained slice 0's waiting heads, where the hold on fill alone lost 463 to 544, all on slice 0.
+     - High
+     - None. Holding slice 0 at once would cost a slice with a reserve a third of its frames at any port choice. The plan's table gives both rules' figures.
+     - ``scripts/enqueue_model.py --burst 64 --fill-only``
+   * - 72
+     - Configuration holds of head updates (row 59), one every 30 frames on slice 0: each leaves a head waiting until a recovery, and the recoveries cost 5,606 to 6,273 frames over 60,000 cycles on every slice, where the hold on fill alone cost 632 to 635 on slice 0.
+     - Medium
+     - Open. The specification states that waiting heads cost frames once another slice misses one.
+     - ``scripts/enqueue_model.py --install-hold 30``
+   * - 73
+     - One slice starting with no reserve while the others hold 192 heads: its recovery holds the others' backed-up FIFOs, which lose 113 to 178 frames each, where no hold at all loses none by hash.
+     - Medium
+     - None. The block cannot tell a hashed port choice from a random one, where the hold is needed. The specification states that a recovery holds every backed-up FIFO.
+     - The review's variant of the model
+   * - 74
+     - A slice with fewer than about 42 queues holds fewer than 32 heads when its FIFO fills to 10, so a burst holds it at any port choice: 24 queues and 16 new heads by hash lose 13 frames with 20 heads installed.
+     - Medium
+     - None. The specification states the case.
+     - The review's variant of the model
+   * - 75
+     - The reset figures left out the first 3,000 cycles after the reset, which hold 189 to 329 grants a slice.
+     - Low
+     - The specification and the plan give the first window.
+     - ``scripts/enqueue_model.py --reserve 0`` (first window)
+   * - 76
+     - The count trusted the traffic manager's contract: one grant more than the pops wrapped it from 0 to 2,047, after which the slice read as never short.
+     - Low
+     - The count saturates at 0 and 2,047.
+     - Review only
+   * - 77
+     - The recovery's end was stated as 128 cycles without a backed-up FIFO, where the RTL ended it after 127 cycles of its quiet count.
+     - Low
+     - The RTL ends the recovery 128 cycles after its registered copy of the FIFOs' backlog falls, and the documents give that.
+     - Review only
+   * - 78
+     - The integration notes, the verification notes, the README and rows 57 to 59 still described the hold on fill alone, and the new flops change the scan chain lengths.
+     - Low
+     - Updated, and the chain lengths are taken from the revision's scan shift simulation.
+     - Review only; top scan shift simulation
+   * - 79
+     - The plan said the model's credit loop of 7 cycles is longer than the RTL's, which is also 7, and did not list what the model leaves out.
+     - Low
+     - The plan gives the model's timing against the RTL's and what it leaves out.
+     - Review only

@@ -392,6 +392,13 @@ The fix changes only M1 to M4 and V1 to V3, at both levels, so a chip that has t
      - Take again
      - Port delays unchanged; 306 commands count from another reference register
 
+Revision 3.1: what changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3.1 changes the top's RTL only. The slice is revision 3.0's, laid out from the same sources, and the top is laid out again from RTL with the same outline, pins, M7 bands and supply pins, so chip integration takes the top's views again and may keep the slice's. One behaviour changes at the ports:
+
+- The top keeps a slice's grant credits only while the slice rebuilds a short reserve (fewer than 32 heads when its head-update FIFO holds 10 messages) or during a recovery of the enqueue path, which such a slice starts, or a slice that lets a frame pass with an empty FIFO while another FIFO is backed up. A slice that holds 32 heads or more outside a recovery is never held, so a burst of new heads or a bunching of messages no longer costs it frames. After a core reset the slices grant below full rate until the recovery ends, as in revision 3.0 (*Interface and behaviour*, Ordering at the enqueue ports, gives the cases and the model's figures).
+
 Revision 3.0: what changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -399,7 +406,7 @@ Revision 3.0 is laid out again from RTL at both levels, so chip integration take
 
 - The AHB slave answers during its reset. From the fourth ``ahb_clk`` edge after ``ahb_rst_n`` falls to the fourth after it rises, a transfer to the block ends with the two-cycle ERROR, a transfer that the reset cuts off ends the same way, and idle cycles get a zero-wait OKAY, so a block held in reset no longer stalls a bus with other slaves. Software that writes the block around its reset must retry a write that ended with ERROR.
 - ``XOFF_FORCE`` is in the RTL at offset 0x001C of every slice window, as in release 2.1.
-- Each slice's head-update FIFO holds 12 messages. While one holds 10 or more, until it drains to 4, the top keeps up to two of that slice's grant credits, so the slice grants in at most two frames of three and rebuilds its reserve of installed heads, and its grant port stops after two to four waiting grants while ``gntK_ready`` is low. After a core reset, when the traffic manager resends every head, the slices therefore grant below full rate until the heads are installed. The traffic manager may choose the enqueue port freely, but a choice that loads one port with more than one message a cycle leaves that port no slack (*Interface and behaviour*, Ordering at the enqueue ports).
+- Each slice's head-update FIFO holds 12 messages, and the top keeps up to two of a slice's grant credits while the slice rebuilds its reserve of installed heads (revision 3.1 narrows when), so the slice then grants in at most two frames of three, and its grant port stops after two to four waiting grants while ``gntK_ready`` is low. After a core reset, when the traffic manager resends every head, the slices therefore grant below full rate until the heads are installed. The traffic manager may choose the enqueue port freely, but a choice that loads one port with more than one message a cycle leaves that port no slack (*Interface and behaviour*, Ordering at the enqueue ports).
 
 No view of revision 3.0 was compared with release 2.1's by ``make views-compare``, because that needs release 2.1's hand-off built from its own commit, which was not run.
 

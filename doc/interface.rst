@@ -149,7 +149,7 @@ Flow control
 ------------
 
 - ``enqN_ready`` is high when input buffer *N* can take one more message. A message offered while ready is low is not taken and must be held.
-- Each grant port has a four-entry buffer. The slice holds four credits for it and never decides a grant without a credit, so no grant is dropped. While the slice's head-update FIFO is backlogged (see *Ordering at the enqueue ports*), the top keeps up to two returned credits and hands them back once the backlog is gone. While ``gntK_ready`` is low, port *K* stops after four grants are waiting, less the credits kept, and resumes when the buffer drains.
+- Each grant port has a four-entry buffer. The slice holds four credits for it and never decides a grant without a credit, so no grant is dropped. While the slice is held (see *Ordering at the enqueue ports*), the top keeps up to two returned credits and hands them back once the slice's head-update FIFO has drained to 4. While ``gntK_ready`` is low, port *K* stops after four grants are waiting, less the credits kept, and resumes when the buffer drains.
 - Grants leave port *K* in the order in which the slice decided them, and the sequence field counts up by one from grant to grant.
 
 Ordering at the enqueue ports
@@ -157,7 +157,20 @@ Ordering at the enqueue ports
 
 Messages from one port for one slice are delivered in the order of acceptance. A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When messages for one slice wait in several input buffers, they leave in the order in which they were accepted, so a message waits only for those accepted before it, at most four from each other port. The order between ports is otherwise free. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``. No message is lost.
 
-Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. When more heads wait for a slice than it installs, for example after a core reset or when many of its queues get a head at once, its FIFO fills. From 10 messages until it drains to 4, the slice grants in at most two frames of three (see Flow control) while it still installs a head every frame, so its reserve of installed heads grows by one every three frames until the waiting heads are installed. With that reserve, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or at random for each message. The hold acts on the FIFO's fill alone, so a burst of heads for a slice that still holds a reserve, such as the catch-up after a long XOFF, also costs that slice up to one frame in three until its FIFO drains to 4. At minimum frames the eight slices need 2.67 messages a cycle of the ports' 3, so a choice that puts more than one message a cycle on one port on average, for example three saturated slices always on the same port, leaves that port no slack.
+Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. The heads that a slice holds (messages taken from its FIFO less grants issued) are its reserve, and fewer than 32 is a short reserve. Heads that the traffic manager has sent and the slice has not taken wait in its FIFO and, beyond 12, at the ports, where a port that keeps its messages in order also holds up the other slices' messages behind them. The top keeps grant credits (see Flow control) by these rules:
+
+- A slice whose FIFO fills to 10 messages while its reserve is short rebuilds its reserve. Until its FIFO drains to 4 it grants in at most two frames of three, while it still installs a head every frame.
+- Such a slice puts the block in recovery. So does a slice that lets a frame pass without a decision while it holds a grant credit, its FIFO is empty and it granted within the last 32 cycles, when another slice's FIFO holds 10 messages. During a recovery every slice whose FIFO fills to 10 messages is held in the same way until it drains to 4, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last of those FIFOs has drained to 4.
+- Outside a recovery a slice with a reserve of 32 heads or more is never held. It decides in every frame in which it has a requesting subscriber and a grant credit, also while a burst of new heads or a bunching of messages waits in its FIFO and at the ports.
+
+With a reserve in every slice, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or of the subscriber, at random for each message, or as the first port that can take it. Frames are lost in these cases:
+
+- After a core reset, when the traffic manager sends every head, the slices grant below full rate until the recovery ends. With 192 backlogged queues a slice, the cycle model of the enqueue path (*Plan*, Head-update FIFO) gives 189 to 329 grants a slice in the first 3,000 cycles, at worst 816 grants in a later window of 3,000 cycles with the port at random and 349 with the port by a hash of the queue, and every slice back at a grant a frame within 15,000 and 27,000 cycles.
+- Heads that keep waiting for a slice that holds a reserve, after a burst of new heads or after configuration holds of its head updates, cost frames once they make another slice miss one. The recovery then costs the held slices up to one frame in three while their FIFOs drain.
+- A slice that lets a frame pass for another reason (its heads held by XOFF or a shaper, or too few queues to fill its frames) while another FIFO holds 10 messages also starts a recovery, which costs the backed-up slice up to one frame in three while its FIFO drains.
+- A slice that holds fewer than 32 heads when its FIFO fills to 10, for example one with few queues that gets a burst of new heads, is held whatever the port choice.
+
+At minimum frames the eight slices need 2.67 messages a cycle of the ports' 3, so a choice that puts more than one message a cycle on one port on average, for example three saturated slices always on the same port, leaves that port no slack.
 
 Clocks, frames and time
 -----------------------

@@ -45,7 +45,7 @@ A minimum 200GbE frame occupies 84 bytes of wire time (64 bytes of frame, 8 of p
 
 Each packet costs one head-update message. At minimum frames the eight ports need 8 x 297.62 = 2,381 M messages/s. The three enqueue ports take one message each per cycle, which is 3 x 893.0 = 2,679 M/s, so they run at 89%.
 
-A slice installs one head update a frame, which is also its grant rate, because the queue store's three edges a frame are taken by the decision's read, the head update's read and the head update's write. A frame in which the slice's head-update FIFO is empty therefore costs one installed head for good, and once the slice's reserve of installed heads is spent, every such frame is a frame without a grant. The traffic manager may choose the enqueue port of each message freely, so the enqueue path must keep every FIFO from running dry under any choice, at random or by a hash of the queue among them, and a slice must be able to rebuild its reserve while it is saturated. The FIFO depth and the credit hold below serve those two ends.
+A slice installs one head update a frame, which is also its grant rate, because the queue store's three edges a frame are taken by the decision's read, the head update's read and the head update's write. A frame in which the slice's head-update FIFO is empty therefore costs one installed head for good, and once the slice's reserve of installed heads is spent, every such frame is a frame without a grant. The traffic manager may choose the enqueue port of each message freely, so the enqueue path must keep every FIFO from running dry under any choice, at random or by a hash of the queue among them, and a slice that has lost its reserve must be able to rebuild it while it is saturated. A slice that holds a reserve must still decide in every frame. The FIFO depth and the credit hold below serve those ends.
 
 Slice
 -----
@@ -302,9 +302,17 @@ A credit comes back 7 cycles after it was taken. The slice pops once per frame, 
 
 We give each FIFO 12 entries and the dispatcher 12 credits a slice. The nine entries beyond the credit loop hold three frames of heads each, so a slice rides out a gap of up to 27 cycles in its messages, and a FIFO that has run low is refilled at up to one message a cycle while the slice pops one a frame. A lane without the spine stage only shortens the loop.
 
-A full FIFO means that more heads wait for the slice than it installs. Because installs and grants both run at one a frame, the reserve of installed heads could then never grow, and a slice whose reserve is spent stays in a state where its heads wait at the traffic manager, the input buffers fill with messages for slices without credit, and FIFOs run dry. The spine stage beside each slice therefore keeps up to two of the slice's returned grant credits while its FIFO is backlogged, from 10 entries until it drains to 4, and hands them back afterwards. With two credits fewer the slice decides in at most two frames of three (the grant credit loop is three frames), while it still installs one head every frame, so the reserve grows by one every three frames until the waiting heads are installed. Each queue has at most one head outstanding, so the hold ends at the latest when every backlogged queue of the slice has its head installed.
+A full FIFO means that more heads wait for the slice than it installs. Because installs and grants both run at one a frame, a slice whose reserve is spent could never rebuild it, and it would stay in a state where its heads wait at the traffic manager, the input buffers fill with messages for slices without credit, and FIFOs run dry. Heads that wait for a slice that still holds a reserve never drain while it stays saturated either, since each grant brings a new head, but they cost that slice nothing. They cost the other slices once their messages queue behind them at the ports. Draining them costs the slice one grant a head. The credit hold therefore drains waiting heads only where a slice is short of heads itself or another slice shows the cost.
 
-A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), with every slice saturated, 192 backlogged queues a slice and 3,000-cycle windows (1,000 grants a window at full rate), gives:
+- The spine stage beside each slice counts the heads that the slice holds, messages taken from the FIFO less grants issued (11 bits, saturating, since each queue has at most one head outstanding). Fewer than 32 is a short reserve. A slice that holds 32 heads can grant for about 28 frames (84 cycles) without an install, three times the 27-cycle gap that the FIFO rides out.
+- When the FIFO fills to 10 entries while the reserve is short, the stage keeps up to two of the slice's returned grant credits until the FIFO drains to 4, and then hands them back. With two credits fewer the slice decides in at most two frames of three (the grant credit loop is three frames), while it still installs one head every frame, so the reserve grows by one every three frames.
+- The stage also follows the slice's grant credits (one cycle early on a return, one cycle late on a grant). A slice that holds two or more for six cycles without a grant has let a frame pass with a credit in hand. If its FIFO is empty and it granted within the last 32 cycles, it is short of heads that are on their way.
+- A short slice with a backed-up FIFO, or a slice that let a frame pass so while another FIFO holds 10 messages, starts a recovery for the whole block. During a recovery every FIFO that fills to 10 is held in the same way, whatever its slice's reserve, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last backed-up FIFO has drained to 4. Each stage sends registered flags to a small block in the top that ORs them and keeps the quiet count, and each stage registers the recovery flag again, so no path crosses the spine in one cycle.
+- Outside a recovery a slice that holds 32 heads or more is never held, so a burst of new heads or a bunching of messages costs it no frame.
+
+The block cannot see which port choice the traffic manager makes, nor whether a slice lets a frame pass for want of heads or for another reason (XOFF, a shaper, too few queues). A slice that holds few heads for such a reason starts a recovery whenever another FIFO is backed up, and the backed-up slice then pays for its waiting heads at once.
+
+A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), with every slice saturated and 3,000-cycle windows (1,000 grants a window at full rate), gives the figures below, seeds 1 to 3 (run 051). "Lost" counts the frames without a grant of all eight slices from the second window on, over 45,000 cycles, or 60,000 for the configuration holds. The last column is the hold on the FIFO's fill alone, for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +320,39 @@ A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), w
    * - Case
      - Without the hold
      - With the hold
-   * - Reserve of 192 heads, port at random or by hash, 27,000 cycles
-     - 1,000 in every window (4 entries at random: 778 worst, 0.85 a frame)
-     - 1,000 in every window, no credit kept
-   * - No reserve (every head waits at the traffic manager, as after a core reset), port at random, 45,000 cycles
-     - 0.94 a frame, last window 876, 1 or 2 heads installed
-     - worst window 816, last window 1,000, 180 to 183 heads installed
-   * - 64 new heads for slice 0 at once, port at random, 45,000 cycles
-     - every slice's reserve spent, 0.94 a frame, last window 785
-     - worst window 923, last window 1,000, 180 to 244 heads installed
+     - Hold on fill alone
+   * - Reserve of 192 heads, port at random, by hash of the queue, by hash of the subscriber with the next head one or two cycles after the grant, or the first port free
+     - 0
+     - 0, no credit kept
+     - 0
+   * - 64 new heads for slice 0, 192 queues a slice, port by hash or first free
+     - 0
+     - 0, no credit kept
+     - 385 to 389
+   * - 64 new heads for slice 0, 192 queues a slice, port at random
+     - 6,761 to 7,740, last window 773 to 821
+     - 1,714 to 2,103, worst window 853, full rate from cycle 27,000
+     - 463 to 544
+   * - 64 new heads for slice 0, 48 queues a slice, port by hash, first free or at random
+     - 12,133 to 21,006, last window 721 to 860
+     - 411 to 498, full rate from cycle 9,000
+     - 390 to 467
+   * - Slice 0 misses one install in 30 frames (configuration holds), port at random or by hash
+     - 480 to 7,716
+     - 5,606 to 6,273, full rate from cycle 57,000 in five runs of six
+     - 632 to 635
+   * - No reserve (every head waits at the traffic manager, as after a core reset), port at random
+     - 6,963 to 7,117, last window 876 to 906
+     - 2,433 to 2,651, worst window 816, full rate from cycle 15,000
+     - the same
+   * - No reserve, port by hash of the queue
+     - 3,487, worst window 579
+     - 14,575, worst window 349, full rate from cycle 27,000
+     - the same
 
-The model times a head as grantable 6 cycles after its pop, where the RTL takes about 12, and its credit loop of 7 cycles is longer than the RTL's. The top bench's workload measures the design itself (*Verification*).
+The first 3,000 cycles after a core reset hold 242 to 329 grants a slice at a random port and 189 by hash. Waiting heads that a slice with a reserve keeps cost more once they have made another slice miss frames than they would have cost at once: after a burst at a random port the recovery holds every backed-up FIFO for some 7,000 to 9,000 cycles, and configuration holds every 30 frames add one waiting head each until a recovery begins. After a core reset with the port by hash the recovery costs more frames than no hold at all, because with a fixed port per queue the waiting messages delay the other slices little. We keep the hold for these cases too, since the block cannot tell the traffic manager's choice, and at a random port a slice without the hold never rebuilds its reserve.
+
+The model times a head as grantable 6 cycles after its pop, where the RTL takes about 12, and the traffic manager's next head 7 cycles after the grant, where the RTL's path is longer. It leaves out XOFF, shapers, grant-port backpressure and the flags' register delays. The top bench's workload measures the design itself (*Verification*).
 
 Grant buffer
 ^^^^^^^^^^^^
