@@ -59,7 +59,7 @@ Top bench
    * - Run
      - What it checks
    * - ``+test=workload``
-     - Two phases. First all eight slices saturated by 48 queues each, one packet per queue at a time, with each head offered to the slice with the fewest heads in the block, while AHB writes and reads run; it prints ``FIGURE balanced_grant_interval_cycles`` and ``saturated_from_ns`` and ``saturated_to_ns``, the window in which all eight are saturated, for the power activity. Then, after a core reset, 48 subscribers a slice with all four queues backlogged, packets of 60 to 84 bytes, a reserve of 192 heads a slice built under XOFF and released, and the traffic manager sending each queue's next head one cycle after it takes the grant, on a port drawn at random for each message for 24,000 cycles and by the hash (slice + subscriber + queue) mod 3 for 12,000 cycles, with no balancing. Grants are counted per slice in 3,000-cycle windows, any frame lost while every queue has backlog fails the run, and ``FIGURE grant_interval_cycles`` (at most 3.0) is the longest mean interval of any slice in this phase.
+     - Three phases. First all eight slices saturated by 48 queues each, one packet per queue at a time, with each head offered to the slice with the fewest heads in the block, while AHB writes and reads run; it prints ``FIGURE balanced_grant_interval_cycles`` and ``saturated_from_ns`` and ``saturated_to_ns``, the window in which all eight are saturated, for the power activity. Then, after a core reset, 48 subscribers a slice with all four queues backlogged, packets of 60 to 84 bytes, a reserve of 192 heads a slice built under XOFF and released, and the traffic manager sending each queue's next head one cycle after it takes the grant, on a port drawn at random for each message for 24,000 cycles and by the hash (slice + subscriber + queue) mod 3 for 12,000 cycles, with no balancing. Grants are counted per slice in 3,000-cycle windows, any frame lost while every queue has backlog fails the run, and ``FIGURE grant_interval_cycles`` (at most 3.0) is the longest mean interval of any slice in this phase. Last, 16 traffic seeds (16 times ``+seed`` plus 0 to 15, so 16 to 31 in sign-off) each start from a core reset, draw 48 subscribers a slice among those without listed packets, and build the same reserve, with 600 cycles from the last head installed to the release. Each message goes to port (7 x slice + 13 x subscriber) mod 3 and waits there in order, one or two cycles after its grant is taken, drawn for each message. Over 4,000 cycles from 60 cycles after the release every slice must give at least 1,333 grants and lose no frame. The run prints each seed's mean load on each port, where a subscriber in a group of *n* backlogged subscribers takes one grant in ``GROUPS`` x *n*, and each slice's grants, lost frames and fewest heads in the block. Seeds 20, 21 and 23 put 1.029, 1.047 and 1.021 messages a cycle on one port, and the reserves carry that through the 4,000 cycles.
    * - ``+test=latency``
      - Uncontended. One shaped subscriber on each slice is released by the calendar at ``SLOT`` = 12, with its eligibility placed mid-slot. The slot read edge follows from the reset rule for ``now``. Prints ``FIGURE grant_latency_cycles``, the largest count from the slot read edge to the first edge with ``gntK_valid`` high, which must lie between 1 and 12. Also message to grant on idle slices, at most 30.
    * - ``+test=reset_core``
@@ -67,9 +67,9 @@ Top bench
    * - ``+test=reset_ahb``
      - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. ``ahb_hready`` comes from a model of an interconnect, with transfers to other slaves and random waits of theirs between the block's. A write at the first edge after a fabric reset with a read behind it, a write eight edges into the block's reset behind another slave's transfer, writes and reads at each of edges 1 to 5 after the rise and at random edges of the block's reset with the master running, an idle cycle in the reset, and resets 0 to 13 cycles into a read's and a write's data phase. Every address phase in the slave's reset and every transfer cut off by it must end with the two-cycle ERROR, a write in the reset must leave the register as it was, an OKAY write must show its value and an OKAY read must return the register. Traffic goes on without a lost grant or a sequence restart.
    * - ``+test=reset_both``
-     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,103 flops (run 049), so the first 4,096 cycles fill every chain of the netlist.
+     - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,247 flops (run 052), so the first 4,096 cycles fill every chain of the netlist.
    * - ``+test=backpressure``
-     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low.
+     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low. Then a burst of new heads for a slice that holds a reserve, twice, each from a core reset with the workload run's 48 subscribers a slice, all four queues backlogged and 192 heads a slice installed under XOFF, 600 cycles before the release. The traffic manager sends each next head one cycle after its grant is taken, first from one queue of messages that the ports take in order as they come free (lowest port first, ready high), then on port (slice + subscriber + queue) mod 3. At the start of the third of four windows of 3,000 cycles, 64 idle queues of slice 0 (16 further subscribers) get one head each, all offered at once. Every slice must give 1,000 grants in each window and lose no frame. The run prints each slice's grants in each window, and how many heads of slice 0's sustained queues were accepted and not granted when the burst was offered and at the lowest point of its window.
    * - ``+test=xoff``
      - The high class stopped on ports 0 to 3 while the other classes keep the port at full rate, every class stopped, and the high class released alone (first grant within 16 cycles). Random XOFF on ports 4 to 7. No grant of a stopped class later than 16 cycles.
    * - ``+test=config_race``
@@ -247,8 +247,9 @@ What is not checked
 - The data shifted through the scan chains of the top. The chain holds one register in the RTL and thousands after stitching, so the top bench only checks that every scan output follows its input both ways within the bound. The slice's own scan bench compares the shifted pattern on the slice's netlist.
 - Whether the top's ``calendar`` run keeps catching a group member left in its own candidates. The charge of subscriber 240 of slice 0 was chosen from the release times of the slice's other high-priority subscribers, so that its re-check falls between their bursts. An RTL change that moves those releases still passes the run, but can hide that fault again.
 - A random start state in Verilator depends on its build options. The four-state run starts from X instead.
-- The enqueue path under free port choice is measured only from a full reserve. The recovery after a core reset or a burst, in which the credit hold takes up to a third of a slice's grants, is not bounded by a bench check (the cycle model gives its figures), and the frames lost while a reserve is rebuilt are waited past. The top's shaper run still offers each head to the slice with the fewest heads in the block.
-- The credit hold acts on the FIFO's fill alone. In a trial of ``xoff`` with every class of ports 0 to 3 held at the start, the catch-up burst filled the FIFOs to 10 and the slices lost one frame in three for a while, with all their heads installed. That trial is not part of the bench.
+- The enqueue path under free port choice is measured only from a full reserve. The recovery after a core reset, in which the slices grant below full rate, is not bounded by a bench check (the cycle model gives its figures), and the frames lost while a reserve is rebuilt are waited past. No run sets up the other cases in which *Interface and behaviour* lets a recovery cost frames of slices that hold a reserve (heads that keep waiting until another slice misses a frame, or a frame passed under XOFF or a shaper while another FIFO holds 10 messages). The top's shaper run still offers each head to the slice with the fewest heads in the block.
+- The subscriber hash finds a credit hold that acts on the FIFO's fill alone only near the ports' capacity. On revision 3.0's RTL, which held credits that way, the burst part of ``backpressure`` loses 30 to 50 frames on every slice under both port choices, but the subscriber hash of ``workload`` loses frames under one seed of 16 (seed 23, slice 3, 3 frames). In 110 more draws outside the bench it lost frames only where a port carried 0.999 messages a cycle or more. With the subscribers of the free-port part, whose busiest port carries 0.908 messages a cycle, revision 3.0 lost no frame under 120 seeds.
+- The first-free port choice takes a port whose ready was high in the cycle before, so a message can still meet a port whose buffer has just filled, where it waits.
 - The ordering bound of four messages from each other port is not checked, and other slaves on the modelled bus always answer OKAY.
 
 Mutants and coverage
