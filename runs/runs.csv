@@ -101,3 +101,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 049,2026-12-26,e0f0951,hqs_top,global route,,,,907,,,,working tree with uncommitted fence edits; 20 um FIFO fences as in release 2.0: still over; the 30 um fences with an 8 um lane through the spine then ended 1 track over on 1 gcell
 048,2026-12-26,e0f0951,hqs_top,signoff,0,0,,1,,,,first top sign-off begun while the bench was being written: gatesim FAIL on an unfinished xoff trial; stopped during drc; not a sign-off
 048,2026-12-26,6914de6,hqs_top,signoff,0,0,,1,,,,record run without drc mutants gatesim coverage; stopped for the whole run
+051,2026-12-26,3fdbf4b,model,enqueue model,,,,,,,,126 runs of scripts/enqueue_model.py: no hold; the hold on fill alone; the reserve mark of 32 with the recovery
+052,2026-12-26,859be03,hqs_top,route,,,,1,0,,,working tree with an uncommitted first draft of the credit hold (short slices only) and 80 flops after each slice chain: routed clean; floorplan check failed on 29 spare islands against 31 in the settings
+052,2026-12-26,859be03,hqs_top,global route,,,,2,,,,working tree with the recovery started by short slices only and 84 flops after each slice chain: gcell at the corner of the west column and slice 0 two tracks over; stopped by the flow
+052,2026-12-26,2c6eb28,hqs_top,global route,,,,1,,,,84 flops after each slice chain: the same gcell two tracks over; stopped by the flow
+052,2026-12-26,2c6eb28,hqs_top,global route,,,,1,,,,84 flops and M2 reserve 0.10: capacity 14 usage 16 at the same gcell; stopped; the reserve was taken back
+052,2026-12-26,2c6eb28,hqs_top,route,59.8,0,14.0,1,0,,,82 flops after each slice chain (settings of 495bf0d): one gcell one track over in global route; 0 violations; own checks pass; flat +25.2 ps setup and +14.0 ps hold
