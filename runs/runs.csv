@@ -107,3 +107,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 052,2026-12-26,2c6eb28,hqs_top,global route,,,,1,,,,84 flops after each slice chain: the same gcell two tracks over; stopped by the flow
 052,2026-12-26,2c6eb28,hqs_top,global route,,,,1,,,,84 flops and M2 reserve 0.10: capacity 14 usage 16 at the same gcell; stopped; the reserve was taken back
 052,2026-12-26,2c6eb28,hqs_top,route,59.8,0,14.0,1,0,,,82 flops after each slice chain (settings of 495bf0d): one gcell one track over in global route; 0 violations; own checks pass; flat +25.2 ps setup and +14.0 ps hold
+053,2026-12-26,86204ee,hqs_top,signoff,66.3,0,13.2,1,0,,18261,--record in the working tree: SIGNOFF FAIL on mutants only (25 of 30 caught; control 17 of 20); 28 passed; figures written to runs/signoff.csv
