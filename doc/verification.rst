@@ -63,13 +63,13 @@ Top bench
    * - ``+test=latency``
      - Uncontended. One shaped subscriber on each slice is released by the calendar at ``SLOT`` = 12, with its eligibility placed mid-slot. The slot read edge follows from the reset rule for ``now``. Prints ``FIGURE grant_latency_cycles``, the largest count from the slot read edge to the first edge with ``gntK_valid`` high, which must lie between 1 and 12. Also message to grant on idle slices, at most 30.
    * - ``+test=reset_core``
-     - ``core_rst_n`` alone, 8 cycles, in mid-traffic, once in each core cycle of a write's crossing (offsets 0 to 29). That write must end with OKAY. Answered before the reset took effect, it must read back as the reset value. Answered later, it may read back either way, because the bench cannot see whether it reached the core before the reset. A store write is presented in the first AHB cycle after the pin rises and must read back after the clear. Ready and grant valid low from the fourth edge, ready within 300 cycles, sequence restart, register reset values, lost heads sent again. ``TOP_STATUS`` answers during the clear.
+     - ``core_rst_n`` alone, 8 cycles, in mid-traffic, once in each core cycle of a write's crossing (offsets 0 to 29). That write must end with OKAY. Answered before the reset took effect, it must read back as the reset value. Answered later, it may read back either way, because the bench cannot see whether it reached the core before the reset. A store write is presented in the first AHB cycle after the pin rises and must read back after the clear. Ready and grant valid low from the fourth edge, ready within 300 cycles, sequence restart, register reset values, lost heads sent again. ``TOP_STATUS`` answers during the clear. Before the last reset, slice 3 is held by XOFF with ``BURST`` at 0xFFFF for 400 cycles, so that its credits fill to that cap. After the reset ``BURST`` must read 0x0800, and with ``PORT_RATE`` at 0x0100 the heads gathered under XOFF may take at most 0x800 bytes plus one byte a cycle since the release plus one packet of 2,047 bytes in the 1,500 cycles after the release. The credit mirror, full at the reset cap, checks every grant of that burst as well.
    * - ``+test=reset_ahb``
      - ``ahb_rst_n`` alone, 8 cycles, in each AHB cycle of a write's crossing. ``ahb_hready`` comes from a model of an interconnect, with transfers to other slaves and random waits of theirs between the block's. A write at the first edge after a fabric reset with a read behind it, a write eight edges into the block's reset behind another slave's transfer, writes and reads at each of edges 1 to 5 after the rise and at random edges of the block's reset with the master running, an idle cycle in the reset, and resets 0 to 13 cycles into a read's and a write's data phase. Every address phase in the slave's reset and every transfer cut off by it must end with the two-cycle ERROR, a write in the reset must leave the register as it was, an OKAY write must show its value and an OKAY read must return the register. Traffic goes on without a lost grant or a sequence restart.
    * - ``+test=reset_both``
      - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,247 flops (run 052), so the first 4,096 cycles fill every chain of the netlist.
    * - ``+test=backpressure``
-     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low. Then a burst of new heads for a slice that holds a reserve, twice, each from a core reset with the workload run's 48 subscribers a slice, all four queues backlogged and 192 heads a slice installed under XOFF, 600 cycles before the release. The traffic manager sends each next head one cycle after its grant is taken, first from one queue of messages that the ports take in order as they come free (lowest port first, ready high), then on port (slice + subscriber + queue) mod 3. At the start of the third of four windows of 3,000 cycles, 64 idle queues of slice 0 (16 further subscribers) get one head each, all offered at once. Every slice must give 1,000 grants in each window and lose no frame. The run prints each slice's grants in each window, and how many heads of slice 0's sustained queues were accepted and not granted when the burst was offered and at the lowest point of its window.
+     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Once the flood is granted, slice 0 is flooded again, and this time each of those heads is moved to the front of a port every 24 cycles, the port turning by slice and round. It is then accepted while every input buffer holds older messages of slice 0, and the same 30-cycle bound applies. At least 28 heads must meet the second flood this way. The first flood keeps its heads behind it, so that its rate check sees the ports carry slice 0 alone. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low. Then a burst of new heads for a slice that holds a reserve, twice, each from a core reset with the workload run's 48 subscribers a slice, all four queues backlogged and 192 heads a slice installed under XOFF, 600 cycles before the release. The traffic manager sends each next head one cycle after its grant is taken, first from one queue of messages that the ports take in order as they come free (lowest port first, ready high), then on port (slice + subscriber + queue) mod 3. At the start of the third of four windows of 3,000 cycles, 64 idle queues of slice 0 (16 further subscribers) get one head each, all offered at once. Every slice must give 1,000 grants in each window and lose no frame. The run prints each slice's grants in each window, and how many heads of slice 0's sustained queues were accepted and not granted when the burst was offered and at the lowest point of its window.
    * - ``+test=xoff``
      - The high class stopped on ports 0 to 3 while the other classes keep the port at full rate, every class stopped, and the high class released alone (first grant within 16 cycles). Random XOFF on ports 4 to 7. No grant of a stopped class later than 16 cycles.
    * - ``+test=config_race``
@@ -284,12 +284,19 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
      - odd subscribers with a ``tau`` of 256 cycles and peak shift 2 in the top's ``profiles``
    * - the free E0 edge of a ``SUB`` access ignored
      - ``SUB`` accesses timed against a register read under a head-update flood in the top's ``config_race``
+   * - slice 6 taken as the target of port 1's slot 1 in the dispatcher's ordering compare, so that a head for slice 6 waits behind an older message for slice 0
+     - heads for slices 1 to 7 moved to the front of a port during the second flood in the top's ``backpressure``
 
 The survivors of the top's draw over all modules need time that the short runs cannot give, or change no output:
 
 - the age-2 rule of the peak bucket (the constant 2 of the age case inverted in ``u_slice4``), which needs 2^23 cycles (the long bench, outside sign-off);
 - bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;
-- the reset term of the credit clock gate in ``u_slice3`` stuck at 0. The gate then stays shut through a reset only while every shaper of the slice is full and nothing is charged. A credit left at the cap of another ``BURST`` reaches the reset cap at the reset rate within three frames, long before the store clear ends and the first decision is made, so no output changes.
+- the reset term of the credit clock gate in ``u_slice3`` stuck at 0. The ``BURST`` register is reset at the first edge of the slice's reset, so from the second edge every credit that sat at another cap differs from the new cap, the gate opens and the credits take their reset value while the reset still lasts. A slice's reset lasts at least eight cycles. The reset case of ``reset_core`` above gives the same output on a copy of the RTL with this mutation as on the RTL (3,808 bytes in the 1,499 cycles after the release, against a bound of 5,594);
+- the count of heads held by ``u_slice0`` (in the spine) with bit 8 inverted in its guard against counting below 0. The count then skips a decrement only for a grant while it stands at 256, which needs more than 256 heads in one slice, and counts below 0 only for a grant that no head was taken for, which the traffic manager's contract excludes. Only the ``shaper`` run comes near 256, with up to 256 heads of a slice accepted at the ports and not yet granted.
+
+The top's draw in control logic also keeps the guard against counting past 2,047 in the spine beside ``u_slice4`` stuck at 1. Under the contract the count stays within 1,024, so the guard never acts.
+
+For these two guards we placed each mutation by hand in its own spine stage of a copy of the RTL, built the top bench as sign-off builds it and ran all twelve runs with ``+verbose`` at the same seed on each copy and on the RTL. Every grant (cycle, port, subscriber, queue, wire length and sequence) and every other line of the bench came out the same in all twelve runs, 531,704 grants in all. A slice that holds more than 256 heads, which the contract allows, could still meet the first of them, and no run of ours sets that up.
 
 The top's draw in control logic kept four survivors in run 024. We placed each mutation by hand in its own slice instance of a copy of the RTL, built the top bench as sign-off builds it, and ran it from a start of zeros, of ones and of random values. Two of them now fail a run, and the unchanged RTL passes every run:
 
