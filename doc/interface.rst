@@ -165,7 +165,7 @@ Each slice has a head-update FIFO of 12 messages ahead of it, and installs one h
 
 With a reserve in every slice, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or of the subscriber, at random for each message, or as the first port that can take it. Frames are lost in these cases:
 
-- After a core reset, when the traffic manager sends every head, the slices grant below full rate until the recovery ends. With 192 backlogged queues a slice, the cycle model of the enqueue path (*Plan*, Head-update FIFO) gives 189 to 329 grants a slice in the first 3,000 cycles, at worst 816 grants in a later window of 3,000 cycles with the port at random and 349 with the port by a hash of the queue, and every slice back at a grant a frame within 15,000 and 27,000 cycles.
+- After a core reset, when the traffic manager sends every head, the slices grant below full rate until the recovery ends. With 192 backlogged queues a slice, the cycle model of the enqueue path (*Plan*, Head-update FIFO) gives 189 to 329 grants a slice in the first 3,000 cycles, at worst 816 grants in a later window of 3,000 cycles with the port at random and 349 with the port by a hash of the queue, and every slice back at a grant a frame within 15,000 cycles at a random port and 27,000 cycles by hash.
 - Heads that keep waiting for a slice that holds a reserve, after a burst of new heads or after configuration holds of its head updates, cost frames once they make another slice miss one. The recovery then costs the held slices up to one frame in three while their FIFOs drain.
 - A slice that lets a frame pass for another reason (its heads held by XOFF or a shaper, or too few queues to fill its frames) while another FIFO holds 10 messages also starts a recovery, which costs the backed-up slice up to one frame in three while its FIFO drains.
 - A slice that holds fewer than 32 heads when its FIFO fills to 10, for example one with few queues that gets a burst of new heads, is held whatever the port choice.
