@@ -357,7 +357,7 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 69
      - Credit hold of revision 3.1 as first drafted (only a short slice with a backed-up FIFO starts the recovery): 48 queues a slice, 64 new heads for slice 0 by hash. Slice 0 keeps 44 heads and is never held, its waiting heads never drain, and the other slices' heads queue behind them at the ports. Their FIFOs stay nearly empty, so none backs up and no recovery starts: 12,959 frames lost over 45,000 cycles, last window 857, for good. The hold on fill alone lost 394.
      - High
-     - A slice that lets a frame pass with a grant credit, an empty FIFO and a grant within the last 32 cycles, while another FIFO holds 10 messages, also starts a recovery. Model: 411 to 498 frames lost at hash, first port free or random, full rate from cycle 9,000.
+     - A slice that lets a frame pass with a grant credit, an empty FIFO and a grant within the last 31 cycles, while another FIFO holds 10 messages, also starts a recovery. Model: 411 to 498 frames lost at hash, first port free or random, full rate from cycle 9,000.
      - ``scripts/enqueue_model.py --queues 48 --burst 64``; not in the top bench, whose cases have 192 queues a slice
    * - 70
      - The count includes heads that cannot be granted (a class under XOFF or ``XOFF_FORCE``, subscribers waiting in the calendar). With 40 such heads in every slice and 64 new heads for slice 0 at a random port, every count stays at 40 or more, no slice is short, and the block loses 6,761 frames for good.

@@ -160,7 +160,7 @@ Messages from one port for one slice are delivered in the order of acceptance. A
 Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. The heads that a slice holds (messages taken from its FIFO less grants issued) are its reserve, and fewer than 32 is a short reserve. Heads that the traffic manager has sent and the slice has not taken wait in its FIFO and, beyond 12, at the ports, where a port that keeps its messages in order also holds up the other slices' messages behind them. The top keeps grant credits (see Flow control) by these rules:
 
 - A slice whose FIFO fills to 10 messages while its reserve is short rebuilds its reserve. Until its FIFO drains to 4 it grants in at most two frames of three, while it still installs a head every frame.
-- Such a slice puts the block in recovery. So does a slice that lets a frame pass without a decision while it holds a grant credit, its FIFO is empty and it granted within the last 32 cycles, when another slice's FIFO holds 10 messages. During a recovery every slice whose FIFO fills to 10 messages is held in the same way until it drains to 4, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last of those FIFOs has drained to 4.
+- Such a slice puts the block in recovery. So does a slice that lets a frame pass without a decision while it holds a grant credit, its FIFO is empty and it granted within the last 31 cycles, when another slice's FIFO holds 10 messages. During a recovery every slice whose FIFO fills to 10 messages is held in the same way until it drains to 4, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last of those FIFOs has drained to 4.
 - Outside a recovery a slice with a reserve of 32 heads or more is never held. It decides in every frame in which it has a requesting subscriber and a grant credit, also while a burst of new heads or a bunching of messages waits in its FIFO and at the ports.
 
 With a reserve in every slice, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or of the subscriber, at random for each message, or as the first port that can take it. Frames are lost in these cases:

@@ -306,7 +306,7 @@ A full FIFO means that more heads wait for the slice than it installs. Because i
 
 - The spine stage beside each slice counts the heads that the slice holds, messages taken from the FIFO less grants issued (11 bits, saturating, since each queue has at most one head outstanding). Fewer than 32 is a short reserve. A slice that holds 32 heads can grant for about 28 frames (84 cycles) without an install, three times the 27-cycle gap that the FIFO rides out.
 - When the FIFO fills to 10 entries while the reserve is short, the stage keeps up to two of the slice's returned grant credits until the FIFO drains to 4, and then hands them back. With two credits fewer the slice decides in at most two frames of three (the grant credit loop is three frames), while it still installs one head every frame, so the reserve grows by one every three frames.
-- The stage also follows the slice's grant credits (one cycle early on a return, one cycle late on a grant). A slice that holds two or more for six cycles without a grant has let a frame pass with a credit in hand. If its FIFO is empty and it granted within the last 32 cycles, it is short of heads that are on their way.
+- The stage also follows the slice's grant credits (one cycle early on a return, one cycle late on a grant). A slice that holds two or more for six cycles without a grant has let a frame pass with a credit in hand. If its FIFO is empty and it granted within the last 31 cycles, it is short of heads that are on their way.
 - A short slice with a backed-up FIFO, or a slice that let a frame pass so while another FIFO holds 10 messages, starts a recovery for the whole block. During a recovery every FIFO that fills to 10 is held in the same way, whatever its slice's reserve, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last backed-up FIFO has drained to 4. Each stage sends registered flags to a small block in the top that ORs them and keeps the quiet count, and each stage registers the recovery flag again, so no path crosses the spine in one cycle.
 - Outside a recovery a slice that holds 32 heads or more is never held, so a burst of new heads or a bunching of messages costs it no frame.
 
