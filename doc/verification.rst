@@ -284,10 +284,8 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
      - odd subscribers with a ``tau`` of 256 cycles and peak shift 2 in the top's ``profiles``
    * - the free E0 edge of a ``SUB`` access ignored
      - ``SUB`` accesses timed against a register read under a head-update flood in the top's ``config_race``
-   * - slice 6 taken as the target of port 1's slot 1 in the dispatcher's ordering compare, so that a head for slice 6 waits behind an older message for slice 0
-     - heads for slices 1 to 7 moved to the front of a port during the second flood in the top's ``backpressure``
 
-The survivors of the top's draw over all modules need time that the short runs cannot give, or change no output:
+Sign-off's draw of revision 3.1's top (runs 053 and 054) catches 25 of 30 over all modules, below the bar of 85%, and its failure stands in ``tb/pending``. One survivor, in the dispatcher's ordering compare, takes the message in port 1's slot 1 as a message for slice 6 as well, so that it waits behind an older message for slice 6 in another buffer. The second flood of ``backpressure`` moves heads for slices 1 to 7 to the front of the ports while slice 0 is flooded, and caught a hand-made copy of the RTL in which a head for slice 6 waits behind port 1's slot 1, the mirror case, but not sign-off's mutant: the older message must be one for a full slice 6, which no run sets up. The other survivors of the draw over all modules need time that the short runs cannot give, or change no output:
 
 - the age-2 rule of the peak bucket (the constant 2 of the age case inverted in ``u_slice4``), which needs 2^23 cycles (the long bench, outside sign-off);
 - bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;

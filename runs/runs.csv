@@ -108,3 +108,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 052,2026-12-26,2c6eb28,hqs_top,global route,,,,1,,,,84 flops and M2 reserve 0.10: capacity 14 usage 16 at the same gcell; stopped; the reserve was taken back
 052,2026-12-26,2c6eb28,hqs_top,route,59.8,0,14.0,1,0,,,82 flops after each slice chain (settings of 495bf0d): one gcell one track over in global route; 0 violations; own checks pass; flat +25.2 ps setup and +14.0 ps hold
 053,2026-12-26,86204ee,hqs_top,signoff,66.3,0,13.2,1,0,,18261,--record in the working tree: SIGNOFF FAIL on mutants only (25 of 30 caught; control 17 of 20); 28 passed; figures written to runs/signoff.csv
+054,2026-12-26,86204ee,hqs_slice,signoff,32.5,0,11.7,,0,,,release run from a fresh clone: SIGNOFF PASS under the release bars; 28 passed; record equal to run 048; own checks and hand-off views built in the same clone
+054,2026-12-26,71a170f,hqs_top,signoff,66.3,0,13.2,1,0,,18261,release run in the same clone after the slice's: SIGNOFF FAIL on mutants only (25 of 30 caught); 28 passed; record equal to run 053
