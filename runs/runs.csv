@@ -110,3 +110,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 053,2026-12-26,86204ee,hqs_top,signoff,66.3,0,13.2,1,0,,18261,--record in the working tree: SIGNOFF FAIL on mutants only (25 of 30 caught; control 17 of 20); 28 passed; figures written to runs/signoff.csv
 054,2026-12-26,86204ee,hqs_slice,signoff,32.5,0,11.7,,0,,,release run from a fresh clone: SIGNOFF PASS under the release bars; 28 passed; record equal to run 048; own checks and hand-off views built in the same clone
 054,2026-12-26,71a170f,hqs_top,signoff,66.3,0,13.2,1,0,,18261,release run in the same clone after the slice's: SIGNOFF FAIL on mutants only (25 of 30 caught); 28 passed; record equal to run 053
+052,2026-12-26,2c6eb28,hqs_top,placement,,,,,,,,copy outside the repository with the slice chains' walks kept to the spine and 86 flops after each slice chain: failed at stitching (FLW-0944 no free scan flop for chain 0 after the first global placement); not taken
