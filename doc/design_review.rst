@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing. Rows 69 to 79 come from a review of revision 3.1's credit hold, which spares a slice that holds a reserve, by a reviewer who had no part in it, worked through with the cycle model, a variant of it with per-slice queue counts, heads that cannot be granted and held installs, and a directed simulation of the spine stage.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing. Rows 69 to 79 come from a review of revision 3.1's credit hold, which spares a slice that holds a reserve, by a reviewer who had no part in it, worked through with the cycle model, a variant of it with per-slice queue counts, heads that cannot be granted and held installs, and a directed simulation of the spine stage. Rows 80 to 89 come from a review of a first draft of a narrower credit hold, which holds a slice only while its messages stall a port or other slices lose their reserve, by a reviewer who had no part in it, worked through with the cycle model and a variant of it; the draft is not released (run 055), and each row says what a later draft changed.
 
 .. list-table::
    :header-rows: 1
@@ -408,4 +408,54 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
      - The plan said the model's credit loop of 7 cycles is longer than the RTL's, which is also 7, and did not list what the model leaves out.
      - Low
      - The plan gives the model's timing against the RTL's and what it leaves out.
+     - Review only
+   * - 80
+     - A victim slice that never held 32 heads never starts a recovery (first draft of the narrower hold). Slice 7 with 8, 16, 24 or 30 queues, 64 single-packet heads for slice 0 by hash: slice 0 keeps 148 heads and is never held, slice 7's messages wait behind slice 0's at the ports, and it gives 174 to 667 grants a window to cycle 60,000. Revision 3.1's rule is back at full rate by cycle 9,000.
+     - High
+     - Open. The later draft starts a recovery on a slice that has fallen 8 heads below its highest count and misses installs in several periods in a row; in the cycle model slices of 8 and 24 queues are back at full rate by cycle 9,000. The draft is not released.
+     - Cycle model with ``--slice-queues 7:24`` and ``7:8`` (run 055); not in the bench
+   * - 81
+     - The flag that a slice has held 32 heads never clears, so a slice loaded once and then run on two queues starts recoveries whenever a FIFO is backed up, as revision 3.1's missed-frame start did (333 to 336 frames of slices 0 to 6).
+     - High
+     - Open. The later draft counts only a slice that has fallen 8 heads below its highest count while it misses installs; the reviewer's case of a slice cut to two queues was not run against it.
+     - Review's variant of the model only
+   * - 82
+     - The heads count includes heads held by XOFF, so a slice whose grantable heads are spent looks full: 144 heads under XOFF and 48 backlogged queues of one class at a random port lose 835 to 1,496 frames with no recovery.
+     - High
+     - Open. Counting heads per class, leaving out classes under XOFF, was proposed and not tried.
+     - Review's variant of the model only
+   * - 83
+     - At a random port the draft misses the bar of no window below 923: 7 of 20 seeds with single-packet heads and 17 of 20 with backlogged new queues, worst 885 and 875; the fill rule gives 919 to 940 and 901 to 929.
+     - High
+     - Open. The recovery comes after the other slices' reserves have started to fall, and then drains every slice's waiting heads. The top bench's ``burst_random`` fails on some traffic streams with the later draft too (run 055).
+     - ``burst_random`` (``make top-bursts``); cycle model, seeds 1 to 20
+   * - 84
+     - A drift start on the sum of heads cannot tell ending traffic from waiting heads: a slowly falling load on four slices and a burst for slice 0 start recoveries that cost slices 0 to 3 up to 230 frames.
+     - High
+     - Open. The later draft counts missed installs rather than a falling sum; not run against this case.
+     - Review's variant of the model only
+   * - 85
+     - Two bursts at the first free port start a drift recovery that loses 871 to 882 frames where no hold loses none.
+     - High
+     - Open. The later draft lost none in this case in the cycle model (``--burst-slices 0,1``).
+     - Cycle model (run 055)
+   * - 86
+     - A slice of 24 queues with a burst of 16 is still held at a random port: 987 to 989 grants in the burst window.
+     - Medium
+     - Open. The later draft counts a port as stalled for a slice only when the held message is for another slice with a short reserve; the model then loses none.
+     - Cycle model at a random port (run 055)
+   * - 87
+     - After a core reset at a random port, seeds 1 to 20 give first windows of 174 and 206 and full rate as late as cycle 24,000, outside the figures that the specification gives from seeds 1 to 3.
+     - Medium
+     - Open. The specification's figures should be given over more seeds, with their spread.
+     - Cycle model, seeds 1 to 20
+   * - 88
+     - The draft adds one-cycle paths across the spine (short flags to the west column's multiplexer, blocking flags to every stage, an adder tree over 88 count bits).
+     - Medium
+     - The later draft registers the flags at both ends and drops the adder tree. Not laid out.
+     - Flat timing, once laid out
+   * - 89
+     - The model differs from the RTL in its missed-frame timing, its register delays and where it sees offered messages, and lacks heads that cannot be granted, falling loads and changing queue counts.
+     - Low
+     - Open. The plan should state how the model's timing differs from the RTL's.
      - Review only

@@ -111,3 +111,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 054,2026-12-26,86204ee,hqs_slice,signoff,32.5,0,11.7,,0,,,release run from a fresh clone: SIGNOFF PASS under the release bars; 28 passed; record equal to run 048; own checks and hand-off views built in the same clone
 054,2026-12-26,71a170f,hqs_top,signoff,66.3,0,13.2,1,0,,18261,release run in the same clone after the slice's: SIGNOFF FAIL on mutants only (25 of 30 caught); 28 passed; record equal to run 053
 052,2026-12-26,2c6eb28,hqs_top,placement,,,,,,,,copy outside the repository with the slice chains' walks kept to the spine and 86 flops after each slice chain: failed at stitching (FLW-0944 no free scan flop for chain 0 after the first global placement); not taken
+055,2026-12-26,47e6c92,hqs_top,bench and model,,,,,,,,top bench burst cases fail on revision 3.1 (burst_mix 16 errors; burst_random 39); SUB read and slot-1 tests fail on the faulty RTL and pass on main; draft hold kept on branch wip-credit-hold fails config_race and some random streams

@@ -11,6 +11,10 @@ GRANT_CREDITS = 4
 GRANT_LOOP = 9
 HELD_MAX = 2
 RECOVERY_QUIET = 128
+LEAK_PERIOD = 255
+LEAK_PERIODS = 4
+LEAK_MARGIN = 8
+FALL_STEP = 2
 
 
 def choose_port(policy, rng, slice_index, token):
@@ -27,7 +31,9 @@ def choose_port(policy, rng, slice_index, token):
 
 
 def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, burst, reserve_mark, jitter, queues,
-        install_hold):
+        install_hold, rule="mark", slice_queues=None, burst_packets=0, burst_slices=(0,)):
+    slice_queues = slice_queues or {}
+    counts = [slice_queues.get(s, queues) for s in range(SLICES)]
     rng = random.Random(seed)
     manager = [collections.deque() for _ in range(PORTS)]
     shared = collections.deque()
@@ -47,6 +53,14 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
     quiet = 0
     missed = [False] * SLICES
     last_grant = [-WINDOW] * SLICES
+    falls = 0
+    leaks = 0
+    leaked = 0
+    waiting = [False] * SLICES
+    peak = [0] * SLICES
+    misses = [0] * SLICES
+    fell_before = [False] * SLICES
+    single = set()
     age = 0
 
     def send(s, token):
@@ -59,7 +73,7 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
     # RESERVE
     # Heads beyond the reserve wait at the traffic manager, as after an XOFF hold that ended early.
     for s in range(SLICES):
-        for token in range(queues):
+        for token in range(counts[s]):
             if token < reserve:
                 installed[s].append((0, token))
                 heads[s] += 1
@@ -93,7 +107,48 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                     backlog[s] = True
                 elif len(fifos[s]) <= low:
                     backlog[s] = False
-        if reserve_mark is not None:
+        if rule == "ports":
+            # A full buffer stalls its port for a slice while the traffic manager offers it a message for
+            # another slice with a short reserve, or while no port can take one. A slice blocks while a
+            # buffer that is stalled for it holds one of its messages.
+            offered = [manager[p][0][0] if not ready[p] and manager[p] else None for p in range(PORTS)]
+            blocking = [any(not ready[p] and (not any(ready) or (offered[p] is not None and offered[p] != s
+                                                               and heads[offered[p]] < reserve_mark))
+                            and any(e[1] == s for e in buffers[p]) for p in range(PORTS))
+                        for s in range(SLICES)]
+            # A slice that holds 8 heads fewer than it has held leaks a head when it misses an install while
+            # one of its messages sits in a full buffer or is offered to a port that cannot take it. Leaks
+            # in each of three periods of 255 cycles show waiting heads that do not clear at the ports.
+            for s in range(SLICES):
+                peak[s] = max(peak[s], heads[s])
+            waiting = [heads[s] + LEAK_MARGIN <= peak[s] and heads[s] < reserve_mark
+                       and any(not ready[p] and (offered[p] == s or any(e[1] == s for e in buffers[p]))
+                               for p in range(PORTS))
+                       for s in range(SLICES)]
+            quiet = 0 if any(backlog) else quiet + 1
+            if cycle % LEAK_PERIOD == 0:
+                fell = [count >= FALL_STEP for count in misses]
+                falls = falls + 1 if any(a and b for a, b in zip(fell, fell_before)) else 0
+                fell_before = fell
+                misses = [0] * SLICES
+                leaks = leaks + 1 if leaked else 0
+                leaked = 0
+            starved = any(backlog[s] and heads[s] < reserve_mark and blocking[s] for s in range(SLICES))
+            if starved or falls >= LEAK_PERIODS - 1 or leaks >= LEAK_PERIODS:
+                recovery = True
+                falls = 0
+                leaks = 0
+            elif quiet >= RECOVERY_QUIET:
+                recovery = False
+            for s in range(SLICES):
+                if not backlog[s]:
+                    armed[s] = False
+                elif recovery or (heads[s] < reserve_mark and blocking[s]):
+                    armed[s] = True
+                if held[s] and not armed[s]:
+                    held[s] -= 1
+                    grant_credits[s] += 1
+        elif reserve_mark is not None:
             quiet = 0 if any(backlog) else quiet + 1
             short = any(backlog[s] and heads[s] < reserve_mark for s in range(SLICES))
             hungry = any(missed[s] and not fifos[s] and cycle - last_grant[s] < 32 for s in range(SLICES))
@@ -101,7 +156,7 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                 recovery = True
             elif quiet >= RECOVERY_QUIET:
                 recovery = False
-        for s in range(SLICES):
+        for s in range(SLICES if rule != "ports" else 0):
             if not backlog[s]:
                 armed[s] = False
             elif reserve_mark is None or heads[s] < reserve_mark or recovery:
@@ -113,8 +168,11 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
         # BURST
         # New heads for queues of slice 0 that had none, all at once.
         if burst and cycle == 2 * WINDOW:
-            for token in range(queues, queues + burst):
-                send(0, token)
+            for b in burst_slices:
+                for token in range(counts[b], counts[b] + burst):
+                    send(b, token)
+                    if burst_packets:
+                        single.add((b, token))
 
         # SLICES
         # One pop and one decision a frame. A head is grantable two frames after its install, and the
@@ -126,6 +184,10 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                     installed[s].append((cycle + 6, fifos[s].popleft()))
                     heads[s] += 1
                     events[cycle + 4].append(("credit", s, None))
+                elif not skip and heads[s] + LEAK_MARGIN <= peak[s]:
+                    misses[s] += 1
+                    if waiting[s]:
+                        leaked += 1
                 missed[s] = grant_credits[s] > 0
                 for index, (visible, token) in enumerate(installed[s]):
                     if visible <= cycle and grant_credits[s]:
@@ -138,7 +200,8 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                             grants[s][cycle // WINDOW] += 1
                         last_grant[s] = cycle
                         delay = 7 + (rng.randrange(2) if jitter else 0)
-                        events[cycle + delay].append(("message", s, token))
+                        if (s, token) not in single:
+                            events[cycle + delay].append(("message", s, token))
                         break
 
         # DISPATCHER
@@ -186,23 +249,44 @@ def main():
     parser.add_argument("--install-hold", type=int, default=0, metavar="FRAMES",
                         help="slice 0 skips one install every so many frames, as for configuration")
     parser.add_argument("--burst", type=int, default=0, help="new heads for slice 0 at cycle 6,000")
+    parser.add_argument("--burst-slices", default="0", help="slices that get the burst, comma-separated")
+    parser.add_argument("--burst-packets", type=int, choices=[0, 1], default=0,
+                        help="1: each new queue of the burst holds one packet; 0: it stays backlogged")
+    parser.add_argument("--rule", choices=["mark", "ports"], default="mark",
+                        help="mark: revision 3.1's reserve mark and recovery; ports: a hold only on a slice "
+                             "whose messages stall a port")
+    parser.add_argument("--slice-queues", nargs="*", default=[], metavar="SLICE:QUEUES",
+                        help="backlogged queues of single slices")
+    parser.add_argument("--judge", default="0-7", metavar="FIRST-LAST", help="slices that the figures count")
+    parser.add_argument("--show", action="store_true", help="print every window of every slice")
     args = parser.parse_args()
+    slice_queues = {int(a): int(b) for a, b in (item.split(":") for item in args.slice_queues)}
+    low, high = (int(x) for x in args.judge.split("-"))
     marks = None if args.no_hold else args.backlog
     mark = None if args.fill_only else args.reserve_mark
     grants, reserves = run(args.policy, args.fifo_depth, args.buffer_slots, args.reserve, args.cycles, args.seed,
-                           marks, args.burst, mark, args.jitter, args.queues, args.install_hold)
+                           marks, args.burst, mark, args.jitter, args.queues, args.install_hold, args.rule,
+                           slice_queues, args.burst_packets, tuple(int(b) for b in args.burst_slices.split(",")))
+    if args.show:
+        for s, row in enumerate(grants):
+            print(f"slice {s}: " + " ".join(str(count) for count in row))
+    grants = grants[low:high + 1]
+    reserves = reserves[low:high + 1]
 
     # The first window holds the start, so the figures are taken from the second window on, and the first
     # is given apart.
     first = min(row[0] for row in grants)
     measured = [row[1:] for row in grants]
     worst = min(min(row) for row in measured)
-    share = sum(map(sum, measured)) / (SLICES * len(measured[0]) * WINDOW / 3)
+    share = sum(map(sum, measured)) / (len(measured) * len(measured[0]) * WINDOW / 3)
     last = min(row[-1] for row in grants)
     short = [w + 1 for w in range(1, len(grants[0])) if min(row[w] for row in grants) < WINDOW // 3]
     settled = f"last short window ends at cycle {short[-1] * WINDOW}" if short else "no short window"
-    hold = "off" if marks is None else f"{marks} {'fill only' if mark is None else f'mark {mark}'}"
-    lost = SLICES * len(measured[0]) * WINDOW // 3 - sum(map(sum, measured))
+    hold = "off" if marks is None else f"{marks} {'fill only' if mark is None else f'{args.rule} {mark}'}"
+    extra = " ".join(f"slice {k} queues {v}" for k, v in slice_queues.items())
+    if extra or args.burst_packets or args.judge != "0-7":
+        hold += f" ({extra}{' burst of single packets' if args.burst_packets else ''} slices {args.judge})"
+    lost = len(measured) * len(measured[0]) * WINDOW // 3 - sum(map(sum, measured))
     print(f"policy {args.policy} queues {args.queues} fifo {args.fifo_depth} slots {args.buffer_slots} reserve {args.reserve} "
           f"burst {args.burst}{f' install hold {args.install_hold}' if args.install_hold else ''} hold {hold}, "
           f"seed {args.seed}: first window {first}, frames lost {lost}, worst window {worst} "
