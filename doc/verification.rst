@@ -69,17 +69,31 @@ Top bench
    * - ``+test=reset_both``
      - Both resets at minimum length from the start state, then long, together, in either order with overlap, and after a scan shift in mid-traffic. After each, the same open-loop traffic must give the same grants on the same cycles as after the first. The shift holds ``scan_en`` high for 5,120 cycles with a square wave of 64-cycle half period on every ``scan_in`` bit. The RTL and the synthesis netlist tie every ``scan_out`` bit low, so either all 34 stay low or, in a stitched netlist, all 34 must rise and fall in the last 1,024 cycles. Gate simulation of the top's stitched netlist takes the slices from their RTL, and there only chains 32 and 33 may move, with chains 0 to 31 low. The longest chain after stitching holds 2,247 flops (run 052), so the first 4,096 cycles fill every chain of the netlist.
    * - ``+test=backpressure``
-     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Once the flood is granted, slice 0 is flooded again, and this time each of those heads is moved to the front of a port every 24 cycles, the port turning by slice and round. It is then accepted while every input buffer holds older messages of slice 0, and the same 30-cycle bound applies. At least 28 heads must meet the second flood this way. The first flood keeps its heads behind it, so that its rate check sees the ports carry slice 0 alone. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low. Then a burst of new heads for a slice that holds a reserve, twice, each from a core reset with the workload run's 48 subscribers a slice, all four queues backlogged and 192 heads a slice installed under XOFF, 600 cycles before the release. The traffic manager sends each next head one cycle after its grant is taken, first from one queue of messages that the ports take in order as they come free (lowest port first, ready high), then on port (slice + subscriber + queue) mod 3. At the start of the third of four windows of 3,000 cycles, 64 idle queues of slice 0 (16 further subscribers) get one head each, all offered at once. Every slice must give 1,000 grants in each window and lose no frame. The run prints each slice's grants in each window, and how many heads of slice 0's sustained queues were accepted and not granted when the burst was offered and at the lowest point of its window.
+     - Grant port 0 held long enough for its credits to run out, eight times, with four grants waiting, or two to four while slice 0's credits may be kept for a backlogged FIFO. Slice 0 flooded with 192 heads on all three ports, one message taken a frame with the ports held by ready, while single heads for slices 1 to 7 must still be granted within 30 cycles. Once the flood is granted, slice 0 is flooded again, and this time each of those heads is moved to the front of a port every 24 cycles, the port turning by slice and round. It is then accepted while every input buffer holds older messages of slice 0, and the same 30-cycle bound applies. At least 28 heads must meet the second flood this way. The first flood keeps its heads behind it, so that its rate check sees the ports carry slice 0 alone. Then slice 6 is flooded on ports 0 and 2 with one head on every queue of 48 further subscribers, offered again after each grant, so that its credits keep both input buffers full. In each of 24 rounds, 48 cycles apart, port 1 takes one head of that flood, which waits there behind the older ones, and in the cycles after it a head for each of the other seven slices. Every one of those heads must be granted within 30 cycles, and in at least 22 rounds the first of them must be accepted in the cycle after the waiting head, which places it in the buffer's second slot. Ports 0 and 2 must be held by ready for more than half of that time. Random ready on ports 4 to 7, which then carry full traffic, and grants held stable while ready is low. Then a burst of new heads for a slice that holds a reserve, twice, each from a core reset with the workload run's 48 subscribers a slice, all four queues backlogged and 192 heads a slice installed under XOFF, 600 cycles before the release. The traffic manager sends each next head one cycle after its grant is taken, first from one queue of messages that the ports take in order as they come free (lowest port first, ready high), then on port (slice + subscriber + queue) mod 3. At the start of the third of four windows of 3,000 cycles, 64 idle queues of slice 0 (16 further subscribers) get one head each, all offered at once. Every slice must give 1,000 grants in each window and lose no frame. The run prints each slice's grants in each window, and how many heads of slice 0's sustained queues were accepted and not granted when the burst was offered and at the lowest point of its window.
    * - ``+test=xoff``
      - The high class stopped on ports 0 to 3 while the other classes keep the port at full rate, every class stopped, and the high class released alone (first grant within 16 cycles). Random XOFF on ports 4 to 7. No grant of a stopped class later than 16 cycles.
    * - ``+test=config_race``
-     - Register map: reset values, field widths, ``SLOT`` below 3, read-only writes, ERROR for sizes, alignment and unmapped offsets. ``SUB[37]`` rewritten 48 times while subscriber 37 is decided every frame, with the write drifting across the frame, and read back. Idle subscribers of bank 0 written and read while slice 1 keeps that bank busy, each within 40 AHB cycles. Then each slice in turn has its grant port held while 192 head updates for one bank arrive at once (bank 1 on slices 0, 1, 4 and 5, bank 0 on the others), so that no decision writes that bank and every frame has a free edge on it. Three idle subscribers of that bank are written and read back, and each access may take at most three AHB cycles more than a register read of the same slice just before it. The run fails if the flood ends before the accesses.
+     - Register map: reset values, field widths, ``SLOT`` below 3, read-only writes, ERROR for sizes, alignment and unmapped offsets. ``SUB[37]`` rewritten 48 times while subscriber 37 is decided every frame, with the write drifting across the frame, and read back. Idle subscribers of bank 0 written and read while slice 1 keeps that bank busy, each within 40 AHB cycles. Then each slice in turn has its grant port held while 192 head updates for one bank arrive at once (bank 1 on slices 0, 1, 4 and 5, bank 0 on the others), so that no decision writes that bank and every frame has a free edge on it. Three idle subscribers of that bank are written and read back, and each access may take at most three AHB cycles more than a register read of the same slice just before it. The run fails if the flood ends before the accesses. Last, slice 0 gets 100 subscribers of bank 0 with eight packets on every queue, the last of them with priority mask 0xF. The four heads of 30 of them are installed under XOFF, the first heads of the other 70 are sent together after the recovery that the first ones started has ended, and XOFF is released 30 cycles later, so that the slice takes a head update from its full FIFO and decides on that bank in every frame. 40 ``SUB`` reads of that bank then follow one another, and each must return the written priority mask and profile. Each read finds no free edge for four frames and then takes the frame that the head-charge unit holds for it, so with the ports held by ready the messages of slice 0 accepted while the reads run must equal the frames less the reads, within 6 for the fill of the FIFO and the input buffers at both ends. In that time the slice must grant in every frame, within the same 6, and every port must be held by ready for more than half of it.
    * - ``+test=one_group``
      - Subscribers 0 to 7 (one group at any ``GROUPS``) on slices 2 and 6: one grant every three cycles and strict priority.
    * - ``+test=calendar``
      - ``SLOT`` = 3 written after the clear, and shaped traffic only from ``now`` = 4,152, after the service due under the reset value. Shaped subscribers whose eligibility falls 62 to 64 slots ahead, so that insertions meet the slot under service, counts against the model, a modelled queue order, and the port and group shapers of slice 3, the port also from the start of traffic. Slices 0 and 5 are saturated by an unshaped filler beside subscribers past the horizon. Over the window of 17,600 cycles each port must lose exactly as many frames as the model has re-checks, each frame at most 600 cycles after its re-check in the model, whose heads arrive earlier. Subscriber 240 of slice 0 is re-checked on its own while members of its group request at normal priority, and subscriber 210 of slice 5 is held by its peak bucket alone under the widest ``tau``.
    * - ``+test=profiles``
      - Every subscriber of all eight slices shaped from ``now`` = 4,152 at ``SLOT`` = 3. Even subscribers have ``tau`` equal to their charge and peak shift 1, so that both buckets take turns. Odd ones wait 0 to 15 laps with a ``tau`` of 256 cycles and peak shift 2, so that their second grant comes early from ``tau`` and, in lap 0, is held back by the peak bucket. Every grant is held to the bucket mirror and the release bound. Two queues at 2,047 bytes charge their deficits to the floor, and one subscriber pays ATM cell tax. On every slice, 1,000-byte packets at an increment of 640 give bit 14 of the charge's second partial product, which alone is worth 2,048 of their 2,504 cycles.
+
+The top bench has two runs beyond sign-off's twelve, which ``make top-bursts`` builds and runs (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``+test=burst_mix``
+     - A burst of new heads for slice 0 beside pools of other sizes, in four parts. Each part starts from a core reset, installs one head of every backlogged queue under XOFF 600 cycles before the release, and sends each next head one cycle after its grant is taken. Packets are 60 to 84 bytes. Grants are counted in five windows of 3,000 cycles, and the burst is offered all at once at the start of the third. Each case runs first from one queue of messages that the ports take as they come free, then on port (slice + subscriber + queue) mod 3. In the first case slices 0 to 6 have 48 subscribers with all four queues backlogged and slice 7 has queue 0 of two subscribers, so that slice 7 lets frames pass with an empty FIFO. Slice 0 gets 64 new heads (16 idle subscribers), and slices 0 to 6 must give 1,000 grants in every window. In the second case slice 0 has 6 subscribers (24 queues, a short reserve that still covers every frame) and the others 48, slice 0 gets 16 new heads, and every slice must give 1,000 grants in every window.
+   * - ``+test=burst_random``
+     - 64 new heads for slice 0 with 48 subscribers a slice, built as in ``burst_mix``, and each message on a port drawn at random. Two traffic seeds (twice ``+seed`` plus 0 and 1) each start from a core reset and run two windows before the burst, the burst window and eight after it. No window of any slice may hold fewer than 923 grants, and the last window of every slice must hold 1,000.
+
+Both runs fail on the present top (run 055), and are listed misses: the credit hold keeps grant credits of slices that hold a reserve once a slice with two queues lets frames pass, holds a slice of 24 queues whose burst fits in its FIFO and the input buffers, and at a random port acts only once other slices have spent their reserve.
 
 Slice bench
 -----------
@@ -285,7 +299,7 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
    * - the free E0 edge of a ``SUB`` access ignored
      - ``SUB`` accesses timed against a register read under a head-update flood in the top's ``config_race``
 
-Sign-off's draw of revision 3.1's top (runs 053 and 054) catches 25 of 30 over all modules, below the bar of 85%, and its failure stands in ``tb/pending``. One survivor, in the dispatcher's ordering compare, takes the message in port 1's slot 1 as a message for slice 6 as well, so that it waits behind an older message for slice 6 in another buffer. The second flood of ``backpressure`` moves heads for slices 1 to 7 to the front of the ports while slice 0 is flooded, and caught a hand-made copy of the RTL in which a head for slice 6 waits behind port 1's slot 1, the mirror case, but not sign-off's mutant: the older message must be one for a full slice 6, which no run sets up. The other survivors of the draw over all modules need time that the short runs cannot give, or change no output:
+Sign-off's draw of revision 3.1's top (runs 053 and 054) caught 25 of 30 over all modules, below the bar of 85%. One survivor, in the dispatcher's ordering compare, takes the message in port 1's slot 1 as a message for slice 6 as well, so that it waits behind an older message for slice 6 in another buffer. The second flood of ``backpressure`` catches the mirror case, in which a head for slice 6 waits behind port 1's slot 1. The flood of slice 6 in the same run puts a head for another slice into port 1's slot 1, behind a waiting head of slice 6, in each of its 24 rounds. On a copy of the RTL with that bit forced for slot 1 of port 1 in the compare alone, the run fails 24 times, once a round, with heads granted 45 cycles after acceptance against the bound of 30, while on the RTL the slowest of those heads takes 27 cycles. The draw with this bench is in run 056. The other survivors of the draw over all modules need time that the short runs cannot give, or change no output:
 
 - the age-2 rule of the peak bucket (the constant 2 of the age case inverted in ``u_slice4``), which needs 2^23 cycles (the long bench, outside sign-off);
 - bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;
