@@ -56,12 +56,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair add cells after it. The spine's cells lie at most 12 um off its centre line, so a pitch of 48 um
 # keeps them within 36 um, and the column's at most 16 um off its centre (its rows reach under the
 # slices' halo), so a pitch of 40 um does. Other rows get an island only where a cell is out of reach
-# (see the plan's Spare cells). The count follows the placement, 29 in all.
+# (see the plan's Spare cells). The count follows the placement, 30 in all.
 export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
 export SPARE_PITCH = 33
 export SPARE_REACH = 36
 export SPARE_LIMIT = 38
-export SPARE_ISLANDS = 29
+export SPARE_ISLANDS = 30
 # An island stands 8 um clear of a slice and of the rows' ends, so that its cells fit beside it.
 export SPARE_KEEPOFF = 8
 export SPARE_MERGE = 15
