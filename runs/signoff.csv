@@ -1,18 +1,18 @@
 name,figure,value
 hqs_slice,bench_force_checks,205
 hqs_slice,bench_grants_checked,103
-hqs_slice,cell_area_um2,7236.87
+hqs_slice,cell_area_um2,7262.58
 hqs_slice,core_area_um2,21143.6
 hqs_slice,die_area_um2,21780
 hqs_slice,excepted_endpoints,0
 hqs_slice,exceptions,1
-hqs_slice,hold_slack_ns,0.0117
+hqs_slice,hold_slack_ns,0.012766
 hqs_slice,period_ns,1.1198
-hqs_slice,power_mw,47.3178
-hqs_slice,setup_slack_ns,0.032518
-hqs_slice,synth_cells,44513
+hqs_slice,power_mw,47.2069
+hqs_slice,setup_slack_ns,0.032644
+hqs_slice,synth_cells,44393
 hqs_slice,timed_endpoints,41781
-hqs_slice,wire_length_um,378329
+hqs_slice,wire_length_um,380462
 hqs_slice_eco,bench_force_checks,205
 hqs_slice_eco,bench_grants_checked,103
 hqs_slice_eco,cell_area_um2,7218.72
