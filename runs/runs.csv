@@ -112,3 +112,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 054,2026-12-26,71a170f,hqs_top,signoff,66.3,0,13.2,1,0,,18261,release run in the same clone after the slice's: SIGNOFF FAIL on mutants only (25 of 30 caught); 28 passed; record equal to run 053
 052,2026-12-26,2c6eb28,hqs_top,placement,,,,,,,,copy outside the repository with the slice chains' walks kept to the spine and 86 flops after each slice chain: failed at stitching (FLW-0944 no free scan flop for chain 0 after the first global placement); not taken
 055,2026-12-26,47e6c92,hqs_top,bench and model,,,,,,,,top bench burst cases fail on revision 3.1 (burst_mix 16 errors; burst_random 39); SUB read and slot-1 tests fail on the faulty RTL and pass on main; draft hold kept on branch wip-credit-hold fails config_race and some random streams
+056,2026-12-26,b51706c,hqs_slice,layout and figures,32.6,0,12.8,,0,,,laid out again from RTL with the SUB read repair; --only record of the main figures; own checks pass; DEF d0ba3f67
+056,2026-12-26,b51706c,hqs_top,layout and figures,87.8,0,12.4,1,0,,18413,revision 3.1 RTL laid out again around the repaired slice; first build failed the floorplan check on 30 spare islands against 29 in the settings; flat +26.6 ps and +11.3 ps; own checks pass; DEF d27b790f
