@@ -299,7 +299,7 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic at each 
    * - the free E0 edge of a ``SUB`` access ignored
      - ``SUB`` accesses timed against a register read under a head-update flood in the top's ``config_race``
 
-Sign-off's draw of revision 3.1's top (runs 053 and 054) caught 25 of 30 over all modules, below the bar of 85%. One survivor, in the dispatcher's ordering compare, takes the message in port 1's slot 1 as a message for slice 6 as well, so that it waits behind an older message for slice 6 in another buffer. The second flood of ``backpressure`` catches the mirror case, in which a head for slice 6 waits behind port 1's slot 1. The flood of slice 6 in the same run puts a head for another slice into port 1's slot 1, behind a waiting head of slice 6, in each of its 24 rounds. On a copy of the RTL with that bit forced for slot 1 of port 1 in the compare alone, the run fails 24 times, once a round, with heads granted 45 cycles after acceptance against the bound of 30, while on the RTL the slowest of those heads takes 27 cycles. The draw with this bench is in run 056. The other survivors of the draw over all modules need time that the short runs cannot give, or change no output:
+Sign-off's draw of revision 3.1's top (runs 053 and 054) caught 25 of 30 over all modules, below the bar of 85%. One survivor, in the dispatcher's ordering compare, takes the message in port 1's slot 1 as a message for slice 6 as well, so that it waits behind an older message for slice 6 in another buffer. The second flood of ``backpressure`` catches the mirror case, in which a head for slice 6 waits behind port 1's slot 1. The flood of slice 6 in the same run puts a head for another slice into port 1's slot 1, behind a waiting head of slice 6, in each of its 24 rounds. On a copy of the RTL with that bit forced for slot 1 of port 1 in the compare alone, the run fails 24 times, once a round, with heads granted 45 cycles after acceptance against the bound of 30, while on the RTL the slowest of those heads takes 27 cycles. With this bench sign-off's draw of the top catches 26 of 30 over all modules and 17 of 20 in control logic (run 057). The other survivors of the draw over all modules need time that the short runs cannot give, or change no output:
 
 - the age-2 rule of the peak bucket (the constant 2 of the age case inverted in ``u_slice4``), which needs 2^23 cycles (the long bench, outside sign-off);
 - bit 24 of the sustained bucket's sum in ``u_slice0`` stuck at 0. No input sets that bit, because the excess stays below 2^23 and the largest stored charge is 2^23, stored as (256, 15). The proof that would replace it does not finish within its minute;

@@ -4,8 +4,8 @@ Credit hold: tests of the hold's scope, and a draft that is not yet sound
 Run 055 wrote top bench cases for the three ways in which revision 3.1's credit hold keeps grants from
 slices that do not need to be held, saw them fail on revision 3.1, and tried a draft of a narrower hold
 in the cycle model and in the bench. The draft is not released: it fails one configuration case and
-misses the bar at a random port on some traffic streams. It is kept on the branch ``wip-credit-hold``
-(commit ``3ec30a1``), not on main.
+misses the bar at a random port on some traffic streams. Its RTL is kept as ``runs/055-credit-hold-draft.patch``
+(``git diff`` of the two changed files against main), not in ``rtl/``.
 
 Tests seen failing on revision 3.1
 ----------------------------------
