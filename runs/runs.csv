@@ -114,3 +114,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 055,2026-12-26,47e6c92,hqs_top,bench and model,,,,,,,,top bench burst cases fail on revision 3.1 (burst_mix 16 errors; burst_random 39); SUB read and slot-1 tests fail on the faulty RTL and pass on main; draft hold kept on branch wip-credit-hold fails config_race and some random streams
 056,2026-12-26,b51706c,hqs_slice,layout and figures,32.6,0,12.8,,0,,,laid out again from RTL with the SUB read repair; --only record of the main figures; own checks pass; DEF d0ba3f67
 056,2026-12-26,b51706c,hqs_top,layout and figures,87.8,0,12.4,1,0,,18413,revision 3.1 RTL laid out again around the repaired slice; first build failed the floorplan check on 30 spare islands against 29 in the settings; flat +26.6 ps and +11.3 ps; own checks pass; DEF d27b790f
+057,2026-12-26,9ea0eea,hqs_slice,release,32.6,0,12.8,,0,,51223,release run from a fresh clone under /work: SIGNOFF PASS with 29 checks; lock judged; record equal to run 056; mutants 29 of 30
+057,2026-12-26,e72fcaf,hqs_top,release,102.6,0,12.0,1,0,,18413,SIGNOFF FAIL: coverage build of the top bench failed to compile across the reset fork; 29 passed
+057,2026-12-26,c27ba4a,hqs_top,release,102.6,0,12.0,1,0,,18413,SIGNOFF PASS with 30 checks; lock levels record judged; mutants 26 of 30; coverage 99.6% and 99.3%; 385.75 mW

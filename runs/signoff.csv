@@ -42,7 +42,7 @@ hqs_top,exceptions,13
 hqs_top,hold_slack_ns,0.012414
 hqs_top,max_delays_ns,1
 hqs_top,period_ns,1.1198
-hqs_top,power_mw,386.438
+hqs_top,power_mw,385.75
 hqs_top,setup_slack_ns,0.08782
 hqs_top,synth_cells,11873
 hqs_top,timed_endpoints,27099
