@@ -29,7 +29,9 @@ The top needed three runs:
      - SIGNOFF FAIL, 29 passed, ``coverage`` in error
      - the coverage build of the top bench failed to compile across the reset fork of the bench's main
        block (``'__Vfork_1__sync' was not declared in this scope``), which the two burst runs had made long
-       enough to be split; the AHB reset's release now runs in a process of its own (``c27ba4a``)
+       enough to be split. Moving the release into a task (``4c54f6e``) still failed in a coverage-only run in the
+       working tree; the AHB reset's release now runs in a process of its own (``c27ba4a``), and a run of the
+       bench and coverage in the working tree built and passed the bench before the release run
    * - ``c27ba4a``
      - SIGNOFF PASS, 30 passed
      - ``SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``

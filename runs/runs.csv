@@ -117,3 +117,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 057,2026-12-26,9ea0eea,hqs_slice,release,32.6,0,12.8,,0,,51223,release run from a fresh clone under /work: SIGNOFF PASS with 29 checks; lock judged; record equal to run 056; mutants 29 of 30
 057,2026-12-26,e72fcaf,hqs_top,release,102.6,0,12.0,1,0,,18413,SIGNOFF FAIL: coverage build of the top bench failed to compile across the reset fork; 29 passed
 057,2026-12-26,c27ba4a,hqs_top,release,102.6,0,12.0,1,0,,18413,SIGNOFF PASS with 30 checks; lock levels record judged; mutants 26 of 30; coverage 99.6% and 99.3%; 385.75 mW
+056,2026-12-26,26a370f,hqs_top,route,87.8,0,12.4,1,0,,,first top build around the repaired slice: routed clean; floorplan check failed on 30 spare islands against 29 in the settings; settings changed to 30 in b51706c
+056,2026-12-26,47e6c92,hqs_slice,signoff --only,32.6,0,12.8,,,,44393,--only bench size placement routing power slack exceptions constrained --record: 8 passed; figures written
+056,2026-12-26,26a370f,hqs_top,signoff --only,87.8,0,12.4,,,,11873,--only bench size placement routing power slack exceptions constrained --record: 8 passed; power 7.99 mW without the slices was not kept in runs/signoff.csv
+056,2026-12-26,9ea0eea,hqs_top,signoff --only mutants,,,,,,,,SIGNOFF FAIL only because nothing failed under the pending row: 26 of 30 caught; the row was removed in e72fcaf
+057,2026-12-26,9ea0eea,hqs_top,release,,,,,,,,started by make signoff after the slice's run; stopped by hand since tb/pending still held the mutant row
+057,2026-12-26,4c54f6e,hqs_top,signoff --only coverage,,,,,,,,coverage build still failed to compile across the reset fork with the release in a task; the fork was replaced in c27ba4a
+057,2026-12-26,c27ba4a,hqs_top,signoff --only bench coverage,,,,,,,,working tree: bench passed and the coverage build compiled; stopped during coverage to free the cores for the release run
