@@ -34,7 +34,11 @@ The cases run in ``+test=burst_mix`` and ``+test=burst_random`` (*Verification*,
 
 Traffic seeds 2 to 13 all fail at a random port, with the lowest window 842 to 902, first short 12,000 to
 18,000 cycles after the burst. ``burst_mix`` ended with ``BENCH FAIL 16 errors`` and ``burst_random``
-with ``BENCH FAIL 39 errors``.
+with ``BENCH FAIL 39 errors``. ``make top-bursts`` on main at revision 3.2, whose top RTL is revision
+3.1's, gives the same::
+
+    top bench burst_mix: last line: BENCH FAIL 16 errors
+    top bench burst_random: last line: BENCH FAIL 39 errors
 
 Two further tests went into sign-off's runs, and pass on main:
 

@@ -112,14 +112,14 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 054,2026-12-26,71a170f,hqs_top,signoff,66.3,0,13.2,1,0,,18261,release run in the same clone after the slice's: SIGNOFF FAIL on mutants only (25 of 30 caught); 28 passed; record equal to run 053
 052,2026-12-26,2c6eb28,hqs_top,placement,,,,,,,,copy outside the repository with the slice chains' walks kept to the spine and 86 flops after each slice chain: failed at stitching (FLW-0944 no free scan flop for chain 0 after the first global placement); not taken
 055,2026-12-26,47e6c92,hqs_top,bench and model,,,,,,,,top bench burst cases fail on revision 3.1 (burst_mix 16 errors; burst_random 39); SUB read and slot-1 tests fail on the faulty RTL and pass on main; draft hold kept on branch wip-credit-hold fails config_race and some random streams
-056,2026-12-26,b51706c,hqs_slice,layout and figures,32.6,0,12.8,,0,,,laid out again from RTL with the SUB read repair; --only record of the main figures; own checks pass; DEF d0ba3f67
+056,2026-12-26,47e6c92,hqs_slice,layout and figures,32.6,0,12.8,,0,,,laid out again from RTL with the SUB read repair; --only record of the main figures; own checks pass; DEF d0ba3f67
 056,2026-12-26,b51706c,hqs_top,layout and figures,87.8,0,12.4,1,0,,18413,revision 3.1 RTL laid out again around the repaired slice; first build failed the floorplan check on 30 spare islands against 29 in the settings; flat +26.6 ps and +11.3 ps; own checks pass; DEF d27b790f
 057,2026-12-26,9ea0eea,hqs_slice,release,32.6,0,12.8,,0,,51223,release run from a fresh clone under /work: SIGNOFF PASS with 29 checks; lock judged; record equal to run 056; mutants 29 of 30
 057,2026-12-26,e72fcaf,hqs_top,release,102.6,0,12.0,1,0,,18413,SIGNOFF FAIL: coverage build of the top bench failed to compile across the reset fork; 29 passed
 057,2026-12-26,c27ba4a,hqs_top,release,102.6,0,12.0,1,0,,18413,SIGNOFF PASS with 30 checks; lock levels record judged; mutants 26 of 30; coverage 99.6% and 99.3%; 385.75 mW
-056,2026-12-26,26a370f,hqs_top,route,87.8,0,12.4,1,0,,,first top build around the repaired slice: routed clean; floorplan check failed on 30 spare islands against 29 in the settings; settings changed to 30 in b51706c
+056,2026-12-26,47e6c92,hqs_top,route,87.8,0,12.4,1,0,,,first top build around the repaired slice: routed clean; floorplan check failed on 30 spare islands against 29 in the settings; settings changed to 30 in b51706c
 056,2026-12-26,47e6c92,hqs_slice,signoff --only,32.6,0,12.8,,,,44393,--only bench size placement routing power slack exceptions constrained --record: 8 passed; figures written
-056,2026-12-26,26a370f,hqs_top,signoff --only,87.8,0,12.4,,,,11873,--only bench size placement routing power slack exceptions constrained --record: 8 passed; power 7.99 mW without the slices was not kept in runs/signoff.csv
+056,2026-12-26,b51706c,hqs_top,signoff --only,87.8,0,12.4,,,,11873,--only bench size placement routing power slack exceptions constrained --record: 8 passed; power 7.99 mW without the slices was not kept in runs/signoff.csv
 056,2026-12-26,9ea0eea,hqs_top,signoff --only mutants,,,,,,,,SIGNOFF FAIL only because nothing failed under the pending row: 26 of 30 caught; the row was removed in e72fcaf
 057,2026-12-26,9ea0eea,hqs_top,release,,,,,,,,started by make signoff after the slice's run; stopped by hand since tb/pending still held the mutant row
 057,2026-12-26,4c54f6e,hqs_top,signoff --only coverage,,,,,,,,coverage build still failed to compile across the reset fork with the release in a task; the fork was replaced in c27ba4a
