@@ -61,7 +61,7 @@ export PRE_DETAIL_PLACE_TCL = $(HQS_ROOT)/flow/spares.tcl
 export SPARE_PITCH = 33
 export SPARE_REACH = 36
 export SPARE_LIMIT = 38
-export SPARE_ISLANDS = 30
+export SPARE_ISLANDS = 32
 # An island stands 8 um clear of a slice and of the rows' ends, so that its cells fit beside it.
 export SPARE_KEEPOFF = 8
 export SPARE_MERGE = 15

@@ -71,3 +71,10 @@ foreach k {0 1 2 3 4 5 6 7} {
 
 # XOFF is registered where its pins enter, at the east end of the spine.
 hint xoff [list [expr {$spine_right - 12}] $spine_bottom [expr {$spine_right - $edge_strip}] $spine_top] {u_xoff.}
+
+# The credit hold's flags between the enqueue buffers and the spine stages sit in the middle of the spine
+# beside the west column. Left to the placer, they and the dispatcher's order logic filled the corner
+# under slice 0's pins, whose horizontal tracks then ran out in global route (run 058).
+hint hold_flags [list [expr {$west_right + 6}] [expr {$centre - 8}] [expr {$west_right + 40}] [expr {$centre + 8}]] \
+  {blocking_q stalled_q pressed_q offer_q offer_slice_q taken_q taken_queue_q probe_ moves_q ports_moved_q \
+   ports_full_q quiet_q recovery_q refill_q refilled_q any_backlog_q}
