@@ -166,12 +166,13 @@ own-checks: final
 	$(if $(hqs_top_RTL),python3 scripts/check_vt_mix.py $(BUILD)/hqs_top/final.v)
 
 # Everything that sign-off reads is built first, one step at a time whatever -j says, since the flow's
-# own steps must not run side by side. Then the slice and the top are signed off, the slice first, since
-# the top's run checks the slice's. With an ECO open (eco/eco.mk), its two configurations are signed off
-# in a second chain beside the first, each chain with a log of its own that is printed when both end.
+# own steps must not run side by side, and the top bench's burst runs beyond sign-off's twelve run with
+# it. Then the slice and the top are signed off, the slice first, since the top's run checks the slice's.
+# With an ECO open (eco/eco.mk), its two configurations are signed off in a second chain beside the first,
+# each chain with a log of its own that is printed when both end.
 # SIGNOFF_ARGS passes --record after a change that moves the main figures, or --release for the release bars.
 SIGNOFF_ARGS ?=
-SIGNOFF_BUILDS += final own-checks handoff
+SIGNOFF_BUILDS += final own-checks handoff top-bursts
 signoff_release = signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_slice.toml \
   $(if $(hqs_top_RTL),&& signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/hqs_top.toml)
 .PHONY: signoff-release signoff-builds
