@@ -3,7 +3,7 @@ Design review
 
 Before design work the architecture was reviewed against the requirements by reading and arithmetic, without tools. A second review of the plan followed, and then *Interface and behaviour* was worked through the same way, with concrete cases for area and pins against the floorplan, timing budgets, clock and power plans and the design's own hazards. Each row below is a fault shown by a failing case. Rows 1 to 10 come from the review of the architecture, 11 to 15 from the second review, and 16 to 26 from the review of the interface. No requirement was eased.
 
-Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing. Rows 69 to 79 come from a review of revision 3.1's credit hold, which spares a slice that holds a reserve, by a reviewer who had no part in it, worked through with the cycle model, a variant of it with per-slice queue counts, heads that cannot be granted and held installs, and a directed simulation of the spine stage. Rows 80 to 89 come from a review of a first draft of a narrower credit hold, which holds a slice only while its messages stall a port or other slices lose their reserve, by a reviewer who had no part in it, worked through with the cycle model and a variant of it; the draft is not released (run 055), and each row says what a later draft changed.
+Where a row is covered by the layout or sign-off flow, the step is named instead of a bench run. Rows marked open still need a change to the specification or the floorplan. Rows 27 to 32 review the changes that the trial layouts and the RTL made to the architecture, and rows 33 to 37 the scan changes after RTL freeze (placeholder registers removed, the top's ``core_clk`` flops shared over the chains, the scan enable timed in ``shift``). Rows 41 to 50 come from a review of the plan's section Spare cells for revision 2.0, by a reviewer who had no part in it and read only the requirements and the plan. Rows 51 to 56 come from a review of the specification's section XOFF force and the plan's section XOFF force as a metal fix for release 2.1, by a reviewer who had no part in them, worked through with a directed simulation of the patched RTL. Rows 57 to 67 come from a review of revision 3.0's enqueue path (twelve-entry head-update FIFOs) and of the AHB slave's answer to transfers during its reset, by a reviewer who had no part in them, worked through with the cycle model of the enqueue path, a variant of it and a directed simulation of the AHB slave and the crossing. Rows 69 to 79 come from a review of revision 3.1's credit hold, which spares a slice that holds a reserve, by a reviewer who had no part in it, worked through with the cycle model, a variant of it with per-slice queue counts, heads that cannot be granted and held installs, and a directed simulation of the spine stage. Rows 80 to 89 come from a review of a first draft of a narrower credit hold, which holds a slice only while its messages stall a port or other slices lose their reserve, by a reviewer who had no part in it, worked through with the cycle model and a variant of it; the draft is not released (run 055). Rows 90 to 107 come from a review of revision 3.3's credit hold by a reviewer who had no part in it, worked through with the cycle model, the model of revision 3.2 and a variant of it with mixed and switched port choices, a falling load, heads that cannot be granted and a movable burst, without an RTL run. The reviewed version pressed a slice below 96 heads without a port change and compared the port pins directly; the rows say what changed after the review.
 
 .. list-table::
    :header-rows: 1
@@ -412,50 +412,140 @@ Where a row is covered by the layout or sign-off flow, the step is named instead
    * - 80
      - A victim slice that never held 32 heads never starts a recovery (first draft of the narrower hold). Slice 7 with 8, 16, 24 or 30 queues, 64 single-packet heads for slice 0 by hash: slice 0 keeps 148 heads and is never held, slice 7's messages wait behind slice 0's at the ports, and it gives 174 to 667 grants a window to cycle 60,000. Revision 3.1's rule is back at full rate by cycle 9,000.
      - High
-     - Open. The later draft starts a recovery on a slice that has fallen 8 heads below its highest count and misses installs in several periods in a row; in the cycle model slices of 8 and 24 queues are back at full rate by cycle 9,000. The draft is not released.
-     - Cycle model with ``--slice-queues 7:24`` and ``7:8`` (run 055); not in the bench
+     - Closed. A slice that finds its FIFO empty when it installs while it holds 8 heads fewer than it has held starves, and a starving slice below the mark is pressed, so the backed-up slice whose heads hold up its messages is held. In the cycle model slice 7 with 8 or 24 queues behind slice 0's heads by hash gives 839 and 907 grants in the burst window and 1,000 after it (run 058). A slice that never held 8 heads more than it holds, as one with two queues, is not helped, by the specification's rule (row 91).
+     - Cycle model (run 058); ``burst_mix`` checks that a slice with two queues costs no hold
    * - 81
      - The flag that a slice has held 32 heads never clears, so a slice loaded once and then run on two queues starts recoveries whenever a FIFO is backed up, as revision 3.1's missed-frame start did (333 to 336 frames of slices 0 to 6).
      - High
-     - Open. The later draft counts only a slice that has fallen 8 heads below its highest count while it misses installs; the reviewer's case of a slice cut to two queues was not run against it.
+     - Open. The highest count clears only at a core reset, so a slice whose queues are cut from many to few starves whenever its FIFO runs empty, and holds the slices whose heads wait ahead of its messages (row 96).
      - Review's variant of the model only
    * - 82
      - The heads count includes heads held by XOFF, so a slice whose grantable heads are spent looks full: 144 heads under XOFF and 48 backlogged queues of one class at a random port lose 835 to 1,496 frames with no recovery.
      - High
-     - Open. Counting heads per class, leaving out classes under XOFF, was proposed and not tried.
+     - Open. Heads held by XOFF or a shaper still count, so such a slice is never pressed (row 95). Counting heads per class was not built.
      - Review's variant of the model only
    * - 83
      - At a random port the draft misses the bar of no window below 923: 7 of 20 seeds with single-packet heads and 17 of 20 with backlogged new queues, worst 885 and 875; the fill rule gives 919 to 940 and 901 to 929.
      - High
-     - Open. The recovery comes after the other slices' reserves have started to fall, and then drains every slice's waiting heads. The top bench's ``burst_random`` fails on some traffic streams with the later draft too (run 055).
-     - ``burst_random`` (``make top-bursts``); cycle model, seeds 1 to 20
+     - Closed for the specification's case. The raised mark while queues move between ports starts the recovery while the heads left waiting are few. The top bench's ``burst_random`` gives no window below 931 and every last window at 1,000 over seeds 1 to 6 and 10 at ``GROUPS`` 8 and 32 (run 058). The cycle model, whose frames run in lockstep, still falls below 923 on some seeds (row 90).
+     - ``burst_random`` (``make top-bursts``)
    * - 84
      - A drift start on the sum of heads cannot tell ending traffic from waiting heads: a slowly falling load on four slices and a burst for slice 0 start recoveries that cost slices 0 to 3 up to 230 frames.
      - High
-     - Open. The later draft counts missed installs rather than a falling sum; not run against this case.
-     - Review's variant of the model only
+     - Closed. No start counts heads over the block. A falling load now acts only through row 81's highest count.
+     - Reading
    * - 85
      - Two bursts at the first free port start a drift recovery that loses 871 to 882 frames where no hold loses none.
      - High
-     - Open. The later draft lost none in this case in the cycle model (``--burst-slices 0,1``).
-     - Cycle model (run 055)
+     - Open. Two bursts for slices 0 and 1 at the first port free lose none in the cycle model with frames in lockstep, but 782 with the next head one or two cycles after the grant, since the reserves then settle below the raised mark (row 94).
+     - Cycle model (run 058)
    * - 86
      - A slice of 24 queues with a burst of 16 is still held at a random port: 987 to 989 grants in the burst window.
      - Medium
-     - Open. The later draft counts a port as stalled for a slice only when the held message is for another slice with a short reserve; the model then loses none.
-     - Cycle model at a random port (run 055)
+     - Closed at the first port free and by hash, where the top bench loses no frame (``burst_mix``). At a random port the case loses 58 frames in the cycle model, worst window 991, since the port choice raises the mark and slice 0 is then pressed.
+     - ``burst_mix``; cycle model (run 058)
    * - 87
      - After a core reset at a random port, seeds 1 to 20 give first windows of 174 and 206 and full rate as late as cycle 24,000, outside the figures that the specification gives from seeds 1 to 3.
      - Medium
-     - Open. The specification's figures should be given over more seeds, with their spread.
-     - Cycle model, seeds 1 to 20
+     - Closed by a bench check. ``burst_mix`` and ``burst_random`` end with the recovery after a core reset and check the specification's bounds (no later window below 816 at random or 349 by hash, full rate from 15,000 and 27,000 cycles). The RTL gives first windows of 292 to 560, worst later windows of 831 to 865 and full rate from 12,000 or 15,000 cycles at random over seeds 1 to 6 and 10, equal to revision 3.2's on the seeds run on both (run 058). The model's figures over 20 seeds are wider (row 107).
+     - ``burst_mix``, ``burst_random``
    * - 88
      - The draft adds one-cycle paths across the spine (short flags to the west column's multiplexer, blocking flags to every stage, an adder tree over 88 count bits).
      - Medium
-     - The later draft registers the flags at both ends and drops the adder tree. Not laid out.
-     - Flat timing, once laid out
+     - Closed. Every flag is registered at both ends of the spine, the port pins are registered before the port-choice compare, and the top's flat timing is checked on the layout (run 058).
+     - Flat timing (``make own-checks``)
    * - 89
      - The model differs from the RTL in its missed-frame timing, its register delays and where it sees offered messages, and lacks heads that cannot be granted, falling loads and changing queue counts.
      - Low
-     - Open. The plan should state how the model's timing differs from the RTL's.
+     - Open. The model has no flag delays, runs the slices' frames in lockstep and has no XOFF, shapers or falling loads; the plan says so. The top bench measures the design.
      - Review only
+   * - 90
+     - At a random port the cycle model still falls below 923 on 2 of 20 seeds with single-packet heads (921, 909), on 17 of 20 with the new queues left backlogged (worst 903), and with the burst at cycle 9,000 (913).
+     - High
+     - Open in the model. The top bench, which measures the RTL, passes the specification's case on every seed run (row 83). Backlogged new queues are not a case of the specification.
+     - Cycle model (review); ``burst_random``
+   * - 91
+     - With a slice of two queues beside the burst, slice 0's heads stay waiting at the ports for good, and the slice of two queues falls from 286 to 42 to 44 grants a window, where revision 3.2 held slice 0 and brought it back in one window. The top bench gives 250 and then 45 to 47 at the first port free.
+     - High
+     - By the specification: such a slice has no requesting subscriber while its heads wait, so it loses no frame of its issue interval, and a hold would cost slices 0 to 6 frames that the specification does not allow. *Interface and behaviour* states the effect.
+     - ``burst_mix`` (prints every slice's windows)
+   * - 92
+     - With fewer queues a slice the reserves settle lower after a burst: with the next head one or two cycles after the grant, 188 queues lose 327 frames at the first port free, and 140 or fewer queues about 310, where no hold loses none.
+     - High
+     - Mended after the review by the mark of 64 without a port change: in the cycle model 188 queues with the jitter, 140 queues at the first port free and 120 by hash lose none (run 058). A slice whose reserve settles below 136 while queues move between ports is still pressed.
+     - Cycle model (run 058)
+   * - 93
+     - One slice of 60, 100 or 140 queues beside the burst costs slices 0 to 6 between 317 and 338 frames where no hold loses none.
+     - High
+     - Open. Such a slice is pressed once it starves below the mark, which the rule allows, since slice 0's heads hold up its messages, but in the model it would lose no frame without the hold.
+     - Review's variant of the model only
+   * - 94
+     - Two bursts at the first port free lose 870 frames (worst window 887) where revision 3.2 and no hold lose none.
+     - High
+     - Open (row 85): none lost after the review's mark change without jitter, 782 with it.
+     - Cycle model (run 058)
+   * - 95
+     - Heads held by XOFF or a shaper count as reserve: 144 such heads in every slice and 48 backlogged queues with a burst at random lose 21,006 frames, as with no hold, where the hold on fill alone loses 432.
+     - High
+     - Open (row 82).
+     - Review's variant of the model only
+   * - 96
+     - The highest count never decays, so a slice whose load falls starves for good and is pressed whenever it holds fewer heads than the mark.
+     - Medium
+     - Open (row 81).
+     - Reading, and the variant's falling loads
+   * - 97
+     - A traffic manager that mixes port choices (hash for most slices, random for one) is taken for a random one and costs 393 and 447 frames where no hold loses none.
+     - Medium
+     - Open. The estimate cannot tell a mixed choice from a random one.
+     - Review's variant of the model only
+   * - 98
+     - The port-choice estimate is slow, takes the lowest port when several take messages in one cycle, and keeps its last state while the queues followed take more than 4,095 cycles to return (shaped or single-packet queues).
+     - Medium
+     - Open. The estimate needs two moves to raise the mark and seven steady queues to lower it.
+     - Reading
+   * - 99
+     - The specification left out the starving term of the pressed slice.
+     - Medium
+     - Mended: *Interface and behaviour* and the plan define starving.
+     - Reading
+   * - 100
+     - The plan's table and sentences were still revision 3.2's, with wrong arithmetic for the mark and a settled reserve of 139 where the model gives 137 or 138.
+     - Medium
+     - Mended: the table is run 058's, and the settled reserve is the top bench's.
+     - Reading
+   * - 101
+     - Configuration holds of head updates on slice 0 still spread the cost to every slice (slices 1 to 7 at 882 to 899 in some windows by hash).
+     - Medium
+     - Open (row 72); better than revision 3.2, whose worst window was 792 by hash.
+     - Cycle model
+   * - 102
+     - After a core reset with light traffic the refill stays armed until the first burst, which it then holds once.
+     - Low
+     - Mended: after a reset only a backed-up slice with a short reserve starts the recovery that holds every backed-up slice, and that state ends at the first quiet spell once a message has been taken (``config_race`` failed on a version between).
+     - ``config_race``
+   * - 103
+     - The port-choice compare sat on the enqueue port pins, inside their input budget.
+     - Medium
+     - Mended: the pins are registered first.
+     - Flat timing (run 058)
+   * - 104
+     - The flags cross the spine registered at both ends but meet short logic at the far end, so "no path crosses the spine in one cycle" is loose.
+     - Low
+     - The plan says registered at both ends. The paths are timed in the layout.
+     - Sign-off timing
+   * - 105
+     - The RTL takes 6 to 9 cycles from a head count to another slice's hold, where the model acts at once, and the offered message is one cycle older than the buffer state it is combined with.
+     - Low
+     - Accepted. The top bench measures the RTL's delays.
+     - ``burst_mix``, ``burst_random``
+   * - 106
+     - About 190 new flops make the plan's scan chain figures stale.
+     - Low
+     - Mended: the integration notes give the chains of run 058.
+     - Scan shift simulation (``make own-checks``)
+   * - 107
+     - Over seeds 1 to 20 the model's recovery after a core reset gives first windows of 174 to 391 and full rate as late as 24,000 cycles at random, outside the specification's figures from seeds 1 to 3; the change equals revision 3.2 on every seed.
+     - Medium
+     - The specification's bounds are checked in the top bench on the RTL (row 87), and the model's spread over 20 seeds is stated in the plan.
+     - ``burst_random``

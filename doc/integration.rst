@@ -396,14 +396,19 @@ The fix changes only M1 to M4 and V1 to V3, at both levels, so a chip that has t
      - Take again
      - Port delays unchanged; 306 commands count from another reference register
 
+Revision 3.3: what changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3.3 changes the top's RTL only. The slice is revision 3.2's, laid out again from the same sources with the same routed DEF, and the top is laid out again from RTL with the same outline, pins, M7 bands and supply pins, so chip integration takes the top's views again and may keep the slice's. One behaviour changes at the ports:
+
+- The top keeps a slice's grant credits only where the slice's waiting heads hold up another slice whose reserve runs low (fewer than 64 heads, or 136 while the traffic manager moves queues between enqueue ports, with its FIFO backed up or running empty), where the slice clogs every port with a short reserve, or in the recovery that either starts, which after a core reset holds every backed-up slice. A burst of new heads for one slice, or a slice that lets frames pass for want of queues, no longer costs the other slices frames at the first port free or by a hash of the queue. A slice with few queues whose heads wait behind another slice's at the ports grants less while they wait (*Interface and behaviour*, Ordering at the enqueue ports).
+
 Revision 3.2: what changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 3.2 changes the slice's RTL in one term and lays both levels out again from RTL, with the same outline, pins, M7 bands and supply pins, so chip integration takes every view again. The top's RTL is revision 3.1's. One behaviour changes at the ports:
 
 - A ``SUB[s]`` read that finds no free bank edge for four frames holds the slice's head updates for one frame, as a write does; it held them for two, so a slice deciding on a busy bank installed one head fewer for every such read (*Interface and behaviour*, Configuration races).
-
-The top's credit hold is revision 3.1's. It still holds slices that hold a reserve in cases that the top bench's burst runs show (*Verification*, Top bench), which a later revision is to mend.
 
 Revision 3.1: what changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

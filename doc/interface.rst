@@ -157,18 +157,19 @@ Ordering at the enqueue ports
 
 Messages from one port for one slice are delivered in the order of acceptance. A message waiting for a full slice does not hold up messages behind it in its input buffer that are for other slices. When messages for one slice wait in several input buffers, they leave in the order in which they were accepted, so a message waits only for those accepted before it, at most four from each other port. The order between ports is otherwise free. When all three ports send to one slice, the slice takes one message per frame and the ports are held by ``enqN_ready``. No message is lost.
 
-Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. The heads that a slice holds (messages taken from its FIFO less grants issued) are its reserve, and fewer than 32 is a short reserve. Heads that the traffic manager has sent and the slice has not taken wait in its FIFO and, beyond 12, at the ports, where a port that keeps its messages in order also holds up the other slices' messages behind them. The top keeps grant credits (see Flow control) by these rules:
+Each slice has a head-update FIFO of 12 messages ahead of it, and installs one head a frame, which is also its grant rate. The heads that a slice holds (messages taken from its FIFO less grants issued) are its reserve. Heads that the traffic manager has sent and the slice has not taken wait in its FIFO and, beyond 12, at the ports, where a port that keeps its messages in order also holds up the other slices' messages behind them. A FIFO is *backed up* from the time it holds 10 messages until it has drained to 4. A slice *starves* for 255 cycles after it finds its FIFO empty when it installs while it still holds heads, 8 fewer than it has held since the reset. A slice is *pressed* while it holds fewer than 64 heads, or fewer than 136 while the traffic manager moves queues between ports (below), and its FIFO is backed up or it starves. Its reserve is *short* below 32 heads. The top keeps grant credits (see Flow control) only from a slice whose FIFO is backed up, by these rules:
 
-- A slice whose FIFO fills to 10 messages while its reserve is short rebuilds its reserve. Until its FIFO drains to 4 it grants in at most two frames of three, while it still installs a head every frame.
-- Such a slice puts the block in recovery. So does a slice that lets a frame pass without a decision while it holds a grant credit, its FIFO is empty and it granted within the last 31 cycles, when another slice's FIFO holds 10 messages. During a recovery every slice whose FIFO fills to 10 messages is held in the same way until it drains to 4, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last of those FIFOs has drained to 4.
-- Outside a recovery a slice with a reserve of 32 heads or more is never held. It decides in every frame in which it has a requesting subscriber and a grant credit, also while a burst of new heads or a bunching of messages waits in its FIFO and at the ports.
+- A backed-up slice is held when its messages sit in a full input buffer and either a message for another, pressed slice waits at that port, or no port can take a message while another slice is pressed. It is held as well when its own reserve is short and its messages sit in a full input buffer while no port can take a message. A held slice grants in at most two frames of three until its FIFO drains to 4, while it still installs a head every frame, and it puts the block in recovery.
+- During a recovery every backed-up slice whose messages sit in a full input buffer, or that holds fewer heads than the mark of a pressed slice, is held in the same way. The recovery ends 128 cycles after the last backed-up FIFO has drained to 4.
+- After a core reset no slice holds a reserve. Until the block has been quiet for 128 cycles once messages have been taken, a backed-up slice with a short reserve also starts a recovery, and during that recovery every backed-up slice is held.
+- No other slice is held. A slice decides in every frame in which it has a requesting subscriber and a grant credit while its FIFO is not backed up, and while its waiting heads hold up no pressed slice, also when a burst of new heads waits in its FIFO and at the ports, or when another slice lets frames pass for want of queues.
 
-With a reserve in every slice, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or of the subscriber, at random for each message, or as the first port that can take it. Frames are lost in these cases:
+The top follows one queue at a time: it keeps the port on which one of the queue's messages was taken and compares it with the port of the queue's next message, and drops a queue that sends none within 4,095 cycles. While two or more of the last eight queues followed changed ports, the traffic manager is taken to move queues between ports, and the mark is 136 heads. Heads that wait at ports chosen without regard to the load spread their wait to every slice, and drain only at a cost that grows with the time they are left, so the higher mark starts the recovery sooner.
+
+With a reserve in every slice, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or of the subscriber, at random for each message, or as the first port that can take it. A burst of new heads for one slice costs no slice a frame with the port by a hash of the queue or the first port free, and neither does a slice that lets frames pass for want of queues beside it. Holds cost frames in these cases, with these bounds:
 
 - After a core reset, when the traffic manager sends every head, the slices grant below full rate until the recovery ends. With 192 backlogged queues a slice, the cycle model of the enqueue path (*Plan*, Head-update FIFO) gives 189 to 329 grants a slice in the first 3,000 cycles, at worst 816 grants in a later window of 3,000 cycles with the port at random and 349 with the port by a hash of the queue, and every slice back at a grant a frame within 15,000 cycles at a random port and 27,000 cycles by hash.
-- Heads that keep waiting for a slice that holds a reserve, after a burst of new heads or after configuration holds of its head updates, cost frames once they make another slice miss one. The recovery then costs the held slices up to one frame in three while their FIFOs drain.
-- A slice that lets a frame pass for another reason (its heads held by XOFF or a shaper, or too few queues to fill its frames) while another FIFO holds 10 messages also starts a recovery, which costs the backed-up slice up to one frame in three while its FIFO drains.
-- A slice that holds fewer than 32 heads when its FIFO fills to 10, for example one with few queues that gets a burst of new heads, is held whatever the port choice.
+- With the port drawn at random for each message, the heads that a burst of new heads leaves waiting spread to every slice and drift, so a recovery drains them once a slice is pressed. With 192 backlogged queues a slice and 64 new heads for one slice, no slice gives fewer than 923 grants in a window of 3,000 cycles, and every slice is back at a grant a frame within eight windows of the burst.
 
 At minimum frames the eight slices need 2.67 messages a cycle of the ports' 3, so a choice that puts more than one message a cycle on one port on average, for example three saturated slices always on the same port, leaves that port no slack.
 

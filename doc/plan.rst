@@ -302,17 +302,17 @@ A credit comes back 7 cycles after it was taken. The slice pops once per frame, 
 
 We give each FIFO 12 entries and the dispatcher 12 credits a slice. The nine entries beyond the credit loop hold three frames of heads each, so a slice rides out a gap of up to 27 cycles in its messages, and a FIFO that has run low is refilled at up to one message a cycle while the slice pops one a frame. A lane without the spine stage only shortens the loop.
 
-A full FIFO means that more heads wait for the slice than it installs. Because installs and grants both run at one a frame, a slice whose reserve is spent could never rebuild it, and it would stay in a state where its heads wait at the traffic manager, the input buffers fill with messages for slices without credit, and FIFOs run dry. Heads that wait for a slice that still holds a reserve never drain while it stays saturated either, since each grant brings a new head, but they cost that slice nothing. They cost the other slices once their messages queue behind them at the ports. Draining them costs the slice one grant a head. The credit hold therefore drains waiting heads only where a slice is short of heads itself or another slice shows the cost.
+A full FIFO means that more heads wait for the slice than it installs. Because installs and grants both run at one a frame, a slice whose reserve is spent could never rebuild it, and it would stay in a state where its heads wait at the traffic manager, the input buffers fill with messages for slices without credit, and FIFOs run dry. Heads that wait for a slice that still holds a reserve never drain while it stays saturated either, since each grant brings a new head, but they cost that slice nothing. They cost another slice only once its own reserve runs low while its messages queue behind them at the ports. Draining them costs the slice one grant a head. The credit hold therefore holds a slice only where its waiting heads hold up a slice whose reserve runs low, where it clogs the ports with a short reserve of its own, or after a core reset, when no slice holds a reserve.
 
-- The spine stage beside each slice counts the heads that the slice holds, messages taken from the FIFO less grants issued (11 bits, saturating, since each queue has at most one head outstanding). Fewer than 32 is a short reserve. A slice that holds 32 heads can grant for about 28 frames (84 cycles) without an install, three times the 27-cycle gap that the FIFO rides out.
-- When the FIFO fills to 10 entries while the reserve is short, the stage keeps up to two of the slice's returned grant credits until the FIFO drains to 4, and then hands them back. With two credits fewer the slice decides in at most two frames of three (the grant credit loop is three frames), while it still installs one head every frame, so the reserve grows by one every three frames.
-- The stage also follows the slice's grant credits (one cycle early on a return, one cycle late on a grant). A slice that holds two or more for six cycles without a grant has let a frame pass with a credit in hand. If its FIFO is empty and it granted within the last 31 cycles, it is short of heads that are on their way.
-- A short slice with a backed-up FIFO, or a slice that let a frame pass so while another FIFO holds 10 messages, starts a recovery for the whole block. During a recovery every FIFO that fills to 10 is held in the same way, whatever its slice's reserve, so that the heads waiting for it leave the ports. The recovery ends 128 cycles after the last backed-up FIFO has drained to 4. Each stage sends registered flags to a small block in the top that ORs them and keeps the quiet count, and each stage registers the recovery flag again, so no path crosses the spine in one cycle.
-- Outside a recovery a slice that holds 32 heads or more is never held, so a burst of new heads or a bunching of messages costs it no frame.
+- The spine stage beside each slice counts the heads that the slice holds, messages taken from the FIFO less grants issued (11 bits, saturating, since each queue has at most one head outstanding). The FIFO is backed up from 10 entries until it drains to 4. A slice that finds its FIFO empty when it installs, while it still holds heads, 8 fewer than it has held, starves for the next 255 cycles: it loses its reserve for want of messages, which a slice that never held more heads than its few queues give, or whose traffic has ended, cannot do. A slice that holds fewer than 64 heads and is backed up or starves is pressed; 64 heads keep a slice granting for 64 frames (192 cycles) without an install, seven times the 27-cycle gap that the FIFO rides out. Fewer than 32 is a short reserve.
+- The top sees which slices' messages sit in each full input buffer, and which slice's message waits at a port that cannot take it. A backed-up slice whose messages sit in a full buffer at which a pressed slice's message waits, or in any full buffer while no port can take a message and another slice is pressed, holds up that slice. A backed-up slice with a short reserve whose messages sit in a full buffer while no port can take a message clogs the ports, as after a core reset when the traffic manager sends every head at once.
+- Such a slice's stage keeps up to two of its returned grant credits until the FIFO drains to 4, and then hands them back. With two credits fewer the slice decides in at most two frames of three (the grant credit loop is three frames), while it still installs one head every frame, so its reserve grows by one every three frames and its waiting heads leave the ports. It also starts a recovery of the block, in which every backed-up slice whose messages sit in a full buffer, or whose reserve is below the pressed mark, is held the same way, until no FIFO has been backed up for 128 cycles. Until the block has been quiet once after a core reset, with messages taken, a backed-up slice with a short reserve starts a recovery too, and that recovery holds every backed-up slice, as after a reset no slice holds a reserve.
+- Heads that wait at ports chosen at random for each message spread their wait to every slice: the traffic manager's queues at the three ports drift apart, and the reserves fall slowly, then faster, until frames are lost. With the port by a hash of the queue or the first port free the same wait settles at a lower reserve and costs no frame. The top tells the cases apart only by the ports of successive messages of one queue: it follows one queue at a time, and while two or more of the last eight queues followed changed port it raises the pressed mark to 136, so that the recovery after a burst at a random port begins while the heads left waiting are few. The first port free also moves queues between ports, and after a burst of 64 heads its reserves settle at 139 or more, above that mark (run 058).
+- Each stage sends registered flags to the top, and the top's stall and recovery flags reach the stages registered, so no path crosses the spine in one cycle.
 
-The block cannot see which port choice the traffic manager makes, nor whether a slice lets a frame pass for want of heads or for another reason (XOFF, a shaper, too few queues). A slice that holds few heads for such a reason starts a recovery whenever another FIFO is backed up, and the backed-up slice then pays for its waiting heads at once.
+A slice that lets frames pass for want of queues, under XOFF or under a shaper starts no recovery, and a burst that waits in a slice's FIFO and the input buffers holds up no other slice until one is pressed. The cost is that a slice with few queues whose heads wait behind another slice's at the ports is not helped: its grants fall while it has no requesting subscriber, which the issue interval allows, until some slice is pressed.
 
-A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), with every slice saturated and 3,000-cycle windows (1,000 grants a window at full rate), gives the figures below, seeds 1 to 3 (run 051). "Lost" counts the frames without a grant of all eight slices from the second window on, over 45,000 cycles, or 60,000 for the configuration holds. The last column is the hold on the FIFO's fill alone, for comparison.
+A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), with every slice saturated and 3,000-cycle windows (1,000 grants a window at full rate), gives the figures below, seeds 1 to 3 (run 058). "Lost" counts the frames without a grant of all eight slices from the second window on, over 45,000 cycles, or 60,000 for the configuration holds. The last column is the hold on the FIFO's fill alone, for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -325,21 +325,29 @@ A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), w
      - 0
      - 0, no credit kept
      - 0
-   * - 64 new heads for slice 0, 192 queues a slice, port by hash or first free
+   * - 64 new heads for slice 0, 192 queues a slice, port by hash or first free, single packets or backlogged
      - 0
      - 0, no credit kept
-     - 385 to 389
-   * - 64 new heads for slice 0, 192 queues a slice, port at random
+     - 379 to 389
+   * - 64 new heads for slice 0, 192 queues a slice, port at random, single packets
+     - 3,202 to 4,942, last window 860 to 888
+     - 439 to 551, worst window 921, full rate from cycle 12,000
+     - 456 to 470
+   * - The same with the new queues backlogged
      - 6,761 to 7,740, last window 773 to 821
-     - 1,714 to 2,103, worst window 853, full rate from cycle 27,000
+     - 516 to 582, worst window 911, full rate from cycle 12,000
      - 463 to 544
    * - 64 new heads for slice 0, 48 queues a slice, port by hash, first free or at random
      - 12,133 to 21,006, last window 721 to 860
-     - 411 to 498, full rate from cycle 9,000
+     - 381 to 448, full rate from cycle 9,000
      - 390 to 467
+   * - Slice 0 with 24 queues and 16 new heads, or slice 7 with two queues beside 64 new heads for slice 0, port by hash or first free
+     - 0
+     - 0
+     - 11 and 332
    * - Slice 0 misses one install in 30 frames (configuration holds), port at random or by hash
      - 480 to 7,716
-     - 5,606 to 6,273, full rate from cycle 57,000 in five runs of six
+     - 3,875 to 4,802, worst window 818
      - 632 to 635
    * - No reserve (every head waits at the traffic manager, as after a core reset), port at random
      - 6,963 to 7,117, last window 876 to 906
@@ -350,9 +358,9 @@ A cycle model of the enqueue path and the hold (``scripts/enqueue_model.py``), w
      - 14,575, worst window 349, full rate from cycle 27,000
      - the same
 
-The first 3,000 cycles after a core reset hold 242 to 329 grants a slice at a random port and 189 by hash. Waiting heads that a slice with a reserve keeps cost more once they have made another slice miss frames than they would have cost at once: after a burst at a random port the recovery holds every backed-up FIFO for some 7,000 to 9,000 cycles, and configuration holds every 30 frames add one waiting head each until a recovery begins. After a core reset with the port by hash the recovery costs more frames than no hold at all, because with a fixed port per queue the waiting messages delay the other slices little. We keep the hold for these cases too, since the block cannot tell the traffic manager's choice, and at a random port a slice without the hold never rebuilds its reserve.
+The first 3,000 cycles after a core reset hold 242 to 329 grants a slice at a random port and 189 by hash. Over seeds 1 to 20 at a random port the first window holds 174 to 391 grants, the worst later window 816 to 868, and every slice is back at full rate by cycle 15,000 in 18 runs, 18,000 and 24,000 in the others. The top bench measures the RTL's recovery after a core reset against the specification's bounds (*Verification*). After a core reset with the port by hash the recovery costs more frames than no hold at all, because with a fixed port per queue the waiting messages delay the other slices little, but at a random port a slice without the hold never rebuilds its reserve. At a random port the model's frames run in lockstep, and its worst window after a burst falls below the top bench's.
 
-The model times a head as grantable 6 cycles after its pop, where the RTL takes about 12, and the traffic manager's next head 7 cycles after the grant, where the RTL's path is longer. It leaves out XOFF, shapers, grant-port backpressure and the flags' register delays. The top bench's workload measures the design itself (*Verification*).
+The model times a head as grantable 6 cycles after its pop, where the RTL takes about 12, and the traffic manager's next head 7 cycles after the grant, where the RTL's path is longer. It acts on the flags in the cycle they change, where the RTL takes 6 to 9 cycles from a head count to another slice's hold, and runs every slice's frames in the same phase. It leaves out XOFF, shapers, grant-port backpressure and falling loads. The top bench's burst runs and workload measure the design itself (*Verification*).
 
 Grant buffer
 ^^^^^^^^^^^^

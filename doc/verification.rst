@@ -81,7 +81,7 @@ Top bench
    * - ``+test=profiles``
      - Every subscriber of all eight slices shaped from ``now`` = 4,152 at ``SLOT`` = 3. Even subscribers have ``tau`` equal to their charge and peak shift 1, so that both buckets take turns. Odd ones wait 0 to 15 laps with a ``tau`` of 256 cycles and peak shift 2, so that their second grant comes early from ``tau`` and, in lap 0, is held back by the peak bucket. Every grant is held to the bucket mirror and the release bound. Two queues at 2,047 bytes charge their deficits to the floor, and one subscriber pays ATM cell tax. On every slice, 1,000-byte packets at an increment of 640 give bit 14 of the charge's second partial product, which alone is worth 2,048 of their 2,504 cycles.
 
-The top bench has two runs beyond sign-off's twelve, which ``make top-bursts`` builds and runs (seed 1):
+The top bench has two runs beyond sign-off's twelve. ``make top-bursts`` builds the bench twice, with ``GROUPS`` at 8 as the RTL stands and at 32 from a copy of the RTL with the cases written again for it, and runs both with seeds 1 and 10, and ``backpressure`` and ``workload`` at 32 as well:
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +89,11 @@ The top bench has two runs beyond sign-off's twelve, which ``make top-bursts`` b
    * - Run
      - What it drives and checks
    * - ``+test=burst_mix``
-     - A burst of new heads for slice 0 beside pools of other sizes, in four parts. Each part starts from a core reset, installs one head of every backlogged queue under XOFF 600 cycles before the release, and sends each next head one cycle after its grant is taken. Packets are 60 to 84 bytes. Grants are counted in five windows of 3,000 cycles, and the burst is offered all at once at the start of the third. Each case runs first from one queue of messages that the ports take as they come free, then on port (slice + subscriber + queue) mod 3. In the first case slices 0 to 6 have 48 subscribers with all four queues backlogged and slice 7 has queue 0 of two subscribers, so that slice 7 lets frames pass with an empty FIFO. Slice 0 gets 64 new heads (16 idle subscribers), and slices 0 to 6 must give 1,000 grants in every window. In the second case slice 0 has 6 subscribers (24 queues, a short reserve that still covers every frame) and the others 48, slice 0 gets 16 new heads, and every slice must give 1,000 grants in every window.
+     - A burst of new heads for slice 0 beside pools of other sizes. Each part starts from a core reset, installs one head of every backlogged queue under XOFF 600 cycles before the release, and sends each next head one cycle after its grant is taken. Packets are 60 to 84 bytes. Grants are counted in five windows of 3,000 cycles, and the burst is offered all at once at the start of the third. Each case runs first from one queue of messages that the ports take as they come free, then on port (slice + subscriber + queue) mod 3. In the first case every slice has 48 subscribers with all four queues backlogged, slice 0 gets 64 new heads (16 idle subscribers), and every slice must give 1,000 grants in every window. In the second slice 7 has queue 0 of two subscribers only, so that it lets frames pass with an empty FIFO, and slices 0 to 6 must give 1,000 grants in every window. In the third slice 0 has 6 subscribers (24 queues, a short reserve that still covers every frame) and gets 16 new heads, and every slice must give 1,000 grants in every window. Then the recovery after a core reset with the port by queue hash (below), and four traffic seeds (four times ``+seed`` plus 0 to 3) of the subscriber hash of ``workload`` with every slice's rates, quanta and profiles as they leave reset, in which no slice may lose a frame.
    * - ``+test=burst_random``
-     - 64 new heads for slice 0 with 48 subscribers a slice, built as in ``burst_mix``, and each message on a port drawn at random. Two traffic seeds (twice ``+seed`` plus 0 and 1) each start from a core reset and run two windows before the burst, the burst window and eight after it. No window of any slice may hold fewer than 923 grants, and the last window of every slice must hold 1,000.
+     - 64 new heads for slice 0 with 48 subscribers a slice, built as in ``burst_mix``, and each message on a port drawn at random. Two traffic seeds (twice ``+seed`` plus 0 and 1) each start from a core reset and run two windows before the burst, the burst window and eight after it. No window of any slice may hold fewer than 923 grants, and the last window of every slice must hold 1,000. Then the recovery after a core reset at a random port.
 
-Both runs fail on the present top (run 055), and are listed misses: the credit hold keeps grant credits of slices that hold a reserve once a slice with two queues lets frames pass, holds a slice of 24 queues whose burst fits in its FIFO and the input buffers, and at a random port acts only once other slices have spent their reserve.
+The recovery after a core reset gives every slice 48 backlogged subscribers and sends every head at once after the reset, with no XOFF, the traffic manager's draws starting from the bench seed. Grants are counted in twelve windows of 3,000 cycles. No window after the first may hold fewer than 816 grants at a random port or 349 by queue hash, and every window from cycle 15,000 at a random port and 27,000 by hash must hold 1,000, the bounds that the specification gives.
 
 Slice bench
 -----------

@@ -11,10 +11,13 @@ GRANT_CREDITS = 4
 GRANT_LOOP = 9
 HELD_MAX = 2
 RECOVERY_QUIET = 128
-LEAK_PERIOD = 255
-LEAK_PERIODS = 4
-LEAK_MARGIN = 8
-FALL_STEP = 2
+LOW_MARK = 64          # heads below which a slice's reserve runs low
+LOW_MARK_MOVED = 136   # the same while the traffic manager moves queues between ports
+SHORT_MARK = 32        # heads below which a slice's reserve is short
+SUNK_MARGIN = 8        # heads below its highest count at which a slice that misses an install is starving
+STARVE_SPAN = 255      # cycles for which a missed install counts
+PROBE_LIMIT = 4095     # cycles that a followed queue may take to send its next message
+PROBE_HISTORY = 8      # queues followed, of which two that moved raise the mark
 
 
 def choose_port(policy, rng, slice_index, token):
@@ -30,8 +33,8 @@ def choose_port(policy, rng, slice_index, token):
     return slice_index % PORTS
 
 
-def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, burst, reserve_mark, jitter, queues,
-        install_hold, rule="mark", slice_queues=None, burst_packets=0, burst_slices=(0,)):
+def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, burst, fill_only, jitter, queues,
+        install_hold, slice_queues=None, burst_packets=0, burst_slices=(0,)):
     slice_queues = slice_queues or {}
     counts = [slice_queues.get(s, queues) for s in range(SLICES)]
     rng = random.Random(seed)
@@ -49,17 +52,16 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
     backlog = [False] * SLICES
     armed = [False] * SLICES
     heads = [0] * SLICES
+    # Until the block has been quiet once after a core reset, a backed-up slice with a short reserve starts a
+    # recovery that holds every backed-up FIFO. The model's start without a reserve stands for that reset.
     recovery = False
-    quiet = 0
-    missed = [False] * SLICES
-    last_grant = [-WINDOW] * SLICES
-    falls = 0
-    leaks = 0
-    leaked = 0
-    waiting = [False] * SLICES
+    refill = reserve == 0
+    refilled = False
     peak = [0] * SLICES
-    misses = [0] * SLICES
-    fell_before = [False] * SLICES
+    starved_at = [-STARVE_SPAN - 1] * SLICES
+    quiet = 0
+    probe = None          # (slice, token, port, cycle taken) of the queue followed
+    moves = collections.deque([False] * PROBE_HISTORY, maxlen=PROBE_HISTORY)
     single = set()
     age = 0
 
@@ -95,11 +97,15 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                 fifos[s].append(token)
 
         # CREDIT HOLD
-        # A FIFO that backs up while its slice holds fewer heads than the reserve mark keeps up to two grant
-        # credits at the top, until it drains to its low mark. It also starts a recovery, as does a slice
-        # that misses a frame with an empty FIFO while another FIFO is backed up. In a recovery every FIFO
-        # that backs up is held, until none has been backed up for 128 cycles. Without a mark the fill alone
-        # decides.
+        # A slice is pressed while its reserve runs low and its FIFO is backed up, or it has missed an install
+        # within 255 cycles while it still held heads, 8 fewer than it has held (it is starving). A full buffer stalls its
+        # port for a pressed slice while the traffic manager offers it a message for that slice, or while no
+        # port can take one and another slice is pressed; a slice whose messages sit in such a buffer blocks.
+        # A slice with a short reserve whose messages sit in a full buffer while every port is full clogs the
+        # ports. A backed-up slice that blocks or clogs is held, and starts a recovery, in which every
+        # backed-up slice whose messages sit in a full buffer or whose reserve runs low is held, until no FIFO
+        # has been backed up for 128 cycles. The mark is raised while the queues followed change ports. With
+        # the fill alone, every backed-up FIFO is held.
         if backlog_marks:
             high, low = backlog_marks
             for s in range(SLICES):
@@ -107,63 +113,36 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                     backlog[s] = True
                 elif len(fifos[s]) <= low:
                     backlog[s] = False
-        if rule == "ports":
-            # A full buffer stalls its port for a slice while the traffic manager offers it a message for
-            # another slice with a short reserve, or while no port can take one. A slice blocks while a
-            # buffer that is stalled for it holds one of its messages.
+            mark = LOW_MARK_MOVED if sum(moves) >= 2 else LOW_MARK
+            reserve_low = [heads[s] < mark for s in range(SLICES)]
+            pressed = [reserve_low[s] and (backlog[s] or cycle - starved_at[s] <= STARVE_SPAN) for s in range(SLICES)]
             offered = [manager[p][0][0] if not ready[p] and manager[p] else None for p in range(PORTS)]
-            blocking = [any(not ready[p] and (not any(ready) or (offered[p] is not None and offered[p] != s
-                                                               and heads[offered[p]] < reserve_mark))
-                            and any(e[1] == s for e in buffers[p]) for p in range(PORTS))
-                        for s in range(SLICES)]
-            # A slice that holds 8 heads fewer than it has held leaks a head when it misses an install while
-            # one of its messages sits in a full buffer or is offered to a port that cannot take it. Leaks
-            # in each of three periods of 255 cycles show waiting heads that do not clear at the ports.
-            for s in range(SLICES):
-                peak[s] = max(peak[s], heads[s])
-            waiting = [heads[s] + LEAK_MARGIN <= peak[s] and heads[s] < reserve_mark
-                       and any(not ready[p] and (offered[p] == s or any(e[1] == s for e in buffers[p]))
-                               for p in range(PORTS))
+            stalled = [any(not ready[p] and any(e[1] == s for e in buffers[p]) for p in range(PORTS))
                        for s in range(SLICES)]
+            blocking = [any(not ready[p] and any(e[1] == s for e in buffers[p])
+                            and ((offered[p] is not None and offered[p] != s and pressed[offered[p]])
+                                 or (not any(ready) and any(pressed[t] for t in range(SLICES) if t != s)))
+                            for p in range(PORTS))
+                        for s in range(SLICES)]
+            clogging = [stalled[s] and not any(ready) and heads[s] < SHORT_MARK for s in range(SLICES)]
             quiet = 0 if any(backlog) else quiet + 1
-            if cycle % LEAK_PERIOD == 0:
-                fell = [count >= FALL_STEP for count in misses]
-                falls = falls + 1 if any(a and b for a, b in zip(fell, fell_before)) else 0
-                fell_before = fell
-                misses = [0] * SLICES
-                leaks = leaks + 1 if leaked else 0
-                leaked = 0
-            starved = any(backlog[s] and heads[s] < reserve_mark and blocking[s] for s in range(SLICES))
-            if starved or falls >= LEAK_PERIODS - 1 or leaks >= LEAK_PERIODS:
+            refilled = refilled or age > 0
+            if not fill_only and any(backlog[s] and (blocking[s] or clogging[s] or (refill and heads[s] < SHORT_MARK))
+                                     for s in range(SLICES)):
                 recovery = True
-                falls = 0
-                leaks = 0
             elif quiet >= RECOVERY_QUIET:
                 recovery = False
+            if quiet >= RECOVERY_QUIET and refilled:
+                refill = False
             for s in range(SLICES):
                 if not backlog[s]:
                     armed[s] = False
-                elif recovery or (heads[s] < reserve_mark and blocking[s]):
+                elif (fill_only or blocking[s] or clogging[s]
+                      or (recovery and (refill or stalled[s] or reserve_low[s]))):
                     armed[s] = True
                 if held[s] and not armed[s]:
                     held[s] -= 1
                     grant_credits[s] += 1
-        elif reserve_mark is not None:
-            quiet = 0 if any(backlog) else quiet + 1
-            short = any(backlog[s] and heads[s] < reserve_mark for s in range(SLICES))
-            hungry = any(missed[s] and not fifos[s] and cycle - last_grant[s] < 32 for s in range(SLICES))
-            if short or (hungry and any(backlog)):
-                recovery = True
-            elif quiet >= RECOVERY_QUIET:
-                recovery = False
-        for s in range(SLICES if rule != "ports" else 0):
-            if not backlog[s]:
-                armed[s] = False
-            elif reserve_mark is None or heads[s] < reserve_mark or recovery:
-                armed[s] = True
-            if held[s] and not armed[s]:
-                held[s] -= 1
-                grant_credits[s] += 1
 
         # BURST
         # New heads for queues of slice 0 that had none, all at once.
@@ -184,21 +163,17 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
                     installed[s].append((cycle + 6, fifos[s].popleft()))
                     heads[s] += 1
                     events[cycle + 4].append(("credit", s, None))
-                elif not skip and heads[s] + LEAK_MARGIN <= peak[s]:
-                    misses[s] += 1
-                    if waiting[s]:
-                        leaked += 1
-                missed[s] = grant_credits[s] > 0
+                elif not skip and heads[s] and heads[s] + SUNK_MARGIN <= peak[s]:
+                    starved_at[s] = cycle
+                peak[s] = max(peak[s], heads[s])
                 for index, (visible, token) in enumerate(installed[s]):
                     if visible <= cycle and grant_credits[s]:
-                        missed[s] = False
                         del installed[s][index]
                         heads[s] -= 1
                         grant_credits[s] -= 1
                         events[cycle + GRANT_LOOP].append(("grant credit", s, None))
                         if cycle // WINDOW < len(grants[s]):
                             grants[s][cycle // WINDOW] += 1
-                        last_grant[s] = cycle
                         delay = 7 + (rng.randrange(2) if jitter else 0)
                         if (s, token) not in single:
                             events[cycle + delay].append(("message", s, token))
@@ -220,12 +195,20 @@ def run(policy, fifo_depth, buffer_slots, reserve, cycles, seed, backlog_marks, 
         # PORTS
         # A message waits in order at its port, or with the free choice in one queue for the first port
         # that can take it.
+        # A queue followed that sends its next message on another port counts as a move.
+        if probe and cycle - probe[3] > PROBE_LIMIT:
+            probe = None
         for p in range(PORTS):
             waiting = manager[p] or shared
             if ready[p] and waiting:
                 s, token = waiting.popleft()
                 buffers[p].append((age, s, token))
                 age += 1
+                if probe is None:
+                    probe = (s, token, p, cycle)
+                elif probe[:2] == (s, token) and probe[3] != cycle:
+                    moves.append(p != probe[2])
+                    probe = None
             ready[p] = len(buffers[p]) < buffer_slots
     return grants, [len(heads) for heads in installed]
 
@@ -241,8 +224,6 @@ def main():
     parser.add_argument("--backlog", type=int, nargs=2, default=[10, 4], metavar=("HIGH", "LOW"),
                         help="FIFO fill that raises and clears the credit hold")
     parser.add_argument("--no-hold", action="store_true", help="model the path without the credit hold")
-    parser.add_argument("--reserve-mark", type=int, default=32,
-                        help="heads held by a slice below which a backed-up FIFO arms the hold")
     parser.add_argument("--fill-only", action="store_true", help="arm the hold on the FIFO's fill alone")
     parser.add_argument("--jitter", action="store_true", help="send each next head one or two cycles after its grant")
     parser.add_argument("--queues", type=int, default=QUEUES_PER_SLICE, help="backlogged queues a slice")
@@ -252,9 +233,6 @@ def main():
     parser.add_argument("--burst-slices", default="0", help="slices that get the burst, comma-separated")
     parser.add_argument("--burst-packets", type=int, choices=[0, 1], default=0,
                         help="1: each new queue of the burst holds one packet; 0: it stays backlogged")
-    parser.add_argument("--rule", choices=["mark", "ports"], default="mark",
-                        help="mark: revision 3.1's reserve mark and recovery; ports: a hold only on a slice "
-                             "whose messages stall a port")
     parser.add_argument("--slice-queues", nargs="*", default=[], metavar="SLICE:QUEUES",
                         help="backlogged queues of single slices")
     parser.add_argument("--judge", default="0-7", metavar="FIRST-LAST", help="slices that the figures count")
@@ -263,9 +241,8 @@ def main():
     slice_queues = {int(a): int(b) for a, b in (item.split(":") for item in args.slice_queues)}
     low, high = (int(x) for x in args.judge.split("-"))
     marks = None if args.no_hold else args.backlog
-    mark = None if args.fill_only else args.reserve_mark
     grants, reserves = run(args.policy, args.fifo_depth, args.buffer_slots, args.reserve, args.cycles, args.seed,
-                           marks, args.burst, mark, args.jitter, args.queues, args.install_hold, args.rule,
+                           marks, args.burst, args.fill_only, args.jitter, args.queues, args.install_hold,
                            slice_queues, args.burst_packets, tuple(int(b) for b in args.burst_slices.split(",")))
     if args.show:
         for s, row in enumerate(grants):
@@ -282,7 +259,7 @@ def main():
     last = min(row[-1] for row in grants)
     short = [w + 1 for w in range(1, len(grants[0])) if min(row[w] for row in grants) < WINDOW // 3]
     settled = f"last short window ends at cycle {short[-1] * WINDOW}" if short else "no short window"
-    hold = "off" if marks is None else f"{marks} {'fill only' if mark is None else f'{args.rule} {mark}'}"
+    hold = "off" if marks is None else f"{marks} {'fill only' if args.fill_only else 'by the ports'}"
     extra = " ".join(f"slice {k} queues {v}" for k, v in slice_queues.items())
     if extra or args.burst_packets or args.judge != "0-7":
         hold += f" ({extra}{' burst of single packets' if args.burst_packets else ''} slices {args.judge})"
