@@ -34,19 +34,19 @@ hqs_top,bench_grant_latency_cycles,9
 hqs_top,bench_grants_checked,244
 hqs_top,bench_saturated_from_ns,5016.1
 hqs_top,bench_saturated_to_ns,10189.6
-hqs_top,cell_area_um2,3165.71
+hqs_top,cell_area_um2,3408.15
 hqs_top,core_area_um2,203219
 hqs_top,die_area_um2,205231
-hqs_top,excepted_endpoints,5499
+hqs_top,excepted_endpoints,5733
 hqs_top,exceptions,13
-hqs_top,hold_slack_ns,0.012414
+hqs_top,hold_slack_ns,0.013158
 hqs_top,max_delays_ns,1
 hqs_top,period_ns,1.1198
 hqs_top,power_mw,385.75
-hqs_top,setup_slack_ns,0.08782
-hqs_top,synth_cells,11873
-hqs_top,timed_endpoints,27099
-hqs_top,wire_length_um,388532
+hqs_top,setup_slack_ns,0.118776
+hqs_top,synth_cells,12974
+hqs_top,timed_endpoints,28261
+hqs_top,wire_length_um,416862
 hqs_top_eco,bench_force_checks,674
 hqs_top_eco,bench_grant_interval_cycles,3
 hqs_top_eco,bench_grant_latency_cycles,9
