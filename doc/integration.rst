@@ -74,7 +74,7 @@ Clocks
 
 The block balances its own tree, from the clock pin to the slice registers and the port registers on every edge. The chip supplies each clock at its pin only. In scan shift both clocks run at 100 MHz, and ``scan_en`` is also the test enable of every clock gate. The scan chains are given under Scan below.
 
-Revision 3.2 changes the top's arrivals again, since the top is laid out again around the repaired slice. On its routed layout (run 056, ``make top-clock-routed``) ``core_clk`` reaches the top's 4,873 registers 461.7 ps, 353.5 ps and 291.8 ps after the pin at SS, TT and FF, with 60.0 ps, 42.1 ps and 33.9 ps of skew, every port register within the report's bar (the farthest 23.8 ps from the mean at SS). The slices' registers lie 6.5 ps before to 10.6 ps after the top's mean at SS, 1.9 ps before to 7.6 ps after at TT and 1.7 to 7.0 ps after at FF. ``ahb_clk`` reaches its 97 registers 127.3 ps, 91.4 ps and 71.3 ps after the pin, with at most 4.9 ps of skew. On revision 3.1's routed layout (run 052) ``core_clk`` reached the top's 4,871 registers 425.5 ps, 323.0 ps and 264.7 ps after the pin at SS, TT and FF, with 41.3 ps, 29.5 ps and 24.4 ps of skew. On revision 3.0's routed layouts (run 049) ``core_clk`` reaches the top's 4,658 registers 428.5 ps, 325.3 ps and 266.5 ps after the pin at SS, TT and FF, with 54.6 ps, 35.3 ps and 25.6 ps of skew, every port register within the report's bar (the farthest 30.9 ps from the mean at SS). The slices' registers lie 4.1 to 7.7 ps before the top's mean at SS and 1.3 to 11.1 ps after it at TT and FF. ``ahb_clk`` reaches its 97 registers 128.2 ps, 92.0 ps and 71.1 ps after the pin, with at most 5.2 ps of skew. Revision 2.0 had changed them too, so the chip's tree must be balanced again for each revision. On its routed layouts (run 038) ``core_clk`` reaches the top's 3,032 registers (its 58 spare flops among them) 453.5 ps, 345.9 ps and 284.1 ps after the pin at SS, TT and FF, with 47.7 ps, 35.2 ps and 28.0 ps of skew, every port register within the report's bar. The slices' registers lie 241.7 ps, 180.0 ps and 145.2 ps after their own pins. ``ahb_clk`` reaches its 97 registers 117.4 ps, 83.9 ps and 64.6 ps after the pin, with at most 4.5 ps of skew. The table below gives release 1.0's arrivals, which release 1.1 kept.
+Revision 3.3 changes the top's arrivals again, since the top is laid out again from its new RTL. On its routed layout (run 058, ``make top-clock-routed``) ``core_clk`` reaches the top's 5,107 registers 460.7 ps, 350.1 ps and 286.9 ps after the pin at SS, TT and FF, with 53.5 ps, 39.8 ps and 33.8 ps of skew, every port register within the report's bar (the farthest 29.3 ps from the mean at SS). The slices' registers lie 26.3 to 15.4 ps before the top's mean at SS, 15.7 to 6.0 ps before it at TT and 8.6 ps before to 0.7 ps after it at FF. ``ahb_clk`` reaches its 97 registers 128.8 ps, 92.6 ps and 72.3 ps after the pin, with at most 3.9 ps of skew. On revision 3.2's routed layout (run 056) ``core_clk`` reaches the top's 4,873 registers 461.7 ps, 353.5 ps and 291.8 ps after the pin at SS, TT and FF, with 60.0 ps, 42.1 ps and 33.9 ps of skew, every port register within the report's bar (the farthest 23.8 ps from the mean at SS). The slices' registers lie 6.5 ps before to 10.6 ps after the top's mean at SS, 1.9 ps before to 7.6 ps after at TT and 1.7 to 7.0 ps after at FF. ``ahb_clk`` reaches its 97 registers 127.3 ps, 91.4 ps and 71.3 ps after the pin, with at most 4.9 ps of skew. On revision 3.1's routed layout (run 052) ``core_clk`` reached the top's 4,871 registers 425.5 ps, 323.0 ps and 264.7 ps after the pin at SS, TT and FF, with 41.3 ps, 29.5 ps and 24.4 ps of skew. On revision 3.0's routed layouts (run 049) ``core_clk`` reaches the top's 4,658 registers 428.5 ps, 325.3 ps and 266.5 ps after the pin at SS, TT and FF, with 54.6 ps, 35.3 ps and 25.6 ps of skew, every port register within the report's bar (the farthest 30.9 ps from the mean at SS). The slices' registers lie 4.1 to 7.7 ps before the top's mean at SS and 1.3 to 11.1 ps after it at TT and FF. ``ahb_clk`` reaches its 97 registers 128.2 ps, 92.0 ps and 71.1 ps after the pin, with at most 5.2 ps of skew. Revision 2.0 had changed them too, so the chip's tree must be balanced again for each revision. On its routed layouts (run 038) ``core_clk`` reaches the top's 3,032 registers (its 58 spare flops among them) 453.5 ps, 345.9 ps and 284.1 ps after the pin at SS, TT and FF, with 47.7 ps, 35.2 ps and 28.0 ps of skew, every port register within the report's bar. The slices' registers lie 241.7 ps, 180.0 ps and 145.2 ps after their own pins. ``ahb_clk`` reaches its 97 registers 117.4 ps, 83.9 ps and 64.6 ps after the pin, with at most 4.5 ps of skew. The table below gives release 1.0's arrivals, which release 1.1 kept.
 
 The arrivals below are measured on the routed layouts of run 029 with extracted parasitics. The top's rows come from the top's clock report (``scripts/top_clock_report.tcl``, ``make top-clock-routed``), which sees each slice through its timing view. The slice rows come from the slice's own clock report (``make clock-report``), which times the slice from its clock pin. The last ``core_clk`` row adds the two, from each slice's pin arrival.
 
@@ -149,7 +149,7 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
 
    * - Chains
      - Clock
-     - Flops in each, revision 3.2
+     - Flops in each, revision 3.3
      - Revision 3.0
      - Revision 2.0
      - Release 1.1
@@ -161,7 +161,7 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
      - 2,041 or 2,042
    * - 32, the top
      - ``core_clk``
-     - 2,249 (2,247 in revision 3.1)
+     - 2,483 (2,249 in revision 3.2, 2,247 in revision 3.1)
      - 2,098
      - 2,008
      - 2,014
@@ -172,7 +172,7 @@ The block has 34 chains, specified in *Interface and behaviour*, section Scan. E
      - 97
      - 95
 
-The flop counts come from the scan shift simulations of run 056 (revision 3.2; chains 0 to 31 as in run 052's revision 3.1), run 049 (revision 3.0), run 038 (revision 2.0) and run 034 (release 1.1), in which every chain shifted a random pattern. Revision 3.0's top holds about 1,600 more flops than revision 2.0's, most of them in the twelve-entry head-update FIFOs, and revision 3.1's credit hold about 215 more. Each of chains 0 to 31 takes 82 of them and chain 32 the rest, so a pattern takes 2,247 shift cycles, 22.5 us at 100 MHz (revision 3.0: 2,103 and 21.0 us). More than 82 after each slice chain left the top's global route two tracks over at the corner of the west column and slice 0 (run 052). The rest of this paragraph describes revision 2.0. In revision 2.0 the slice chains hold 12, 10, 10 and 10 spare flops, chain 32 holds the top's 58 spare flops on ``core_clk`` and chain 33 its 2 on ``ahb_clk`` (see Spare cells below). Each of chains 0 to 31 takes 32 of the top's flops, and the chain's flops under one clock gate follow one another, so the order of the top's flops in every chain differs from the releases'. Chains 0 to 31 gain 12 or 14 flops over release 1.1, an even number, so each ``scan_out`` gives the pattern as shifted in or its complement as in the releases. A pattern takes 2,055 shift cycles, 20.6 us at 100 MHz, against 2,042 in release 1.1 and 2,034 in release 1.0.
+The flop counts come from the scan shift simulations of run 058 (revision 3.3; chains 0 to 31 as in run 052's revision 3.1), run 056 (revision 3.2), run 049 (revision 3.0), run 038 (revision 2.0) and run 034 (release 1.1), in which every chain shifted a random pattern. Revision 3.0's top holds about 1,600 more flops than revision 2.0's, most of them in the twelve-entry head-update FIFOs, and revision 3.1's credit hold about 215 more. Each of chains 0 to 31 takes 82 of them and chain 32 the rest, so a pattern takes 2,247 shift cycles, 22.5 us at 100 MHz (revision 3.0: 2,103 and 21.0 us). More than 82 after each slice chain left the top's global route two tracks over at the corner of the west column and slice 0 (run 052). The rest of this paragraph describes revision 2.0. In revision 2.0 the slice chains hold 12, 10, 10 and 10 spare flops, chain 32 holds the top's 58 spare flops on ``core_clk`` and chain 33 its 2 on ``ahb_clk`` (see Spare cells below). Each of chains 0 to 31 takes 32 of the top's flops, and the chain's flops under one clock gate follow one another, so the order of the top's flops in every chain differs from the releases'. Chains 0 to 31 gain 12 or 14 flops over release 1.1, an even number, so each ``scan_out`` gives the pattern as shifted in or its complement as in the releases. A pattern takes 2,055 shift cycles, 20.6 us at 100 MHz, against 2,042 in release 1.1 and 2,034 in release 1.0.
 
 To shift, hold ``scan_en`` high and pulse both clocks at up to 100 MHz, rising together at their pins. A capture is one pulse of ``core_clk`` or of ``ahb_clk`` alone, with ``scan_en`` low, because the paths between the clocks are bounded to 1 ns but not timed against each other. The scan pins lie on the south edge.
 

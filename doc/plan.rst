@@ -444,9 +444,9 @@ Clocks and resets
 - Configuration requests cross to the core through a request and acknowledge handshake with two-flop synchronizers and held data. Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
 - In ``shift`` both clocks run at 100 MHz and rise together at their pins. The shift mode's constraints leave ``scan_en`` free with the port budget of half the shift period, so shift paths, capture paths within each clock and the enable's arrival at every scan mux and clock gate of both levels are timed at SS and FF. ``func`` holds it low.
 - A capture pulses one clock alone, ``core_clk`` or ``ahb_clk``. The paths between the clocks are only bounded (1 ns), and an AHB register that captured on the same edge would reach the crossing's core flops about 0.2 ns before their clock at FF.
-- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,090 scan flops with its spares (see Spare cells) in four chains of 2,022 or 2,023, one strip of the slice each. The top has 4,871 scan flops on ``core_clk`` with its spares, most of them in the twelve-entry head-update FIFOs, and 97 on ``ahb_clk``. In one chain the ``core_clk`` flops would set the shift time of the whole block at more than twice the slice chains. So 82 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,104 or 2,105 flops, and the rest form chain 32 (2,247), as run 052 counted. With 84 the walks from slice 0's outputs reach into the west column, and global route ran two tracks over at its corner with slice 0. The segment is even, because the scan flops invert: with the slices' scan outputs tied low in the RTL, an even segment keeps chains 0 to 31 low, which the functional bench's scan check expects. Chain 33 holds the ``ahb_clk`` flops and their two spares (97). The scan ports are unchanged.
+- The block has the specification's 34 scan chains, and no chain mixes domains. Each slice holds 8,090 scan flops with its spares (see Spare cells) in four chains of 2,022 or 2,023, one strip of the slice each. The top has 5,107 scan flops on ``core_clk`` with its spares (run 058), most of them in the twelve-entry head-update FIFOs, and 97 on ``ahb_clk``. In one chain the ``core_clk`` flops would set the shift time of the whole block at more than twice the slice chains. So 82 of them, the nearest to each slice's scan output, follow each of the 32 slice chains, which then hold 2,104 or 2,105 flops, and the rest form chain 32 (2,483 in run 058). With 84 the walks from slice 0's outputs reach into the west column, and global route ran two tracks over at its corner with slice 0. The segment is even, because the scan flops invert: with the slices' scan outputs tied low in the RTL, an even segment keeps chains 0 to 31 low, which the functional bench's scan check expects. Chain 33 holds the ``ahb_clk`` flops and their two spares (97). The scan ports are unchanged.
 - Within each chain of the top, the flops under one clock gate follow one another, gates in the order of their place. A link between flops under different gates holds at FF only below about 5 ps of skew, since the derate on the clock paths below their split is not credited back, so such links needed hold buffers. Ordered by gate, the routed top has 432 hold buffers on links between its own flops and 2,038 in all, against 2,332 and 3,397 in release 1.1 (runs 037 and 038).
-- Loading one pattern takes as many shift cycles as the longest chain, 2,249 or 22.5 us at 100 MHz. A test of *N* patterns takes about (*N* + 1) x 22.5 us of shift, since each unload overlaps the next load. Release 1.0's longest chain held 2,034 flops, release 1.1's 2,042, revision 2.0's 2,055 and revision 3.0's 2,103 and revision 3.1's 2,247. Revision 3.0's twelve-entry head-update FIFOs added about 1,600 flops to the top and revision 3.1's credit hold about 215.
+- Loading one pattern takes as many shift cycles as the longest chain, 2,483 or 24.8 us at 100 MHz (run 058). A test of *N* patterns takes about (*N* + 1) x 24.8 us of shift, since each unload overlaps the next load. Release 1.0's longest chain held 2,034 flops, release 1.1's 2,042, revision 2.0's 2,055, revision 3.0's 2,103, revision 3.1's 2,247 and revision 3.2's 2,249. Revision 3.0's twelve-entry head-update FIFOs added about 1,600 flops to the top, revision 3.1's credit hold about 215 and revision 3.3's about 234.
 - ``core_rst_n`` and ``ahb_rst_n`` are asynchronous at the pins. Each domain synchronizes its own reset in three flops and distributes it as a synchronous reset, with one more stage into each slice. The kit's scan flops have no asynchronous reset, so both clocks must run during either reset. The minimum lengths and the effect of each reset alone are specified in *Interface and behaviour*, section Resets.
 
 Spare cells
@@ -525,7 +525,7 @@ A fix takes a signal from where it is to an island and back to its load, so the 
 
 A deeper fix needs more than the 112 ps. The four-bit compare is about 110 ps deep at SS inside the island, so it needs about 220 ps of slack with its legs, or it registers its result in the island's flops. A fix also loads its source's other paths with the first leg (up to 7 fF and 35 ps from an ``x1``), so the ECO stage times every path through a tapped net and not only the changed one. The top's repair leaves some ``xp33`` and ``xp67`` inverters and NOR and OAI gates, which the slice has none of. A fix whose source is one of them takes its signal from the gate ahead, or accepts a first leg of about 20 um.
 
-In revision 3.2 the slice has 20 islands, 580 cells, 1.1% of its standard cells, every cell within 34.2 um of one, and the top 30 islands, 870 cells, 4.7% of its own cells, every cell within 36.0 um (run 056; revision 3.1 had 29 and 841, revision 3.0 31 and 899, revision 2.0 21 and 609, and 30 and 870). The top's logic is a long thin spine and a narrow west column, so the spread, not the mix, sets its share, and its rows are only 8% full. Each island's figures are in the spare-cell report of its level (see Spare-cell report below).
+In revision 3.3 the slice has 20 islands, 580 cells, 1.1% of its standard cells, every cell within 34.2 um of one, and the top 32 islands, 928 cells, 4.6% of its own cells, every cell within 37.4 um (run 058; revision 3.2 had 30 and 870, revision 3.1 29 and 841, revision 3.0 31 and 899, revision 2.0 21 and 609). The top's logic is a long thin spine and a narrow west column, so the spread, not the mix, sets its share, and its rows are only 8% full. Each island's figures are in the spare-cell report of its level (see Spare-cell report below).
 
 Placement and connection
 ^^^^^^^^^^^^^^^^^^^^^^^^
