@@ -124,3 +124,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 057,2026-12-26,9ea0eea,hqs_top,release,,,,,,,,started by make signoff after the slice's run; stopped by hand since tb/pending still held the mutant row
 057,2026-12-26,4c54f6e,hqs_top,signoff --only coverage,,,,,,,,coverage build still failed to compile across the reset fork with the release in a task; the fork was replaced in c27ba4a
 057,2026-12-26,c27ba4a,hqs_top,signoff --only bench coverage,,,,,,,,working tree: bench passed and the coverage build compiled; stopped during coverage to free the cores for the release run
+058,2026-12-27,6ca759c,hqs_top,bench and model,,,,,,,,working tree: top bench on revision 3.2 fails the burst runs (burst_mix 16 errors at seeds 1 and 10; burst_random 16 to 39 errors at seeds 1 2 3 6 10 and both GROUPS); the draft of run 055 fails burst beside loaded slices by hash (941 to 951) and the subscriber hash at GROUPS 32 seed 10
+058,2026-12-27,7a3e767,hqs_top,bench,,,,,,,,working tree: revision 3.3 passes the twelve sign-off runs and burst_mix and burst_random at GROUPS 8 and 32 over seeds 1 to 6 and 10; worst window at random 931 to 947; recovery after a core reset equal to revision 3.2
+058,2026-12-27,7a3e767,hqs_top,route,,,,1,,,,first top builds from the new RTL: global-route check stopped on one gcell two and then three tracks over at the west column's corner under slice 0; placement region for the hold's flags in aa451ab; spare islands 31 29 32 as the RTL moved
+058,2026-12-27,6ca759c,hqs_slice,release,32.6,0,12.8,,0,,51223,release run from a fresh clone under /work: SIGNOFF PASS with 29 checks; lock judged; record equal to run 056; DEF d0ba3f67
+058,2026-12-27,7a3e767,hqs_top,layout and figures,118.8,0,13.2,2,0,,20187,laid out from RTL; flat +26.6 ps and +4.8 ps; scan 34 of 34; 32 spare islands; own checks pass; DEF d1d2d82b in the working tree and the clone
+058,2026-12-27,7a3e767,hqs_top,signoff --only,118.8,0,13.2,,,,12974,--only bench size placement routing power slack exceptions constrained --record: 8 passed; power 8.70 mW without the slices not kept in runs/signoff.csv
+058,2026-12-27,292f58a,hqs_top,release,118.8,0,13.2,,0,,20187,SIGNOFF FAIL on mutants only: 25 of 30 caught (83.3%); survivor 9 is the hold's no-port-ready term; 29 passed; 386.4 mW; make top-bursts in the clone passed 12 of 12 runs
