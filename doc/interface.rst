@@ -164,6 +164,8 @@ Each slice has a head-update FIFO of 12 messages ahead of it, and installs one h
 - After a core reset no slice holds a reserve. Until the block has been quiet for 128 cycles once messages have been taken, a backed-up slice with a short reserve also starts a recovery, and during that recovery every backed-up slice is held.
 - No other slice is held. A slice decides in every frame in which it has a requesting subscriber and a grant credit while its FIFO is not backed up, and while its waiting heads hold up no pressed slice, also when a burst of new heads waits in its FIFO and at the ports, or when another slice lets frames pass for want of queues.
 
+A slice whose queues are too few to cover the time its heads wait at the ports is not helped: while another slice's heads wait there, it grants only as its heads arrive, and it has no requesting subscriber in the frames it lets pass.
+
 The top follows one queue at a time: it keeps the port on which one of the queue's messages was taken and compares it with the port of the queue's next message, and drops a queue that sends none within 4,095 cycles. While two or more of the last eight queues followed changed ports, the traffic manager is taken to move queues between ports, and the mark is 136 heads. Heads that wait at ports chosen without regard to the load spread their wait to every slice, and drain only at a cost that grows with the time they are left, so the higher mark starts the recovery sooner.
 
 With a reserve in every slice, the enqueue path keeps every slice granting once a frame at minimum frames whether the traffic manager chooses the port by a hash of the queue or of the subscriber, at random for each message, or as the first port that can take it. A burst of new heads for one slice costs no slice a frame with the port by a hash of the queue or the first port free, and neither does a slice that lets frames pass for want of queues beside it. Holds cost frames in these cases, with these bounds:
