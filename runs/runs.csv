@@ -131,3 +131,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,no
 058,2026-12-27,7a3e767,hqs_top,layout and figures,118.8,0,13.2,2,0,,20187,laid out from RTL; flat +26.6 ps and +4.8 ps; scan 34 of 34; 32 spare islands; own checks pass; DEF d1d2d82b in the working tree and the clone
 058,2026-12-27,7a3e767,hqs_top,signoff --only,118.8,0,13.2,,,,12974,--only bench size placement routing power slack exceptions constrained --record: 8 passed; power 8.70 mW without the slices not kept in runs/signoff.csv
 058,2026-12-27,292f58a,hqs_top,release,118.8,0,13.2,,0,,20187,SIGNOFF FAIL on mutants only: 25 of 30 caught (83.3%); survivor 9 is the hold's no-port-ready term; 29 passed; 386.4 mW; make top-bursts in the clone passed 12 of 12 runs
+058,2026-12-27,b3ef1f8,hqs_top,pending,,,,,,,,tb/pending lists the top mutant miss of the release run (25 of 30; survivor 9); signoff lock passes with it
